@@ -1,0 +1,488 @@
+crookston-sdl specification
+===========================
+
+crookston-sdl is the scan-distortion linearizer of one detector channel of
+the SEM image computer. It takes 8-bit detector pixels on an AXI4-Stream at
+up to 72 Mpx/s, walks the output raster, finds the source position of every
+output pixel from a calibrated deflection grid plus a post-flyback hysteresis
+term, resamples a 4 x 4 source neighborhood with a separable Lanczos-2 kernel,
+corrects the intensity by the Jacobian of the mapping and sends 8-bit pixels
+east toward the defect detector. A 144-bit archive bus passes through on the
+core clock with exactly two register stages.
+
+The block is implemented flat in sky130hd (sky130_fd_sc_hd) with seven
+sky130_sram_macros instances, and closes at 90 MHz at ss, 1.60 V, 100 C. The
+top module is ``sdl_top``. Port timing, handshakes, resets and every ordering
+rule that a testbench checks are in the interface specification
+(``doc/interface.rst``). This document gives the function, the arithmetic,
+the units and the physical plan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   det_* --> in_fifo --> pkt_decoder --> line_writer --> 4 line-buffer banks
+   (det_clk)  (Gray)        |  tables          |  rows_done, release
+                            v                  v
+                        grid, hyst <---- coord_gen --> coordinate FIFO --> gather
+                        coef_bank                                           |
+                            |                                  row_select <-+
+                            +--------> vfilter --> hfilter --> out_stage --> lin_*
+
+   arc_in --> stage 1 (west) --> stage 2 (east) --> arc_out
+
+Everything right of ``in_fifo`` runs on ``core_clk``. The resampler and the
+output stage never stall. The gather issues a pixel only while the output FIFO
+has a free entry for every pixel in flight (a credit count), so ``lin_tready``
+reaches only the output FIFO.
+
+Clocks
+------
+
+=========  ==========  =========  ===================================
+clock      func        shift      use
+=========  ==========  =========  ===================================
+core_clk   11.111 ns   50 ns      everything but the FIFO write side
+det_clk    13.888 ns   50 ns      input FIFO write side, det_tready
+=========  ==========  =========  ===================================
+
+The two clocks are asynchronous. The core clock is 1.25 times the detector
+sample rate, so that gather stalls are absorbed. The only crossings are the
+input FIFO's Gray pointers, the FIFO words read under the synchronized write
+pointer, and each reset into the other domain (see Resets).
+
+Stream formats
+--------------
+
+Input beats carry ``det_tuser[1:0]``:
+
+===========  ===============================================================
+det_tuser    meaning
+===========  ===============================================================
+2'b00        pixel
+2'b01        pixel, first of a frame (frame start)
+2'b11        first beat of a configuration packet (its header byte)
+2'b10        later beat of a configuration packet
+===========  ===============================================================
+
+``det_tlast`` ends a source row on a pixel beat and ends a packet on a packet
+beat. A packet beat with ``det_tuser = 2'b10`` that is not inside a packet is
+discarded. A ``2'b11`` beat always starts a new packet, and a pixel beat
+ends any packet that is still open. A packet that is cut in this way is
+abandoned; table entries already written stay written.
+
+Output beats carry ``lin_tuser`` on the first pixel of a frame and
+``lin_tlast`` on the last pixel of every output line.
+
+Configuration packets
+---------------------
+
+The header byte names the kind. Payload bytes follow in order, multi-byte
+fields least significant byte first.
+
+=====  ================  =======================================  ==========================
+kind   name              payload                                  accepted
+=====  ================  =======================================  ==========================
+0x01   line amplitude    1 byte, unsigned Q0.8                    any time
+0x02   frame registers   width-1 (2 bytes), height-1 (2 bytes)    any time
+0x03   grid table        1,024 nodes x (dx, dy), 4,096 bytes      between frames only
+0x04   hysteresis table  256 x profile, 512 bytes                 between frames only
+0x05   coefficients      COEF_PHASES x 4 taps, 1 byte each        between frames only
+=====  ================  =======================================  ==========================
+
+Fields and entries:
+
+- Frame registers use bits [9:0] of each field, so width and height are 1 to
+  1,024. They go to a shadow set, which the input side copies at the next
+  frame start (see Frame registers). A packet shorter than 5 beats is ignored;
+  later bytes are ignored.
+- The line amplitude goes to a pending register. The line writer copies it
+  into the entry of the row slot when it writes the first pixel of a row, so
+  every row takes the last amplitude received before its first pixel. A packet
+  without its payload byte is ignored.
+- Grid node ``k = 32 j + i`` (column i, grid row j) is 4 bytes: dx (signed
+  Q8.8), then dy (signed Q8.8). Even grid rows are stored in ``u_grid_even``,
+  odd rows in ``u_grid_odd``, at word address ``(j >> 1) x 32 + i`` with
+  ``word = {dy, dx}``.
+- Hysteresis entry k is the profile value in signed Q8.8 pixels, stored in
+  bits [15:0] of word k of ``u_hyst``.
+- Coefficient ``4 p + t`` is phase p, tap t, signed Q1.6 (64 is 1.0). Tap t
+  weights the source column or row at offset t - 1.
+- Table entries are written in order from entry 0 as each one is complete. A
+  short table packet writes only its complete entries, and bytes past the end
+  of the table are ignored. Unknown kinds are discarded.
+- A table packet whose header arrives while an input frame is open is
+  discarded whole. Between frames, the packet waits (and ``det_tready`` falls
+  once the FIFO is full) until the output has sent the last pixel of the
+  previous frame, and is then written. A table therefore never changes within
+  a frame, and no SRAM port is shared between a table write and a read.
+
+Defaults after a core reset: width and height 1,024 in the shadow and both
+active sets, pending amplitude 0, all eight slot amplitudes 0. Tables in SRAM
+and the coefficients (flip-flops without reset) survive both resets and are
+undefined after power-up.
+
+Mapping arithmetic
+------------------
+
+All arithmetic is exact two's complement. ``>>>`` is an arithmetic shift
+(floor). The reference model (``model/sdl_model.py``) implements exactly the
+steps below.
+
+Grid interpolation
+~~~~~~~~~~~~~~~~~~
+
+The output raster position is (x, y), 0 <= x < W, 0 <= y < H, where W and H
+are the output set's width and height. Grid node (i, j) sits at
+(32 i, 32 j). There is no node 32, so the cell index and offset are::
+
+    cx = min(x >> 5, 30)      fx = x - 32 cx      (0 .. 63)
+    cy = min(y >> 5, 30)      fy = y - 32 cy      (0 .. 63)
+
+Pixels 992 to 1023 of a line, and lines 992 to 1023, extrapolate linearly
+from cell 30. With N00 = node (cx, cy), N10 = (cx+1, cy), N01 = (cx, cy+1),
+N11 = (cx+1, cy+1), each of dx and dy is interpolated as::
+
+    a = 32 N00 + (N10 - N00) fx
+    b = 32 N01 + (N11 - N01) fx
+    d = (32 a + (b - a) fy + 512) >>> 10          (signed Q8.8)
+
+Hysteresis
+~~~~~~~~~~
+
+For x < 256 the source column is displaced by the settling profile scaled by
+the line's amplitude::
+
+    h = (A x profile[x] + 128) >>> 8      for x < 256, else 0   (Q8.8)
+
+A is the slot amplitude of the source row that the line's first pixel reads,
+``ys0 = (256 y + dy(0, y)) >>> 8`` clamped to 0 .. H-1, taken from slot
+``ys0 mod 8`` when the line starts.
+
+Source position
+~~~~~~~~~~~~~~~
+
+::
+
+    sx = 256 x + dx + h        xs = sx >>> 8     frac_x = sx & 255
+    sy = 256 y + dy            ys = sy >>> 8     frac_y = sy & 255
+    phase_x = (frac_x x COEF_PHASES) >> 8
+    phase_y = (frac_y x COEF_PHASES) >> 8
+
+The neighborhood is rows ys-1 .. ys+2 and columns xs-1 .. xs+2. A source
+pixel outside the frame (row < 0 or row >= H, column < 0 or column >= W)
+reads as zero.
+
+Jacobian
+~~~~~~~~
+
+For each grid cell the partial derivatives come from the node differences.
+Summed over both edges of the cell, a Q8.8 difference is the derivative in
+Q2.14 units, because the edges are 32 pixels long::
+
+    ax = (N10.dx - N00.dx) + (N11.dx - N01.dx)     (d dx / dx)
+    ay = (N01.dx - N00.dx) + (N11.dx - N10.dx)     (d dx / dy)
+    bx = (N10.dy - N00.dy) + (N11.dy - N01.dy)     (d dy / dx)
+    by = (N01.dy - N00.dy) + (N11.dy - N10.dy)     (d dy / dy)
+    J  = ((16384 + ax)(16384 + by) - ay bx + 8192) >>> 14
+    J  clamped to 0 .. 65535                        (unsigned Q2.14)
+
+Resampling and output
+~~~~~~~~~~~~~~~~~~~~~
+
+With p[r][c] the window pixel in row r and column c (r, c = 0 .. 3), cy[t] =
+coefficient (phase_y, t) and cx[t] = coefficient (phase_x, t)::
+
+    v[c] = sum over r of cy[r] p[r][c]
+    s    = sum over c of cx[c] v[c]
+    q    = (s + 2048) >>> 12,  clamped to -512 .. 511
+    o    = (q J + 8192) >>> 14
+    lin_tdata = o clamped to 0 .. 255
+
+The default coefficient set used by the tests is Lanczos-2 sampled at the
+centre of each phase interval, ``round(64 L(t - 1 - (p + 0.5) / P))``, with the
+centre tap corrected so that each phase sums to 64.
+
+Table limits
+------------
+
+The block is specified for tables within these limits. Outside them the
+output is still defined and the block does not hang, but pixels may come
+from a clamped row.
+
+- Local scale error at most 10% in x and y: every node difference along a
+  grid row or column is within +-3.2 pixels of zero (32 x 0.1).
+- dy spread across any output line under 2 rows, so an output line holds at
+  most 6 row slots and the writer always has 2.
+- ``sy`` increases with y at every x (implied by the scale limit), so the
+  lowest row needed never moves back from one line to the next.
+
+Line buffer
+-----------
+
+Eight 1,024-pixel source rows are held in four 512 x 32 banks. Row n is in
+slot ``n mod 8``, bank ``n mod 4``, half ``(n >> 2) & 1``, at word address
+``256 half + (x >> 2)``, pixel x in byte ``x mod 4`` (little endian). Rows
+ys-1 .. ys+2 are consecutive, so they always hit four different banks.
+
+Each bank is a 1rw1r macro. Port 1 (read only) reads the word that holds
+column xs-1. When the window straddles two words, ``(xs - 1) mod 4 != 0``,
+port 0 reads the next word. A line write takes port 0 of its bank.
+
+Base arbiter
+~~~~~~~~~~~~
+
+A completed word from the line writer takes port 0 of its bank in the cycle
+it is ready. If the pixel at the issue stage straddles two words, it is held
+for that cycle. Grant and hold are decoded from registered inputs only (the
+write request register and the issue register) and drive the issue
+register's enable and the coordinate FIFO's pop.
+
+Words are written every 5 core cycles at the full detector rate (4 pixels at
+72 MHz). At unit x scale a write that meets a straddling window stalls it, the
+next four pixels issue, and the next write meets the same alignment, so the
+base locks at 4/5 = 0.80 pixel per cycle inside a row's write traffic. Where
+the output line starts in the input's flyback there are no writes, which is
+why the figure is measured with the minimum flyback gap below.
+
+Line bookkeeping
+~~~~~~~~~~~~~~~~
+
+Before the pixels of each output line, the coordinate generator runs a scan
+pass: it evaluates ``sy`` at x = 0, 32, ..., 32 min((W-1) >> 5, 30) and at
+x = W-1. Along a line dy is linear inside each cell, so these points hold its
+minimum and maximum. The line's rows are ``lo = (min sy >>> 8) - 1`` to
+``hi = (max sy >>> 8) + 2``.
+
+- ``rows_done`` counts the rows of the input frame whose last word has been
+  written to its bank (not merely packed).
+- The line starts (its pixel pass begins, and its amplitude is read) when
+  ``rows_done > min(hi, max(lo, 0) + 7, H - 1)``, or when the input frame has
+  closed.
+- Rows above ``max(lo, 0) + 7`` are clamped to that row. Only a table beyond
+  its limits reaches this, and the clamp keeps the output a function of the
+  table alone.
+- The writer may start row r only when ``r < release + 8``, where
+  ``release = max(lo, 0)`` of the oldest line that still has pixels to issue,
+  or of the line that the coordinate generator is waiting to start.
+- If the input frame closes short (see Input framing) while the coordinate
+  generator waits to start a line, and the rows it needs never arrived, the
+  output frame ends there. A line whose pixel pass has begun always finishes.
+
+Input framing
+-------------
+
+The input side holds the input set (width W_in, height H_in), loaded from the
+shadow registers at each frame start. The line writer counts rows and
+columns:
+
+- A frame start (``det_tuser = 2'b01``) begins row 0. The writer waits until
+  the output side has finished the previous frame before it writes row 0, so
+  the frame gap below must cover the output's tail.
+- A row closes at ``det_tlast``. A short row is padded with its last pixel up
+  to W_in. Beats past W_in are dropped, and a row that reaches W_in without
+  ``det_tlast`` closes there and drops the rest up to ``det_tlast``.
+- Rows past H_in are dropped until the next frame start. Pixels before the
+  first frame start after a reset are dropped.
+- A frame start in mid-frame closes the previous frame short: its partial row
+  is discarded, ``rows_done`` keeps its value and the output finishes the line
+  in progress and ends that frame. A detector reset does the same.
+
+Frame registers
+~~~~~~~~~~~~~~~
+
+There are three sets: shadow (written by packets), input (copied from the
+shadow at the input frame start) and output (copied from the input set when
+the output begins the same frame). A packet received during a frame therefore
+changes neither the rest of that frame's input nor its remaining output lines.
+
+Units and pipeline
+------------------
+
+============  =========================================  ========  ==========
+unit          modules                                    clock     cells (est.)
+============  =========================================  ========  ==========
+input         in_fifo, pkt_decoder, line_writer          both      2,500
+coordinates   coord_gen, grid_interp, hyst_term,         core      10,000
+              jacobian
+gather        lb_arbiter, gather, row_select             core      4,000
+resampler     coef_bank, vfilter, hfilter                core      16,000
+output        out_stage                                  core      2,000
+archive       archive_pipe                               core      450
+support       clock_gate, reset_sync, sync_2ff,          both      300
+              sram_512x32, sram_256x32
+============  =========================================  ========  ==========
+
+At ss a full adder or a mux4 costs about 1.2 ns, and a stage has about 8 ns
+of logic after uncertainty, derate, clock-to-output, setup and wire. Every
+register-to-register path is kept to six full-adder delays in the RTL.
+Multipliers are split into a partial-product and carry-save stage and a final
+adder stage.
+
+1. ``coord_gen`` walks (x, y). The four nodes of the cell come from the two
+   grid SRAMs, one node per port, so a cell change costs no stall. It runs the
+   scan pass, waits for the line's rows, reads the amplitude, then emits one
+   pixel record per cycle into a coordinate FIFO: xs, ys, phases, J,
+   the straddle bit and the line and frame flags.
+2. ``gather`` pops a record into the issue register and drives port 0 and port
+   1 addresses of all four banks. ``lb_arbiter`` grants port 0 to a ready
+   write and holds a straddling pixel.
+3. The SRAMs sample on the rising edge and deliver read data after the
+   falling edge. Each read port is captured at the next rising edge by a
+   register inside its wrapper, placed at the macro's pins (a half-cycle path).
+4. ``row_select`` joins each bank's two words, extracts four pixels per row,
+   zeroes out-of-frame pixels and rotates the banks into row order.
+5. ``vfilter``: four columns of four taps, two stages. ``hfilter``: four taps,
+   two stages. The coefficients are selected by phase in ``coef_bank`` and
+   registered before use.
+6. ``out_stage`` multiplies by J, rounds, saturates and writes the output
+   FIFO, which drives ``lin_*``.
+
+Memories
+--------
+
+====================  =================================  ================  =============================
+instance              macro                              use               ports
+====================  =================================  ================  =============================
+u_lb_bank0 .. 3       sky130_sram_2kbyte_1rw1r_32x512_8  line buffer       p0 write or read, p1 read
+u_grid_even, _odd     sky130_sram_2kbyte_1rw1r_32x512_8  grid, 16 rows     p0 table write or node read,
+                                                         each              p1 node read
+u_hyst                sky130_sram_1kbyte_1rw1r_32x256_8  settling profile  p0 table write or read
+====================  =================================  ================  =============================
+
+In test mode every port is deselected. The macros have typical Liberty
+only, so their timing and power are estimates and take a 10% derate.
+
+Rates, gaps and depths
+----------------------
+
+Sustained rate. The workload streams 1,024-pixel rows at one pixel per
+``det_clk`` cycle with the minimum line flyback gap, on a table with 10% local
+scale error in x and y and full hysteresis amplitude (a new amplitude on every
+row), with ``lin_tready`` high. The figure is output pixels divided by the
+core cycles spent inside output lines (first beat to last beat of each line).
+The same stream and gap serve both revisions.
+
+Line turnaround. Between two output lines the coordinate generator spends the
+scan pass (at most 33 points) and its pipeline (about 30 cycles) before the
+next line's first pixel issues: about 64 core cycles.
+
+Minimum line flyback gap. In a band where the y scale is 0.9 the output must
+send 1/0.9 lines per source row. At the base's locked rate of 0.80 pixel per
+cycle (x scale 1.0) a line takes 1,280 + 64 core cycles, so a source row must
+last at least 1,344 / 0.9 = 1,493 core cycles, or 1,195 detector cycles. The
+minimum line flyback gap is therefore 176 ``det_clk`` cycles for both
+revisions. The ECO's higher rate leaves margin at the same gap.
+
+Input FIFO depth. In normal operation the writer pops one beat per core cycle
+and the FIFO only has to cover the pointer round trip (about 4 detector plus 4
+core cycles through the 3-stage synchronizers) and, in the ECO, a write
+deferred by up to 3 cycles. Sixteen entries cover both with margin; the
+workload records the peak fill.
+
+Minimum frame gap. The writer waits for the output to finish the previous
+frame before it writes the next one. After the last source row completes, the
+output still has ``L_tail`` lines to send, the lines that follow the first one
+needing row H-1. At y scale 1.1 over a 1,024-row frame this is 95 lines, so the
+gap before a frame must be at least ``L_tail x 1,344`` core cycles, about
+102,000 ``det_clk`` cycles in that case, and 4 lines (about 4,300 cycles) for an
+identity table. A table load between frames adds its own length to the gap,
+because it is written only after the output frame ends: 4,097 beats for the
+grid.
+
+Output FIFO depth. Sixteen entries, larger than the issue-to-FIFO latency, so
+that credits never stall the gather while ``lin_tready`` is high.
+
+Resets
+------
+
+``core_rst_n`` and ``det_rst_n`` are active low, asserted asynchronously, and
+released through a two-stage synchronizer in their own domain. Each is also
+synchronized into the other domain, on assertion and on release, and used
+there as a synchronous clear, so no flip-flop is cleared asynchronously while
+the other clock samples it. The Gray pointers cross through three stages and
+the reset indications through two, so the far side is already in its clear
+when a pointer cleared by the near reset arrives. A reset pulse must last at
+least 8 cycles of the slower clock.
+
+What each reset does, in the interface specification's terms:
+
+- Either reset clears both sides of the input FIFO. ``det_tready`` stays low
+  until both are released in the detector domain. After either reset the
+  decoder discards beats until a frame start or a ``2'b11`` packet header.
+- A detector reset also clears the decoder, the writer's packing state and
+  the open input frame (closed short, as above). ``rows_done`` keeps its
+  value, so the output finishes the line in progress and ends the frame.
+- A core reset clears the whole core domain: the output stops at once
+  (``lin_tvalid`` falls), the archive registers clear, the frame registers and
+  amplitudes return to their defaults.
+- Tables in SRAM and the coefficients survive either reset.
+
+Modes
+-----
+
+``func`` holds ``scan_en = 0`` and ``test_mode = 0``. ``shift`` holds
+``scan_en = 1``, ``test_mode = 1`` and both resets inactive, and runs both
+clocks at 50 ns. In test mode the reset ports drive the flip-flops'
+asynchronous resets directly, past the synchronizers, and every SRAM port is
+deselected. Clock gates are sky130_fd_sc_hd__sdlclkp behind ``clock_gate``,
+with the test enable on ``scan_en``.
+
+Every register is a scan flop. Eight chains: chain 7 holds the ``det_clk``
+registers, and chains 0 to 6 share the core registers evenly (within 5%). No
+chain crosses a clock domain, so there are no lockup latches, and no chain
+ends on a synchronizer's first stage. Chains are stitched by location after
+the first global placement. ``scan_out`` is tied low in the RTL until scan
+insertion.
+
+Archive bus
+-----------
+
+``arc_in[143:0]`` is registered once within 150 um of the west pins and once
+within 150 um of the east pins, and ``arc_out`` is the second register. The
+bus therefore appears at ``arc_out`` exactly two core cycles after
+``arc_in``, and both stages clear on core reset.
+
+Floorplan
+---------
+
+Utilization is the placed cells (with taps, without fill or decap) plus the
+macros over the core area, read at global placement. The outline is derived
+once from the first scan-inserted netlist::
+
+    core area = (cell area + tap area + 1,897,944 um2) / 0.44
+    width     = 2.2 x height
+
+The macro area is six 683.1 x 416.54 um macros and one 479.78 x 397.5 um
+macro. With about 0.40 mm2 of cells this is a core of about 5.3 mm2, 3,400 x
+1,550 um, and the die adds a 10 um margin. The figure at global placement must
+be 44% within one point.
+
+.. code-block:: text
+
+   north: no pins
+   +--------------------------------------------------------------------------+
+   | arc_in  north channel: archive corridor, port-1 capture of G0, LB2, LB3  arc_out |
+   |          [ G0 grid_even R0 ]          [ LB2 R0 ]   [ LB3 R0 ]                    |
+   | det_* FIFO | coordinates | writer, arbiter, gather | resampler, output     lin_*  |
+   |          [ G1 grid_odd MX ] [ HY MX ] [ LB0 MX ]   [ LB1 MX ]                    |
+   |          south channel: port-1 capture of G1, HY, LB0, LB1                       |
+   +--------------------------------------------------------------------------+
+   south: det_clk det_rst_n (west), core_clk core_rst_n (centre), scan ports
+
+Data flows west to east through the middle band. The macros sit in two rows
+along the north and south edges with 60 um gaps. Each macro's port-0 edge
+faces the middle band; the outer edge carries ``dout1``, ``addr1[1:0]`` and
+``clk1``, so the south row is mirrored (MX) and the north row is not. Port-1
+read data are captured in the outer channel and cross to ``row_select``
+through the side gaps in the next cycle. Macros get a 10 um halo, and rows
+beside a macro are either flush or at least 14 um wide.
+
+Power: met1 followpin rails, met4 vertical straps, met5 horizontal straps on
+at most a fifth of the area, crossing every SRAM's met4 ring. The met5 straps
+are the block's supply pins. Signals and clocks route on met1 to met4.
+
+Clock targets, measured by the project's own script: ``core_clk`` insertion at
+most 2.5 ns at ss, register skew at most 0.25 ns, SRAM clock pins within 0.3 ns
+of the register mean. ``det_clk`` is a small local tree at the west edge.
