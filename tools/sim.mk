@@ -1,0 +1,48 @@
+# Testbench runs in Poppy, four-state, one run per case in tests/cases
+
+SIM_DIR    ?= build/sim
+SIM_CELLS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_CASES   = $(sort $(basename $(notdir $(wildcard tests/cases/*.stim))))
+SIM_MODELS  = $(wildcard tb/models/*.v)
+SIM_DESIGN  = python3 -c 'import json; d = json.load(open("design.json")); $(1)'
+SIM_TOP     = $(shell $(call SIM_DESIGN,print(d["bench"]["top"])))
+SIM_SOURCES = $(shell $(call SIM_DESIGN,print(" ".join(d["files"] + d["bench"]["files"]))))
+SIM_PERIOD  = $(shell $(call SIM_DESIGN,print(d["clocks"][0]["period_ns"])))
+
+# A case's plusargs are its entry in design.json, else +case=NAME alone
+sim_plusargs = $(shell $(call SIM_DESIGN,print(next((p for p in d["bench"]["plusargs"] if "+case=$(1)" in p.split()), "+case=$(1)"))))
+
+SIM_COMMAND = $(SIM) sim $(SIM_FLAGS) --cache $(SIM_DIR)/cache --top $(SIM_TOP) --timescale 1ns/1ps \
+  -DFUNCTIONAL -DUNIT_DELAY= -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v \
+  $(SIM_MODELS) $(SIM_SOURCES)
+
+# One run: it passes on exit status 0 with BENCH PASS as the last line of its log
+define sim_case
+	@mkdir -p $(SIM_DIR)
+	@echo "sim $(1): $(call sim_plusargs,$(1))"
+	@$(SIM_COMMAND) $(call sim_plusargs,$(1)) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$(1).log 2> $(SIM_DIR)/$(1).err; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $(SIM_DIR)/$(1).log | grep -qx 'BENCH PASS'; then \
+	    grep '^FIGURE' $(SIM_DIR)/$(1).log || true; \
+	  else \
+	    grep -h -m 3 -E 'BENCH FAIL|[Ee]rror|[Ff]atal' $(SIM_DIR)/$(1).log $(SIM_DIR)/$(1).err \
+	      || tail -n 3 $(SIM_DIR)/$(1).log; \
+	    echo "sim $(1): FAIL, see $(SIM_DIR)/$(1).log"; \
+	    exit 1; \
+	  fi
+endef
+
+.PHONY: sim sim-all
+
+sim:
+	@test -n "$(CASE)" || { echo "usage: make sim CASE=name (one of: $(SIM_CASES))"; exit 1; }
+	@test -f tests/cases/$(CASE).stim || { echo "no case tests/cases/$(CASE).stim"; exit 1; }
+	$(call sim_case,$(CASE))
+
+sim-all:
+	@failed=""; \
+	for name in $(SIM_CASES); do \
+	  $(MAKE) --no-print-directory sim CASE=$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-all: failed:$$failed"; exit 1; fi; \
+	echo "sim-all: $(words $(SIM_CASES)) cases passed"
