@@ -201,8 +201,10 @@ coefficient (phase_y, t) and cx[t] = coefficient (phase_x, t)::
     lin_tdata = o clamped to 0 .. 255
 
 The default coefficient set used by the tests is Lanczos-2 sampled at the
-centre of each phase interval, ``round(64 L(t - 1 - (p + 0.5) / P))``, with the
-centre tap corrected so that each phase sums to 64.
+centre of each phase interval, ``floor(64 L(t - 1 - (p + 0.5) / P) + 0.5)``.
+Before correction a phase sums to 63 to 66, so the tap nearest the sample
+point (tap 1 for p < P/2, otherwise tap 2) takes the difference and each
+phase sums to exactly 64. Phase P-1-p is then phase p reversed.
 
 Table limits
 ------------
@@ -258,17 +260,19 @@ minimum and maximum. The line's rows are ``lo = (min sy >>> 8) - 1`` to
 - ``rows_done`` counts the rows of the input frame whose last word has been
   written to its bank (not merely packed).
 - The line starts (its pixel pass begins, and its amplitude is read) when
-  ``rows_done > min(hi, max(lo, 0) + 7, H - 1)``, or when the input frame has
-  closed.
-- Rows above ``max(lo, 0) + 7`` are clamped to that row. Only a table beyond
-  its limits reaches this, and the clamp keeps the output a function of the
-  table alone.
+  ``rows_done > min(hi, max(lo, 0) + 7, H - 1)``.
+- In-frame rows above ``max(lo, 0) + 7`` are clamped to that row, and so is
+  the amplitude row ys0. Only a table beyond its limits reaches this, and the
+  clamp keeps the output a function of the table alone.
 - The writer may start row r only when ``r < release + 8``, where
   ``release = max(lo, 0)`` of the oldest line that still has pixels to issue,
   or of the line that the coordinate generator is waiting to start.
 - If the input frame closes short (see Input framing) while the coordinate
-  generator waits to start a line, and the rows it needs never arrived, the
-  output frame ends there. A line whose pixel pass has begun always finishes.
+  generator waits to start a line whose rows never arrived, the output frame
+  ends there. A line whose pixel pass has begun always finishes.
+- While no output frame is active the writer is not held back, so the rest of
+  an input frame whose output has already ended (rows that no output line
+  reads) still drains.
 
 Input framing
 -------------
@@ -283,8 +287,11 @@ columns:
 - A row closes at ``det_tlast``. A short row is padded with its last pixel up
   to W_in. Beats past W_in are dropped, and a row that reaches W_in without
   ``det_tlast`` closes there and drops the rest up to ``det_tlast``.
-- Rows past H_in are dropped until the next frame start. Pixels before the
-  first frame start after a reset are dropped.
+- The input frame closes when its H_in-th row completes. Rows past H_in are
+  dropped until the next frame start, and packets after them are between
+  frames. Pixels before the first frame start after a reset are dropped.
+- A frame-register packet takes effect at its fifth beat and an amplitude at
+  its payload byte, even if the packet is cut later.
 - A frame start in mid-frame closes the previous frame short: its partial row
   is discarded, ``rows_done`` keeps its value and the output finishes the line
   in progress and ends that frame. A detector reset does the same.
@@ -382,12 +389,12 @@ deferred by up to 3 cycles. Sixteen entries cover both with margin; the
 workload records the peak fill.
 
 Minimum frame gap. The writer waits for the output to finish the previous
-frame before it writes the next one. After the last source row completes, the
-output still has ``L_tail`` lines to send, the lines that follow the first one
-needing row H-1. At y scale 1.1 over a 1,024-row frame this is 95 lines, so the
-gap before a frame must be at least ``L_tail x 1,344`` core cycles, about
-102,000 ``det_clk`` cycles in that case, and 4 lines (about 4,300 cycles) for an
-identity table. A table load between frames adds its own length to the gap,
+frame before it writes the next one. When the last source row completes, the
+output still has ``L_tail`` lines to send: the lines that need row H-1, plus
+one. Each takes at most W / 0.8 + 64 core cycles, so the gap before a frame
+must be at least ``L_tail x (W / 0.8 + 64)`` core cycles. For an identity table
+that is 4 lines (about 4,300 ``det_clk`` cycles at W = 1,024), and at y scale
+1.1 over a 1,024-row frame it is 96 lines (about 103,000 cycles). A table load between frames adds its own length to the gap,
 because it is written only after the output frame ends: 4,097 beats for the
 grid.
 

@@ -1,0 +1,81 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who
+had only the requirements and the plan. They worked cases through it by hand
+and reported the faults below, each with its failing case. A second reading
+of the plan later added the R2 cases. Each row names the testbench run
+(``+case=NAME``) or the flow run that covers it. Run status is kept in
+``runs/`` and ``tb/pending``.
+
+First review
+------------
+
+=====  ===========================================  ========  ==============================================  =======================
+id     failing case                                 severity  fix                                             covered by
+=====  ===========================================  ========  ==============================================  =======================
+DR-1   A per-line hysteresis amplitude had no       serious   One amplitude packet in each flyback, held in   bench ``config``,
+       storage; a 1,024-line table in flops costs             a pending register and copied into the row's    ``workload``
+       about 16,000 cells.                                    slot entry at its first pixel (8 entries).
+DR-2   x = 1,000 gave cell 31, whose far node 32    serious   Cell index clamped to 30 with a 6-bit offset,   bench ``edge_x``,
+       does not exist, so the last 32 pixels and              so the last 32 pixels and lines extrapolate     ``edge_y``
+       lines read a wrapped node.                             linearly from cell 30.
+DR-3   A table packet inside a frame was held       serious   A table header inside an open frame discards    bench ``config``
+       until the frame ended, while the frame's               the packet; between frames it waits for the
+       next row sat behind it: det_tready stuck.              output's last pixel.
+DR-4   Core reset alone cleared the read pointer    serious   Either reset clears both FIFO sides, each       bench ``reset_det``,
+       while the write pointer ran on: stale                  released in its own domain; the decoder         ``reset_core``
+       words were parsed into a table.                        discards until a frame start or header.
+DR-5   A frame start in mid-row, a 1,000-pixel      serious   Rows close at tlast, short rows are padded,     bench ``malformed``
+       row and a 1,030-pixel row hung or                      long rows cut at the width, and a mid-frame
+       corrupted the line buffer.                             frame start ends the frame short.
+DR-6   A 3-row dy spread held 7 of 8 slots, so      serious   Table limit: spread under 2 rows a line         bench ``spread``
+       the writer waited about 985 cycles.                    (at most 6 slots held).
+DR-7   dy = -20 everywhere pinned row 0 in the      moderate  Pixels outside the frame read as zero, so no    bench ``offsets``
+       buffer and det_tready fell.                            edge row is held.
+DR-8   The rate figure depended on the bench's      moderate  The workload uses the specification's minimum   bench ``workload``
+       flyback gap.                                           gap and prints it beside the figure.
+DR-9   The locked cell ceiling lets 108,000         serious   Not changed: the ceiling absorbs synthesis      first-synthesis count
+       cells pass.                                            swings; the size is held by the count at        in ``runs/``
+                                                              first synthesis against 36,000.
+DR-10  The outline left out taps and had no         moderate  Taps enter the outline formula; 44% within      floorplan check at
+       slack.                                                 one point at global placement.                  global placement
+DR-11  The phase count moves the size by only       moderate  Trial synthesis at 16, 32 and 48 phases sets    trial synthesis runs
+       about 1,800 cells.                                     the count nearest 36,000.                       in ``runs/``
+DR-12  Port-1 control pins lie on the macros'       minor     Documented in the floorplan; they close in a    placement timing
+       outer edge.                                            full cycle.
+=====  ===========================================  ========  ==============================================  =======================
+
+Second reading
+--------------
+
+=====  ===========================================  ========  ==============================================  =======================
+id     failing case                                 severity  fix                                             covered by
+=====  ===========================================  ========  ==============================================  =======================
+R2-1   A detector reset asynchronously cleared      serious   Each reset is synchronized into the other       bench ``reset_det``,
+       FIFO flops that core logic samples, and a              domain and used there as a synchronous clear;   ``reset_core``
+       core reset dropped det_tready at any point             Gray pointers cross through three stages and
+       of the det_clk period.                                 the clears through two, so the far side is
+                                                              cleared before a zeroed pointer arrives.
+R2-2   At x scale 1.00 the base locks to 0.80       serious   The minimum line gap (176 det_clk cycles) is    bench ``spread``
+       pixel per cycle, so a gap derived from                 derived from 0.80 plus the line turnaround in
+       0.85 is too short in a 0.9 y-scale band.               a 0.9 y band; the spread run uses x scale 1.0.
+R2-3   An amplitude for the next frame,             serious   Amplitudes wait in a pending register until     bench ``config``
+       received after a frame of height 1 mod 8,              the writer takes the slot for the row's first
+       overwrote a slot the old frame still read.             pixel.
+R2-4   At y scale 1.10 the output trails the        serious   A minimum gap before every frame, derived from  bench ``yscale_frames``
+       input by 95 lines, and the next frame                  the output tail, is in the specification.
+       filled every slot.
+R2-5   Frame registers changed while the            serious   Three sets: shadow, input (at the input frame   bench ``config``
+       previous frame was still being output.                 start) and output (when the output starts
+                                                              that frame).
+R2-6   After a reset a cut packet's next beat       serious   det_tuser = 2'b11 marks a packet header and     bench ``reset_det``,
+       looked like a new packet.                              2'b10 its later beats; after a reset only a     ``reset_core``
+                                                              header or frame start is accepted.
+=====  ===========================================  ========  ==============================================  =======================
+
+Checked and found sound in the first review: the half-cycle SRAM read
+capture at ss, the port budgets, the archive bus's middle stage, the
+grant-and-hold path, the SRAM input setup, the static drop, pin capacity on
+every edge, bank and word addressing and the 3/4 stall estimate. The 3/4
+estimate holds only where the x scale is not 1.0, which R2-2 corrects.
