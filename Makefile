@@ -1,0 +1,51 @@
+# crookston-sdl
+
+SHELL   := /bin/bash
+PHASES  ?= 32
+VARIANT ?= base
+
+KIT     := $(PDK_ROOT)/sky130A/libs.ref
+SRAMS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+RTL     := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[a-z0-9_]*\.sv')
+
+SYNTH_DIR   ?= build/synth
+MACRO_DIR   := build/synth/macros
+MACRO_VIEWS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m)_TT_1p8V_25C.lib $(MACRO_DIR)/$(m).lef)
+NETLIST     := $(SYNTH_DIR)/sdl_top.v
+
+.PHONY: all synth equiv early macros
+all: synth
+
+include tools/*.mk
+
+# Run-time macro views
+# The SRAMs' Liberty limits address and mask slew to 0.04 ns, which no cell
+# meets at ss, so the copy drops that limit and the SDC sets one of its own.
+# Their LEF has no antenna figures, so each input gets a gate area for repair.
+macros: $(MACRO_VIEWS)
+
+$(MACRO_DIR)/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(MACRO_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Synthesis at ss with the functional constraints
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) design.json constraints/func.sdc constraints/common.sdc tools/synth.tcl $(MACRO_VIEWS)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_FLAGS) tools/synth.tcl out=$(SYNTH_DIR) sdc=constraints/func.sdc \
+	  macros=$(MACRO_DIR) phases=$(PHASES) threads=$(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/results.txt
+
+# Equivalence of the netlist with the RTL
+equiv: $(NETLIST)
+	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(THREADS) tools/equiv.sh $(SYNTH_DIR)
+
+# Constraints before layout
+early: $(NETLIST)
+	signoff run signoff/sdl.toml --early $(NETLIST) --out $(SYNTH_DIR)/early -D variant=$(VARIANT)
