@@ -1,7 +1,7 @@
 # crookston-sdl
 
 SHELL   := /bin/bash
-PHASES  ?= 32
+PHASES  ?= 48
 VARIANT ?= base
 
 KIT     := $(PDK_ROOT)/sky130A/libs.ref

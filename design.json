@@ -25,24 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 11.111, "target_ns": 11.111},
-    {"port": "det_clk", "period_ns": 13.888, "target_ns": 13.888}
+    {
+      "port": "core_clk",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "det_clk",
+      "period_ns": 13.888,
+      "target_ns": 13.888
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "det_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "det_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sdl_tb",
-    "files": ["tb/sdl_tb.sv"],
+    "files": [
+      "tb/sdl_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload +gap=176",
+      "+case=reset_det",
+      "+case=reset_core +backpressure=1 +seed=3",
+      "+case=config",
+      "+case=malformed",
+      "+case=edge_x",
+      "+case=edge_y",
+      "+case=spread",
+      "+case=offsets",
+      "+case=yscale_frames",
+      "+case=backpressure +backpressure=1 +seed=5",
+      "+case=random +backpressure=1 +seed=9"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/sdl_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -28,11 +28,18 @@ source [file join [file dirname [info script]] common.sdc]
 set_max_delay $crossing -ignore_clock_latency -from [get_ports {core_rst_n det_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n det_rst_n}]
 
-# Scan inputs
-# The chains are stitched after placement, and until then scan_in reaches
-# nothing.
-if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
-  # With scan_en low no flop loads from a chain input, though the scan flops
-  # keep their SCD checks. Shift mode times these ports.
-  set_false_path -from [get_ports scan_in*]
-}
+# Scan ports
+# scan_en is held low here, so the chains carry no functional data and
+# scan_out is gated to 0. The ports keep the shift budgets, on the core clock.
+set scan_budget 10.0
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max $scan_budget $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_input_delay {*}$det -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$det -min 0.0 [get_ports {scan_in[7]}]
+
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_output_delay {*}$det -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$det -min 0.0 [get_ports {scan_out[7]}]

@@ -93,7 +93,7 @@ det_rst_n low              ``det_tready`` low at once. The decoder, the writer's
                            finishes the line whose pixel pass has begun, then ends
                            the frame. ``arc_out`` is unaffected.
 core_rst_n low             ``lin_tvalid`` and ``arc_out`` low at once; the output frame
-                           is abandoned. ``det_tready`` falls within 3 det_clk cycles
+                           is abandoned. ``det_tready`` falls within 4 det_clk cycles
                            (the reset is synchronized into the detector domain);
                            beats accepted in those cycles are lost.
 either released            ``det_tready`` stays low until both domains have left reset:

@@ -845,7 +845,7 @@ def build(name, phases):
 def main():
     parser = argparse.ArgumentParser(description="Generate the testbench cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--phases", type=int, default=32)
+    parser.add_argument("--phases", type=int, default=48)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--check", action="store_true", help="compare with the files in --out instead of writing")
     args = parser.parse_args()

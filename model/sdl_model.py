@@ -268,7 +268,7 @@ class FrameRecord:
 
 
 class Model:
-    def __init__(self, phases=32):
+    def __init__(self, phases=48):
         if not 16 <= phases <= 48:
             raise ModelError("COEF_PHASES must be 16 to 48")
         self.phases = phases
@@ -485,7 +485,7 @@ def read_words(path):
     return words
 
 
-def run_stimulus(words, phases=32):
+def run_stimulus(words, phases=48):
     """Run a list of .stim words; returns the model with its .exp words."""
     model = Model(phases)
     for word in words:
@@ -509,7 +509,7 @@ def run_stimulus(words, phases=32):
 def main():
     parser = argparse.ArgumentParser(description="Run the reference model on a .stim file.")
     parser.add_argument("stim")
-    parser.add_argument("--phases", type=int, default=32)
+    parser.add_argument("--phases", type=int, default=48)
     parser.add_argument("--compare", metavar="EXP", help="compare with this .exp file instead of printing")
     args = parser.parse_args()
 
