@@ -1,18 +1,22 @@
 #!/bin/sh
-# Proves the synthesized netlist equal to the RTL. Usage: tools/equiv.sh SYNTH_DIR
-# SYNTH_DIR holds sdl_top.v, reference.v(.boxes) and stages/ from tools/synth.tcl.
+# Proves a netlist equal to the RTL. Usage: tools/equiv.sh SYNTH_DIR [NETLIST [WORK]]
+# SYNTH_DIR holds sdl_top.v, reference.v(.boxes) and stages/ from tools/synth.tcl;
+# NETLIST defaults to its sdl_top.v, WORK to SYNTH_DIR/equiv.
 # EQUIV names the checker with its job flag, MACROS the folder of the SRAM
 # Liberty copies; the exit code is the checker's.
 set -eu
 
 synth=$(cd "$1" && pwd -P)
+netlist=$(cd "$(dirname "${2:-$1/sdl_top.v}")" && pwd -P)/$(basename "${2:-$1/sdl_top.v}")
 kit=$PDK_ROOT/sky130A/libs.ref
 
 # The checker takes no path through a link and no input in its own folder
-work=$synth/equiv
+work=${3:-$synth/equiv}
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$synth/sdl_top.v" "$synth/reference.v" "$synth/reference.v.boxes" "$work/in/"
+work=$(cd "$work" && pwd -P)
+cp "$netlist" "$work/in/sdl_top.v"
+cp "$synth/reference.v" "$synth/reference.v.boxes" "$work/in/"
 cp -r "$synth/stages" "$work/in/stages"
 
 libs="'$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib'"
