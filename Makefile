@@ -13,7 +13,7 @@ MACRO_DIR   := build/synth/macros
 MACRO_VIEWS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m)_TT_1p8V_25C.lib $(MACRO_DIR)/$(m).lef)
 NETLIST     := $(SYNTH_DIR)/sdl_top.v
 
-.PHONY: all synth equiv early macros
+.PHONY: all synth equiv equiv-place early macros
 all: synth
 
 include tools/*.mk
@@ -45,6 +45,11 @@ $(NETLIST): $(RTL) design.json constraints/func.sdc constraints/common.sdc tools
 # Equivalence of the netlist with the RTL
 equiv: $(NETLIST)
 	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(THREADS) tools/equiv.sh $(SYNTH_DIR)
+
+# Equivalence of the placed, scan-stitched netlist with the RTL (scan held off)
+equiv-place: $(NETLIST) build/layout/3_6_place.odb
+	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(THREADS) \
+	  tools/equiv.sh $(SYNTH_DIR) build/layout/3_6_place.v build/layout/equiv
 
 # Constraints before layout
 early: $(NETLIST)

@@ -33,6 +33,14 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130_fd_sc_hd cell meets at ss; its tables are flat in slew, and the SDC holds them to its design limit of 0.75 ns"
 
+# Scan ports in functional mode: scan_en is held low there, so they carry
+# nothing, and they keep the shift budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # Clock crossings
 [[crossing]]
 scheme = "synchroniser"

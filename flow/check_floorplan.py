@@ -1,0 +1,571 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the layout settings to the floorplan and scan targets."""
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+import tomllib
+from collections import defaultdict
+
+
+def read_settings(path):
+    script = (
+        f"source {{{path}}}\n"
+        "foreach group {design kit floorplan pins route pdn place scan} {\n"
+        "  foreach key [lsort [array names $group]] {\n"
+        "    puts \"$group\\t$key\\t[set ${group}($key)]\"\n"
+        "  }\n"
+        "}\n"
+    )
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    settings = defaultdict(dict)
+    for line in result.stdout.splitlines():
+        group, key, value = line.split("\t", 2)
+        settings[group][key] = value
+    return settings
+
+
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and len(words) == 2:
+                    name = words[1]
+                    cells[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                elif name and words[0] == "CLASS" and not cells[name]["class"]:
+                    cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[0] == "SIZE":
+                    cells[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                    cells[name]["pins"][pin] = "INOUT"
+                elif name and pin and words[0] == "DIRECTION":
+                    cells[name]["pins"][pin] = words[1]
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return cells
+
+
+def statements(text):
+    for statement in text.split(";"):
+        words = statement.split()
+        if words:
+            yield words
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": defaultdict(float), "rows": []}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site = row.group(1)
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups()[1:])
+        design["rows"].append((site, x, y, count_x * step_x, count_y))
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    for words in statements(section("COMPONENTS")):
+        if words[0] != "-":
+            continue
+        component = {"master": words[2], "placed": None, "orient": None, "halo": None}
+        for i, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                component["placed"] = (int(words[i + 2]), int(words[i + 3]))
+                component["orient"] = words[i + 5]
+            elif word == "HALO":
+                component["halo"] = tuple(int(value) for value in words[i + 1:i + 5])
+        design["components"][words[1]] = component
+    for words in statements(section("PINS")):
+        if words[0] != "-":
+            continue
+        pin = {"net": None, "use": "SIGNAL", "direction": None, "shapes": []}
+        layer = None
+        rect = None
+        for i, word in enumerate(words):
+            if word == "NET":
+                pin["net"] = words[i + 1]
+            elif word == "USE":
+                pin["use"] = words[i + 1]
+            elif word == "DIRECTION":
+                pin["direction"] = words[i + 1]
+            elif word == "LAYER":
+                layer = words[i + 1]
+                rect = [int(words[i + 3]), int(words[i + 4]), int(words[i + 7]), int(words[i + 8])]
+            elif word in ("PLACED", "FIXED") and layer:
+                x, y = int(words[i + 2]), int(words[i + 3])
+                pin["shapes"].append((layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])))
+        design["pins"][words[1]] = pin
+    for words in statements(section("NETS")):
+        if words[0] != "-":
+            continue
+        connections = []
+        layers = set()
+        i = 2
+        while i < len(words) and words[i] == "(":
+            connections.append((words[i + 1], words[i + 2]))
+            i += 4
+        for j, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and j + 1 < len(words):
+                layers.add(words[j + 1])
+        design["nets"][words[1]] = {"connections": connections, "layers": layers}
+    for words in statements(section("SPECIALNETS")):
+        for j, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and j + 5 < len(words) and words[j + 2].isdigit():
+                layer, width = words[j + 1], int(words[j + 2])
+                if width == 0 or words[j + 3:j + 5] != ["+", "SHAPE"] or words[j + 5] not in ("STRIPE", "FOLLOWPIN", "RING"):
+                    continue
+                points = []
+                k = j + 3
+                while k < len(words) and words[k] not in ("NEW",):
+                    if words[k] == "(":
+                        points.append(words[k + 1:k + 3])
+                        k += 4
+                    else:
+                        k += 1
+                length = 0
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    x2 = x1 if x2 == "*" else x2
+                    y2 = y1 if y2 == "*" else y2
+                    length += abs(int(x2) - int(x1)) + abs(int(y2) - int(y1))
+                design["special_layers"][layer] += width * length
+    return design
+
+
+def glob_regex(pattern):
+    return re.compile("^" + re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$")
+
+
+class Check:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failed += 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed", required=True, help="legalized placement")
+    parser.add_argument("--gpl-def", required=True, help="global placement")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/sdl.limits.toml")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    kit = settings["kit"]
+    floorplan = settings["floorplan"]
+    pins = settings["pins"]
+    scan = settings["scan"]
+    with open(args.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    lefs = [kit["tech_lef"], kit["cell_lef"]] + [f"{kit['macro_views']}/{sram}.lef" for sram in kit["srams"].split()]
+    cells = read_lef(lefs)
+    gpl = read_def(args.gpl_def)
+    placed = read_def(args.placed)
+    check = Check()
+    dbu = placed["dbu"]
+
+    def um(value):
+        return value / dbu
+
+    def area_of(component):
+        width, height = cells[component["master"]]["size"]
+        return width * height
+
+    def row_boxes(rows):
+        boxes = []
+        for site, x, y, width, count in rows:
+            site_width, site_height = cells[site]["size"]
+            boxes.append((x, y, x + max(width, round(site_width * dbu)), y + count * round(site_height * dbu)))
+        return boxes
+
+    # Outline
+    rows = row_boxes(placed["rows"])
+    check.item("rows", bool(rows), f"{len(rows)} rows")
+    if not rows:
+        return 1
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    core_width, core_height = um(core[2] - core[0]), um(core[3] - core[1])
+    die = placed["die"]
+    aspect = core_width / core_height
+    target_aspect = float(floorplan["aspect"])
+    check.item("aspect", abs(aspect / target_aspect - 1) <= 0.01 and core_width > core_height,
+               f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1 against {target_aspect}:1, long side east-west")
+    margins = [um(core[0] - die[0]), um(core[1] - die[1]), um(die[2] - core[2]), um(die[3] - core[3])]
+    die_margin = float(floorplan["die_margin"])
+    check.item("die margin", all(abs(m - die_margin) <= 1.0 for m in margins),
+               "west, south, east, north " + ", ".join(f"{m:.2f}" for m in margins) + f" um against {die_margin}")
+
+    # Utilization at global placement
+    gpl_rows = row_boxes(gpl["rows"])
+    gpl_core = (min(r[0] for r in gpl_rows), min(r[1] for r in gpl_rows), max(r[2] for r in gpl_rows), max(r[3] for r in gpl_rows)) if gpl_rows else core
+    used = 0.0
+    for component in gpl["components"].values():
+        master = cells.get(component["master"])
+        if master is None:
+            check.item("cells", False, f"{component['master']} is in no LEF")
+            continue
+        if master["class"].startswith("CORE SPACER") or "decap" in component["master"] or "__fill_" in component["master"]:
+            continue
+        used += area_of(component)
+    core_area = um(gpl_core[2] - gpl_core[0]) * um(gpl_core[3] - gpl_core[1])
+    utilization = 100 * used / core_area
+    target = 100 * float(floorplan["utilization"])
+    check.item("utilization", abs(utilization - target) <= 1.0,
+               f"{utilization:.2f}% at global placement against {target:.0f}% within one point")
+
+    # Macros
+    components = placed["components"]
+    macros = {name: c for name, c in components.items() if cells.get(c["master"], {}).get("class", "").startswith("BLOCK")}
+    south_row = floorplan["south_row"].split()
+    north_pairs = floorplan["north_row"].split()
+    north_row = dict(zip(north_pairs[0::2], north_pairs[1::2]))
+    orientation = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+    halo = float(floorplan["halo"])
+    grid = float(floorplan["sram_grid"])
+    top_offset = float(floorplan["sram_top_offset"])
+    boxes = {}
+    unit_of = {}
+    for unit in south_row + list(north_row):
+        found = [name for name in macros if re.search(rf"(^|[./]){re.escape(unit)}([./]|$)", name.replace("\\", ""))]
+        if len(found) != 1:
+            check.item(f"macro {unit}", False, f"{len(found)} macros match")
+            continue
+        name = found[0]
+        unit_of[name] = unit
+        macro = macros[name]
+        width, height = cells[macro["master"]]["size"]
+        x, y = um(macro["placed"][0]), um(macro["placed"][1])
+        if macro["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[unit] = (x, y, x + width, y + height)
+        north = unit in north_row
+        wanted = orientation[floorplan["north_orient" if north else "south_orient"]]
+        check.item(f"macro {unit} orientation", macro["orient"] == wanted,
+                   f"{macro['orient']} in the {'north' if north else 'south'} row, {wanted} wanted")
+        inset = um(core[3]) - (y + height) if north else y - um(core[1])
+        channel = float(floorplan["outer_channel"])
+        if channel:
+            edge_ok = channel >= halo + 14 and channel <= inset < channel + grid
+            wanted_inset = f"a channel of {channel} um, rows of 14 um or more beyond the halo"
+        else:
+            edge_ok = 0 <= inset < min(halo, grid)
+            wanted_inset = f"flush, inside its {halo} um halo"
+        check.item(f"macro {unit} edge", edge_ok,
+                   f"{inset:.3f} um from the core's {'north' if north else 'south'} edge, {wanted_inset}")
+        top = (y + height - top_offset) % grid
+        top = min(top, grid - top)
+        check.item(f"macro {unit} top edge", top <= 0.25,
+                   f"top at {y + height:.3f} um, {top:.3f} um from {top_offset} above a {grid} um grid line")
+        macro_halo = [um(value) for value in macro["halo"]] if macro["halo"] else []
+        check.item(f"macro {unit} halo", len(macro_halo) == 4 and min(macro_halo) >= halo,
+                   f"halo {macro_halo or 'none'} against {halo} um")
+    unplaced = [name for name in macros if name not in unit_of]
+    check.item("macros", not unplaced, f"{len(macros)} macros, {len(unplaced)} outside the rows {unplaced[:3]}")
+    gap = float(floorplan["macro_gap"])
+    for row_name, units in (("south", south_row), ("north", list(north_row))):
+        placed_units = sorted((boxes[u] for u in units if u in boxes), key=lambda box: box[0])
+        gaps = [b[0] - a[2] for a, b in zip(placed_units, placed_units[1:])]
+        check.item(f"{row_name} row gaps", all(gap <= g for g in gaps) and (row_name != "south" or all(g < gap + 0.5 for g in gaps)),
+                   ", ".join(f"{g:.2f}" for g in gaps) + f" um against {gap}")
+    for unit, below in north_row.items():
+        if unit in boxes and below in boxes:
+            check.item(f"macro {unit} column", abs(boxes[unit][0] - boxes[below][0]) < 0.5,
+                       f"west edge {boxes[unit][0]:.2f} um over {below} at {boxes[below][0]:.2f} um")
+
+    # Keep-outs: no cell inside a macro's halo
+    inside = []
+    for name, component in components.items():
+        if name in macros or component["placed"] is None:
+            continue
+        width, height = cells[component["master"]]["size"]
+        x, y = um(component["placed"][0]), um(component["placed"][1])
+        for unit, (lx, ly, ux, uy) in boxes.items():
+            if x < ux + halo and x + width > lx - halo and y < uy + halo and y + height > ly - halo:
+                inside.append(name)
+    check.item("keep-outs", not inside, f"{len(inside)} cells inside a macro halo {inside[:3]}")
+
+    # Pins by edge
+    signal_pins = {name: pin for name, pin in placed["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    north_low = min((boxes[u][1] for u in north_row if u in boxes), default=um(core[3]))
+    band_low = max((boxes[u][3] for u in south_row if u in boxes), default=um(core[1])) + halo
+    band_high = north_low - halo
+    groups = [
+        ("west_north", "left", [pins["west_layer"]], (north_low, um(die[3]))),
+        ("west_middle", "left", [pins["west_layer"]], (band_low, band_high)),
+        ("east_north", "right", [pins["east_layer"]], (north_low, um(die[3]))),
+        ("east_middle", "right", [pins["east_layer"]], (band_low, band_high)),
+        ("south_west", "bottom", pins["south_layers"].split(), None),
+        ("south_centre", "bottom", pins["south_layers"].split(), None),
+    ]
+    chain_patterns = [f"{scan['input']}[{c}]" for c in pins["south_chains"].split()]
+    chain_patterns += [f"{scan['output']}[{c}]" for c in pins["south_chains"].split()]
+    wanted_edge = {}
+    for group, edge, layers, span in groups:
+        for pattern in pins[group].split():
+            regex = glob_regex(pattern)
+            for name in signal_pins:
+                if regex.match(name):
+                    wanted_edge[name] = (edge, layers, span)
+    for name in chain_patterns:
+        wanted_edge[name] = ("bottom", pins["south_layers"].split(), None)
+    wrong = []
+    for name, pin in signal_pins.items():
+        if not pin["shapes"]:
+            wrong.append(f"{name} unplaced")
+            continue
+        layer, (lx, ly, ux, uy) = pin["shapes"][0]
+        edges = []
+        if lx <= die[0]:
+            edges.append("left")
+        if ux >= die[2]:
+            edges.append("right")
+        if ly <= die[1]:
+            edges.append("bottom")
+        if uy >= die[3]:
+            edges.append("top")
+        if name not in wanted_edge:
+            wrong.append(f"{name} has no edge in the settings")
+            continue
+        edge, layers, span = wanted_edge[name]
+        middle = um(ly + uy) / 2
+        if edges != [edge] or layer not in layers or (span and not span[0] <= middle <= span[1]):
+            wrong.append(f"{name} on {edges} {layer} at y {middle:.1f}")
+    check.item("pin sides", not wrong, f"{len(signal_pins)} signal pins, {len(wrong)} misplaced {wrong[:4]}")
+    on_top = [name for name, pin in placed["pins"].items() for _, shape in pin["shapes"] if shape[3] >= die[3]]
+    check.item("north edge", not on_top, f"{len(on_top)} pins on the north edge {on_top[:3]}")
+
+    # Routing layers
+    top_layer = limits["routing"]["top_layer"]
+    top_supply = limits["routing"]["top_supply_layer"]
+    layer_number = lambda layer: int(re.sub(r"\D", "", layer) or 0) if layer.startswith("met") else 0
+    signal_top = settings["route"]["signal_layers"].split("-")[-1]
+    check.item("signal layers", layer_number(signal_top) <= layer_number(top_layer),
+               f"settings route signals up to {signal_top}, the limit is {top_layer}")
+    high = sorted({layer for pin in signal_pins.values() for layer, _ in pin["shapes"] if layer_number(layer) > layer_number(top_layer)}
+                  | {layer for net in placed["nets"].values() for layer in net["layers"] if layer_number(layer) > layer_number(top_layer)})
+    check.item("signal wires", not high, f"signal pins and wires above {top_layer}: {high or 'none'}")
+    supply_layers = sorted(placed["special_layers"])
+    check.item("grid layers", set(supply_layers) <= {"met1", "met4", top_supply} and top_supply in supply_layers,
+               f"supply wires on {supply_layers}")
+    met5_share = placed["special_layers"].get(top_supply, 0) / ((die[2] - die[0]) * (die[3] - die[1]))
+    check.item("met5 share", 0 < met5_share <= 0.2, f"{top_supply} straps cover {100 * met5_share:.1f}% of the die")
+
+    # Scan chains
+    loads = defaultdict(list)
+    driver = {}
+    pin_nets = {}
+    net_of = {}
+    for net_name, net in placed["nets"].items():
+        for inst, pin in net["connections"]:
+            if inst == "PIN":
+                pin_nets[pin] = net_name
+                if placed["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver[net_name] = ("PIN", pin)
+                continue
+            net_of[(inst, pin)] = net_name
+            master = components.get(inst, {}).get("master")
+            direction = cells.get(master, {}).get("pins", {}).get(pin)
+            if direction == "OUTPUT":
+                driver[net_name] = (inst, pin)
+            else:
+                loads[net_name].append((inst, pin))
+
+    def pins_of(inst):
+        return cells[components[inst]["master"]]["pins"]
+
+    def is_buffer(inst):
+        signal = {p: d for p, d in pins_of(inst).items() if p not in ("VPWR", "VGND", "VPB", "VNB")}
+        return sorted(signal) in (["A", "X"], ["A", "Y"])
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(100):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == "PIN":
+                return pin
+            if "GCLK" in pins_of(source):
+                net = net_of.get((source, "CLK"))
+            elif is_buffer(source):
+                net = net_of.get((source, "A"))
+            else:
+                return None
+        return None
+
+    def is_sync_first(inst):
+        net = net_of.get((inst, "D"))
+        while net is not None and net in driver:
+            source, pin = driver[net]
+            if source == "PIN":
+                return False
+            if "SCD" in pins_of(source):
+                return clock_of(source) != clock_of(inst)
+            if "HI" in pins_of(source) or "LO" in pins_of(source):
+                break
+            if not is_buffer(source):
+                return False
+            net = net_of.get((source, "A"))
+        return any((inst, pin) in net_of for pin in ("RESET_B", "SET_B"))
+
+    scan_flops = {name for name, c in components.items() if "SCD" in cells.get(c["master"], {}).get("pins", {})}
+    plain_flops = [name for name, c in components.items() if re.search(r"__e?df", c["master"])]
+    check.item("scan flops", bool(scan_flops) and not plain_flops,
+               f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan {plain_flops[:3]}")
+    chains = {}
+    for chain in [int(c) for c in scan["core_chains"].split()] + [int(scan["det_chain"])]:
+        net = pin_nets.get(f"{scan['input']}[{chain}]")
+        end = f"{scan['output']}[{chain}]"
+        order = []
+        fault = None
+        while fault is None:
+            found = []
+            stack = [net]
+            seen = set()
+            while stack:
+                current = stack.pop()
+                if current is None or current in seen:
+                    continue
+                seen.add(current)
+                if pin_nets.get(end) == current:
+                    found.append(None)
+                for inst, pin in loads[current]:
+                    if pin == "SCD":
+                        found.append(inst)
+                    elif is_buffer(inst):
+                        stack.append(net_of.get((inst, "X")) or net_of.get((inst, "Y")))
+                    elif components[inst]["master"] == scan["output_gate"] and pin == "A":
+                        stack.append(net_of.get((inst, "X")))
+            after = order[-1] if order else "the input"
+            if len(found) != 1:
+                fault = f"{len(found)} scan loads after {after}"
+            elif found[0] is None:
+                break
+            elif found[0] in order:
+                fault = f"loops back after {after}"
+            else:
+                order.append(found[0])
+                net = net_of.get((found[0], "Q")) or net_of.get((found[0], "Q_N"))
+        if fault:
+            check.item(f"scan chain {chain}", False, fault)
+            continue
+        chains[chain] = order
+        clocks = defaultdict(int)
+        for inst in order:
+            clocks[clock_of(inst)] += 1
+        wanted_clock = scan["det_clock"] if chain == int(scan["det_chain"]) else scan["core_clock"]
+        ends_on_sync = is_sync_first(order[-1]) if order else False
+        check.item(f"scan chain {chain}", list(clocks) == [wanted_clock] and not ends_on_sync,
+                   f"{len(order)} registers on {dict(clocks)}, ends at {order[-1] if order else '-'}"
+                   + (" (a synchronizer's first stage)" if ends_on_sync else ""))
+    in_chains = [inst for order in chains.values() for inst in order]
+    missing = scan_flops - set(in_chains)
+    check.item("scan coverage", not missing and len(in_chains) == len(set(in_chains)),
+               f"{len(set(in_chains))} of {len(scan_flops)} scan flops in chains, {len(in_chains) - len(set(in_chains))} twice")
+    core_lengths = [len(chains[int(c)]) for c in scan["core_chains"].split() if int(c) in chains]
+    if core_lengths:
+        spread = (max(core_lengths) - min(core_lengths)) / min(core_lengths) if min(core_lengths) else math.inf
+        check.item("scan balance", spread <= float(scan["balance"]) and len(core_lengths) == len(scan["core_chains"].split()),
+                   f"core chains of {min(core_lengths)} to {max(core_lengths)} registers, {100 * spread:.1f}% apart")
+
+    # Scan enable behind a buffer tree
+    enable_net = pin_nets.get(scan["enable"])
+    fanouts = []
+    pending = [enable_net] if enable_net else []
+    while pending:
+        net = pending.pop()
+        fanouts.append(len(loads[net]))
+        for inst, pin in loads[net]:
+            if is_buffer(inst):
+                pending.append(net_of.get((inst, "X")) or net_of.get((inst, "Y")))
+    largest = max(fanouts, default=0)
+    enable_nets = set()
+    pending = [enable_net] if enable_net else []
+    while pending:
+        net = pending.pop()
+        enable_nets.add(net)
+        pending += [net_of.get((inst, "X")) or net_of.get((inst, "Y")) for inst, pin in loads[net] if is_buffer(inst)]
+    ungated = []
+    for chain in [int(c) for c in scan["core_chains"].split()] + [int(scan["det_chain"])]:
+        port_net = pin_nets.get(f"{scan['output']}[{chain}]")
+        source = driver.get(port_net, (None, None))[0]
+        if source is None or source == "PIN" or components[source]["master"] != scan["output_gate"] \
+                or net_of.get((source, "B")) not in enable_nets:
+            ungated.append(chain)
+    check.item("scan outputs gated", not ungated,
+               f"{8 - len(ungated)} of 8 scan outputs behind an AND with {scan['enable']}, not: {ungated}")
+    check.item("scan enable tree", enable_net is not None and largest <= int(scan["enable_fanout"]),
+               f"{len(fanouts)} nets, largest fanout {largest} against {scan['enable_fanout']}")
+
+    # Archive stages beside their pins
+    place = settings["place"]
+    reach = float(place["archive_reach"])
+
+    def centre(inst):
+        component = components[inst]
+        width, height = cells[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return um(component["placed"][0]) + width / 2, um(component["placed"][1]) + height / 2
+
+    for port, pin_name in ((place["archive_input"], "D"), (place["archive_output"], "Q")):
+        distances = []
+        for name, pin in signal_pins.items():
+            if not name.startswith(port + "["):
+                continue
+            net = pin_nets.get(name)
+            register = None
+            for _ in range(20):
+                if net is None:
+                    break
+                if pin_name == "D":
+                    registers = [inst for inst, p in loads[net] if p == "D" and inst in scan_flops]
+                    onward = [inst for inst, p in loads[net] if is_buffer(inst)]
+                    if registers or len(onward) != 1:
+                        register = registers[0] if len(registers) == 1 else None
+                        break
+                    net = net_of.get((onward[0], "X")) or net_of.get((onward[0], "Y"))
+                else:
+                    source, source_pin = driver.get(net, (None, None))
+                    if source in scan_flops and source_pin == "Q":
+                        register = source
+                        break
+                    if source is None or source == "PIN" or not is_buffer(source):
+                        break
+                    net = net_of.get((source, "A"))
+            if register is None:
+                distances.append((math.inf, name))
+                continue
+            _, (lx, ly, ux, uy) = pin["shapes"][0]
+            x, y = centre(register)
+            distances.append((abs(x - um(lx + ux) / 2) + abs(y - um(ly + uy) / 2), name))
+        worst = max(distances, default=(math.inf, "no pins"))
+        check.item(f"{port} stage", bool(distances) and worst[0] <= reach,
+                   f"{len(distances)} registers, the farthest {worst[0]:.1f} um from its pin ({worst[1]}) against {reach} um")
+
+    print(f"{'FAIL' if check.failed else 'PASS'}: {check.failed} of the floorplan and scan items failed")
+    return 1 if check.failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL: the check could not run: {type(error).__name__}: {error}")
+        sys.exit(2)

@@ -1,0 +1,101 @@
+# Layout settings for sdl_top, by stage of the flow
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design
+set design(top) sdl_top
+set design(netlist) [setting_from_env LAYOUT_NETLIST build/synth/sdl_top.v]
+set design(sdc) [setting_from_env LAYOUT_SDC constraints/func.sdc]
+set design(out) [setting_from_env LAYOUT_DIR build/layout]
+
+# Kit
+set kit(platform) $::env(FLOW_HOME)/platforms/sky130hd
+set kit(tech_lef) $kit(platform)/lef/sky130_fd_sc_hd.tlef
+set kit(cell_lef) $kit(platform)/lef/sky130_fd_sc_hd_merged.lef
+set kit(tracks) $kit(platform)/make_tracks.tcl
+set kit(rc) $kit(platform)/setRC.tcl
+set kit(cell_lib_dir) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set kit(macro_views) [setting_from_env LAYOUT_MACRO_VIEWS build/synth/macros]
+set kit(srams) {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set kit(corners) {slow ss_100C_1v60 fast ff_n40C_1v95}
+set kit(site) unithd
+set kit(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
+set kit(dont_use) {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# Floorplan
+set floorplan(utilization) 0.44
+set floorplan(aspect) 2.2
+# Core width and height in um once the outline is frozen; empty derives
+# them from the netlist
+set floorplan(core_size) {}
+set floorplan(die_margin) 10
+set floorplan(macro_gap) 60
+set floorplan(halo) 10
+# Macros stand this far inside the core edge (0 is flush). The outer channel
+# holds the port-1 capture registers, since the read data pins on the outer
+# edge drive 0.03 pF at most; its rows must be 14 um deep beyond the halo,
+# or they get no taps.
+set floorplan(outer_channel) 40
+set floorplan(sram_grid) 6.9
+set floorplan(sram_top_offset) 1.5
+set floorplan(south_row) {u_grid_odd u_hyst u_lb_bank0 u_lb_bank1}
+set floorplan(south_orient) MX
+# north macro, then the south macro in the same column
+set floorplan(north_row) {u_grid_even u_grid_odd u_lb_bank2 u_lb_bank0 u_lb_bank3 u_lb_bank1}
+set floorplan(north_orient) R0
+set floorplan(tap_distance) 14
+
+# Pins
+set pins(west_layer) met3
+set pins(east_layer) met3
+set pins(south_layers) {met2 met4}
+set pins(west_north) {arc_in*}
+set pins(west_middle) {det_t*}
+set pins(east_north) {arc_out*}
+set pins(east_middle) {lin_t*}
+set pins(south_west) {det_clk det_rst_n scan_in[7] scan_out[7]}
+set pins(south_centre) {core_clk core_rst_n scan_en test_mode}
+set pins(south_chains) {0 1 2 3 4 5 6}
+set pins(corner_keepout) 20
+# buses whose bits keep their order along the edge, so that a bit enters
+# and leaves at the same height
+set pins(ordered) {arc_in arc_out}
+
+# Routing
+set route(signal_layers) met1-met4
+set route(clock_layers) met3-met4
+
+# Power grid
+set pdn(power_net) VPWR
+set pdn(ground_net) VGND
+set pdn(rail_width) 0.48
+set pdn(met4_width) 1.6
+set pdn(met4_pitch) 54.28
+set pdn(met5_width) 3.2
+set pdn(met5_pitch) 40.8
+set pdn(macro_halo) 2.0
+
+# Placement
+set place(density) 0.60
+set place(seed) 1
+set place(archive_input) arc_in
+set place(archive_output) arc_out
+set place(archive_reach) 150
+
+# Scan
+set scan(enable) scan_en
+set scan(input) scan_in
+set scan(output) scan_out
+set scan(core_clock) core_clk
+set scan(core_chains) {0 1 2 3 4 5 6}
+set scan(det_clock) det_clk
+set scan(det_chain) 7
+set scan(balance) 0.05
+set scan(band) 40
+set scan(output_gate) sky130_fd_sc_hd__and2_2
+set scan(enable_fanout) 64
