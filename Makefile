@@ -13,7 +13,7 @@ MACRO_DIR   := build/synth/macros
 MACRO_VIEWS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m)_TT_1p8V_25C.lib $(MACRO_DIR)/$(m).lef)
 NETLIST     := $(SYNTH_DIR)/sdl_top.v
 
-.PHONY: all synth equiv equiv-place early macros
+.PHONY: all synth equiv equiv-place early macros ci
 all: synth
 
 include tools/*.mk
@@ -54,3 +54,7 @@ equiv-place: $(NETLIST) build/layout/3_6_place.odb
 # Constraints before layout
 early: $(NETLIST)
 	signoff run signoff/sdl.toml --early $(NETLIST) --out $(SYNTH_DIR)/early -D variant=$(VARIANT)
+
+# Integration checks, as CI runs them
+ci:
+	scripts/ci.sh

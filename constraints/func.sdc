@@ -30,8 +30,9 @@ set_false_path -hold -from [get_ports {core_rst_n det_rst_n}]
 
 # Scan ports
 # scan_en is held low here, so the chains carry no functional data and
-# scan_out is gated to 0. The ports keep the shift budgets, on the core clock.
-set scan_budget 10.0
+# scan_out is gated to 0. The scan flops still check SCD against their
+# clock, so the ports get half a core period in this mode.
+set scan_budget 5.0
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in

@@ -99,3 +99,41 @@ set scan(balance) 0.05
 set scan(band) 40
 set scan(output_gate) sky130_fd_sc_hd__and2_2
 set scan(enable_fanout) 64
+
+# Clock tree, routing and finishing stages
+set design(route_dir) [setting_from_env ROUTE_DIR build/route]
+
+# Clock tree
+set cts(buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(max_skew) 0.15
+set cts(max_slew) 0.3
+# Small leaf clusters keep the leaves' delay down, which shortens the
+# insertion by about a nanosecond at ss against clusters of 64
+set cts(leaf_size) 16
+
+# Timing repair after the tree
+set repair(setup_margin) 0.1
+set repair(hold_margin) 0.1
+
+# Global routing
+# Every overflow sits in the north channel, where the archive bus and the
+# port-1 read data of the north macros run east-west on met1 and met3; the
+# rest of the die uses an eighth of its tracks. So the horizontal layers
+# keep almost all their capacity, and the vertical ones the usual fifth.
+set route(adjustments) {met1 0.05 met2 0.2 met3 0.0 met4 0.2}
+set route(congestion_iterations) 100
+# Detailed routing goes ahead only from a global route within this much of
+# setup at ss
+set route(setup_miss_limit) -0.1
+
+# Antennas
+set antenna(diode) sky130_fd_sc_hd__diode_2
+set antenna(ratio_margin) 30
+
+# Filling
+set fill(cells) {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}

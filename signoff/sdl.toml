@@ -34,12 +34,12 @@ name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130_fd_sc_hd cell meets at ss; its tables are flat in slew, and the SDC holds them to its design limit of 0.75 ns"
 
 # Scan ports in functional mode: scan_en is held low there, so they carry
-# nothing, and they keep the shift budgets
+# nothing; the scan flops still check SCD, so the ports take half a period
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # Clock crossings
 [[crossing]]

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Integration checks, each a step that passes or fails on its own
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 15 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# Generated cases are those of the committed model
+step cases python3 model/gen_cases.py --check
+
+# Function: lock, bench, coverage and mutants
+step function signoff run signoff/sdl.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# Synthesis, then the layout through placement
+step synth make synth
+step equiv make equiv
+step place make place
+step floorplan make check-floorplan
+step floorplan-rejects make check-floorplan-bad
+step equiv-place make equiv-place
+step early-place make early-place
+
+echo
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+  exit 1
+fi
