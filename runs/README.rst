@@ -19,3 +19,61 @@ that decided something has a record beside this file.
      - DRC
      - area (um2)
      - record
+   * - ``synth-32-trial``
+     - (working tree)
+     - synthesis, 16/32/48 phases
+     - -1.05 (estimate)
+     -
+     -
+     -
+     -
+     - 2,186,335
+     - ``trial_synthesis.rst``
+   * - ``place-32-flush``
+     - (working tree)
+     - placement
+     - +0.22 (slack)
+     - 0
+     - +0.005
+     - 1,381 tracks over 115%
+     -
+     -
+     - ``place_channels.rst``
+   * - ``place-32-40um``
+     - (working tree)
+     - placement
+     - +0.62 (slack)
+     - 0
+     - +0.006
+     - 298 tracks over 115%
+     -
+     -
+     - ``place_channels.rst``
+   * - ``synth-48``
+     - ``a0039f3``
+     - synthesis, 48 phases
+     - -0.95 (estimate)
+     - -7.32
+     -
+     -
+     -
+     - 2,204,014
+     - ``trial_synthesis.rst``
+   * - ``place-48``
+     - ``a0039f3``
+     - placement, early sign-off
+     - +0.70 (slack)
+     - 0
+     - +0.005
+     - trial route routable
+     -
+     - 2,284,601
+     - this table
+
+Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
+or the placed cell area (386,657 um2 with taps and repair buffers) plus the
+SRAMs at placement. ``place-48`` is the design's current placement: 44.86%
+utilization at global placement, 44.92% legalized, a 3,375 x 1,534 um core.
+Its one setup miss before the scan ports got their functional budget was an
+SCD check from ``scan_in`` at 10 ns, now 5 ns (+0.70 ns after). The early
+sign-off on its DEF passes lock, sdc, constrained, exceptions and taps.
