@@ -372,8 +372,9 @@ core cycles spent inside output lines (first beat to last beat of each line).
 The same stream and gap serve both revisions.
 
 Line turnaround. Between two output lines the coordinate generator spends the
-scan pass (at most 33 points) and its pipeline (about 30 cycles) before the
-next line's first pixel issues: about 64 core cycles.
+scan pass (at most 33 points) and its pipeline before the next line's first
+record: S + 14 cycles for S scan points, 46 at W = 1,024. With the gather's
+decode and issue registers we take 64 core cycles as the bound.
 
 Minimum line flyback gap. In a band where the y scale is 0.9 the output must
 send 1/0.9 lines per source row. At the base's locked rate of 0.80 pixel per
@@ -462,9 +463,15 @@ once from the first scan-inserted netlist::
     width     = 2.2 x height
 
 The macro area is six 683.1 x 416.54 um macros and one 479.78 x 397.5 um
-macro. With about 0.40 mm2 of cells this is a core of about 5.3 mm2, 3,400 x
-1,550 um, and the die adds a 10 um margin. The figure at global placement must
-be 44% within one point.
+macro. The scan netlist at 48 phases gives a core of 5.178 mm2, 3,375.02 x
+1,534.08 um, and the die adds a 10 um margin (3,395.26 x 1,555.84 um). The
+figure at global placement must be 44% within one point; the first
+placement reads 44.86%.
+
+Each macro row stands 40 um inside the core edge. The outer channel holds the
+port-1 capture registers beside the macros' ``dout1`` pins, whose load limit
+of 0.03 pF the flush placement broke on 192 pins. The middle band is then
+1,534 - 2 x (40 + 416.54) = 621 um high.
 
 .. code-block:: text
 
