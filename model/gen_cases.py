@@ -128,6 +128,21 @@ def random_coefficients(rng, phases):
     return table
 
 
+def steep_coefficients(rng, phases):
+    """Unity-gain phases whose two leading taps are both at or below -33.
+
+    Their top radix-4 Booth digits are then both negative.
+    """
+    table = []
+    for _ in range(phases):
+        first = rng.randint(-95, -33)
+        second = rng.randint(max(-95, -190 - first), -33)
+        rest = 64 - first - second
+        third = rng.randint(rest - 127, 127)
+        table += [first, second, third, rest - third]
+    return table
+
+
 def mild_grid(shift=0.0):
     return make_grid(lambda i, j: (round(400 * math.sin(0.7 * i + 0.5 * j + shift)) + 64 * j,
                                    round(120 * math.sin(0.5 * i + 0.3 * j + shift)) + 200 * j))
@@ -243,6 +258,7 @@ class Script:
         self.since_pixel = None
         self.row_open = False
         self.last_record = None
+        self.beyond_limits = set()
 
     def idle(self, cycles):
         self.idle_pending += max(0, cycles)
@@ -343,6 +359,10 @@ class Script:
         self.quiet = True
         self.last_record = None
 
+    def allow_beyond_limits(self):
+        """The next input frame may use a table outside the limits, whose output is still defined."""
+        self.beyond_limits.add(self.model.frame_count)
+
     def end(self):
         self.idle_pending = 0
         self._command(CMD_END)
@@ -433,9 +453,12 @@ def case_backpressure(script, rng):
     load_tables(script, grid, settling_profile(3.0, 40, 128), default_coefficients(script.phases),
                 grid_nodes_for(width, height))
     script.send(frame_beats(width, height))
-    for _ in range(3):
+
+    # The later frames follow with no gap, while the bench stalls the output at each frame's end
+    for index in range(3):
         amplitudes = amplitude_series(rng, height)
-        script.frame(make_rows(rng, width, height), 64, lambda r: amplitude_beats(amplitudes[r]), gap=200)
+        script.frame(make_rows(rng, width, height), 64, lambda r: amplitude_beats(amplitudes[r]),
+                     gap=0 if index else 200)
     script.end()
 
 
@@ -607,6 +630,23 @@ def case_malformed(script, rng):
     amplitudes = amplitude_series(rng, height)
     script.send(amplitude_beats(amplitudes[0]))
     script.frame(rows, 40, lambda r: amplitude_beats(amplitudes[r]) if r else [])
+
+    # Frame 5 beyond the table limits, 50 wide. Node column 1 sits 12 rows
+    # above columns 0 and 2, so only the scan point at x = 32 finds lo and
+    # the pixels near x = 0 come from the clamped row lo + 7. Rows that
+    # reach the width without tlast end in a half-filled word.
+    width, height = 50, 24
+    script.idle(1500)
+    script.send(grid_beats(make_grid(lambda i, j: (0, -3072 if i == 1 else 0)),
+                           grid_nodes_for(width, height)))
+    script.send(frame_beats(width, height))
+    script.allow_beyond_limits()
+    rows = make_rows(rng, width + 10, height)
+    amplitudes = amplitude_series(rng, height)
+    for r, pixels in enumerate(rows):
+        script.idle(40)
+        script.send(amplitude_beats(amplitudes[r]))
+        script.row(pixels if r in (3, 9) else pixels[:width], first=(r == 0))
     script.end()
 
 
@@ -627,33 +667,51 @@ def reset_case(script, rng, domain):
     script.frame(make_rows(rng, width, height), 100, amplitudes_for(height))
     rows = make_rows(rng, width, height)
     script.frame(rows[:14], 100, amplitudes_for(14), gap=3000)
+
+    # A coefficient packet inside the frame is discarded whole. Its header
+    # is still among the FIFO's last 16 words when the reset comes, and no
+    # word may come out of the FIFO again after it.
+    stray = [0x10, 0x21, 0x32, 0x07, 0x7F, 0x80, 0x5A, 0xC3]
     script.idle(100)
+    script.send(packet_beats(KIND_COEF, stray, last=False))
     script.send(amplitude_beats(91))
-    script.row(rows[14][:20], last=False)
+    script.row(rows[14][:3], last=False)
     script.reset(domain, 24 if domain == "det" else 30)
 
     # The source finishes its row, which must be dropped
-    script.row(rows[14][20:])
+    script.row(rows[14][3:])
     script.idle(200)
     script.send(frame_beats(width, height))
     script.frame(make_rows(rng, width, height), 100, amplitudes_for(height), gap=100)
 
-    # A table packet cut by the reset; the source sends the rest of it
+    # A table packet cut by the reset; the source sends the rest of it. The
+    # core reset comes while the header is still among the FIFO's last 16
+    # words, behind stray packet bytes rather than pixels, and the rest
+    # carries another profile. A word of the cut packet that the FIFO gives
+    # out again after the reset would then reopen it and change the table.
     script.wait_output()
     if domain == "det":
         beats = grid_beats(grid, nodes)
+        rest = beats
+        cut = 150
     else:
+        script.send([(0xA5 ^ 7 * k, PAYLOAD, 0) for k in range(16)])
         beats = hyst_beats(profile)
-    cut = 150 if domain == "det" else 200
+        rest = hyst_beats(settling_profile(-2.5, 25, 80))
+        cut = 9
     script.send(beats[:cut])
     script.reset(domain, 30 if domain == "det" else 24)
-    script.send(beats[cut:])
+    script.send(rest[cut:])
 
     # After a core reset the frame is 1,024 x 1,024 until a packet says otherwise
     if domain == "core":
         script.idle(100)
         script.frame(make_rows(rng, MAX_SIZE, 6), 176, amplitudes_for(6), gap=100)
         script.idle(6000)
+
+        # A third core reset, again behind a discarded coefficient packet
+        script.send(packet_beats(KIND_COEF, stray, last=False))
+        script.reset(domain, 27)
 
     script.idle(100)
     script.send(frame_beats(48, 20))
@@ -709,7 +767,9 @@ def case_random(script, rng):
             beats += grid_beats(grid, nodes)
         if index and rng.random() < 0.3:
             beats += hyst_beats(random_profile())
-        if index and rng.random() < 0.3:
+        if index == 2:
+            beats += coef_beats(steep_coefficients(rng, phases))
+        elif index and rng.random() < 0.3:
             choice = default_coefficients(phases) if rng.random() < 0.5 else random_coefficients(rng, phases)
             beats += coef_beats(choice)
         if rng.random() < 0.2:
@@ -832,7 +892,8 @@ def check_case(script, stim_words, exp_words):
     if stim_words[-1] != CMD_END << 28:
         raise CaseError("the stimulus must end with the end command")
     for record in script.model.records:
-        check_limits(record.grid, record.width, record.height, record.lines)
+        if record.number not in script.beyond_limits:
+            check_limits(record.grid, record.width, record.height, record.lines)
 
 
 def build(name, phases):
