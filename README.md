@@ -34,7 +34,7 @@ rests on the macros' typical-only Liberty and is an estimate.
 | equivalence | placed netlist equal to RTL | proved | `place-48` |
 | function | every testbench run passes | 12 of 12 | sign-off `bench` |
 | coverage | 90% lines and branches | passes | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (open), 18 of 20 in control | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control | sign-off `mutants` |
 | static IR drop | 3% per rail | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
 | sustained rate, ECO | >= 0.85 pixel per cycle | ECO not started | |
