@@ -188,6 +188,11 @@ module out_stage (
   end
 
   assign lin_tvalid = write_ptr != read_ptr;
-  assign {lin_tuser, lin_tlast, lin_tdata} = entry[read_ptr[3:0]];
+  assign lin_tdata = entry[read_ptr[3:0]][7:0];
+
+  // The FIFO entries have no reset, so the flags are gated by valid to keep
+  // them defined while the FIFO is still empty after reset
+  assign lin_tlast = entry[read_ptr[3:0]][8] & lin_tvalid;
+  assign lin_tuser = entry[read_ptr[3:0]][9] & lin_tvalid;
 
 endmodule

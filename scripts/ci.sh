@@ -39,6 +39,14 @@ step floorplan-rejects make check-floorplan-bad
 step equiv-place make equiv-place
 step early-place make early-place
 
+# Own checks on the placed netlist and the RTL, each beside its bad input
+step scan-shift make scan-shift
+step scan-shift-rejects make scan-shift-bad
+step xcheck make xcheck
+step xcheck-rejects make xcheck-bad
+step archive make check-archive
+step archive-rejects make check-archive-bad
+
 echo
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
