@@ -50,3 +50,70 @@ check-floorplan-bad:
 	else \
 	  echo "check-floorplan-bad: the check ended with $$status, not 1"; false; \
 	fi
+
+# Clock tree, routing and finishing, from a copy of the placed design
+
+ROUTE_DIR ?= build/route
+ROUTE_THREADS ?= 4
+PYTHON_EXE ?= python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+
+ROUTE_ENV = $(LAYOUT_ENV) ROUTE_DIR=$(ROUTE_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl
+ROUTE_RUN = $(ROUTE_ENV) $(PNR) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR_FLAGS))
+ROUTE_COMMON = $(LAYOUT_COMMON) flow/settings_route.tcl flow/report_stage.tcl
+
+.PHONY: cts global-route route final gds route-picture check-clocks check-clocks-bad
+
+cts: $(ROUTE_DIR)/4_2_repair.odb
+global-route: $(ROUTE_DIR)/5_2_grt_repair.odb
+route: $(ROUTE_DIR)/5_3_route.odb
+final: $(ROUTE_DIR)/6_final.odb
+gds: $(ROUTE_DIR)/6_final.gds
+route-picture: $(ROUTE_DIR)/route.png
+
+$(ROUTE_DIR)/3_6_place.odb: $(LAYOUT_DIR)/3_6_place.odb
+	mkdir -p $(ROUTE_DIR)/logs $(ROUTE_DIR)/reports
+	cp $< $@
+
+$(ROUTE_DIR)/4_2_repair.odb: flow/cts.tcl tools/layout_hooks.tcl $(ROUTE_COMMON) $(LAYOUT_SDC) $(ROUTE_DIR)/3_6_place.odb
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/4_cts.log flow/cts.tcl
+
+$(ROUTE_DIR)/5_2_grt_repair.odb: flow/global_route.tcl $(ROUTE_DIR)/4_2_repair.odb
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_global_route.log flow/global_route.tcl
+
+$(ROUTE_DIR)/5_3_route.odb: flow/route.tcl $(ROUTE_DIR)/5_2_grt_repair.odb
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log flow/route.tcl
+
+$(ROUTE_DIR)/6_final.odb: flow/finish.tcl $(ROUTE_DIR)/5_3_route.odb
+	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/6_finish.log flow/finish.tcl
+
+$(ROUTE_DIR)/6_final.gds: flow/gds.py $(ROUTE_DIR)/6_final.odb
+	$(PYTHON_EXE) flow/gds.py --def $(ROUTE_DIR)/6_final.def --top sdl_top --out $@ \
+	  --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	    $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lef) \
+	  --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(SRAM_GDS_DIR)/$(m).gds)
+
+$(ROUTE_DIR)/route.png: flow/picture.tcl $(ROUTE_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_DEF=$(ROUTE_DIR)/6_final.def LAYOUT_PICTURE=$(ROUTE_DIR)/route_full.png \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1 \
+	  || (tail -20 $(ROUTE_DIR)/logs/picture.log; false)
+	$(CONVERT) $(ROUTE_DIR)/route_full.png -resize 1000x -colors 64 $@
+
+# Clock targets on the final design; CLOCK_INSERTION_MAX, CLOCK_SKEW_MAX and
+# CLOCK_SRAM_OFFSET_MAX tighten them, CLOCK_CHECK_DB names another stage
+CLOCK_CHECK_DB ?= $(ROUTE_DIR)/6_final.odb
+check-clocks: $(CLOCK_CHECK_DB)
+	CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/check_clocks.log flow/check_clocks.tcl
+
+# The check must reject a skew limit that the tree can't meet, by its
+# findings (exit 1)
+check-clocks-bad: $(CLOCK_CHECK_DB)
+	CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) CLOCK_SKEW_MAX=0.01 CLOCK_CHECK_REPORT=$(ROUTE_DIR)/reports/clocks_bad.rpt \
+	  $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/check_clocks_bad.log flow/check_clocks.tcl; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check-clocks-bad: the check rejected a skew limit of 0.01 ns"; \
+	else \
+	  echo "check-clocks-bad: the check ended with $$status, not 1"; false; \
+	fi
