@@ -7,8 +7,8 @@ variant = "base"
 
 [files]
 synth = "build/synth/sdl_top.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/route/6_final.def"
+gds = "build/route/6_final.gds"
 
 [[mode]]
 name = "func"
