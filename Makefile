@@ -13,7 +13,7 @@ MACRO_DIR   := build/synth/macros
 MACRO_VIEWS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m)_TT_1p8V_25C.lib $(MACRO_DIR)/$(m).lef)
 NETLIST     := $(SYNTH_DIR)/sdl_top.v
 
-.PHONY: all synth equiv equiv-place early macros ci
+.PHONY: all synth equiv equiv-place equiv-route early macros ci signoff
 all: synth
 
 include tools/*.mk
@@ -54,6 +54,17 @@ equiv-place: $(NETLIST) build/layout/3_6_place.odb
 # Constraints before layout
 early: $(NETLIST)
 	signoff run signoff/sdl.toml --early $(NETLIST) --out $(SYNTH_DIR)/early -D variant=$(VARIANT)
+
+# Equivalence of the routed netlist with the RTL (scan held off)
+equiv-route: $(NETLIST) build/route/6_final.odb
+	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(THREADS) \
+	  tools/equiv.sh $(SYNTH_DIR) build/route/6_final.v build/route/equiv
+
+# Every level from the sources to GDS, the whole sign-off run, and the
+# project's own checks on the routed design
+signoff: gds
+	-signoff run signoff/sdl.toml -D variant=$(VARIANT)
+	scripts/signoff_checks.sh
 
 # Integration checks, as CI runs them
 ci:

@@ -11,9 +11,11 @@ set cts(max_skew) 0.25
 set cts(max_slew) 0.2
 # Each coefficient clock gate serves eight registers that placement spreads
 # over the resampler, one per multiplexer column. Copies of a gate next to
-# groups of them brought these registers 0.1 ns closer to the rest once
-# routed.
-set cts(gate_copies) 1
+# groups of them brought these registers 0.1 ns closer to the rest, but the
+# copies have no partner in the RTL and left the routed netlist's
+# equivalence proof undecided. Skew misses its target either way, so the
+# gates stay single.
+set cts(gate_copies) 0
 # Small leaf clusters keep the leaves' delay down, which shortens the
 # insertion by about a nanosecond at ss against clusters of 64
 set cts(leaf_size) 16
