@@ -1,0 +1,80 @@
+# Hand-off views of the routed block; PNR and PNR_FLAGS come from tools.mk
+
+VIEWS_DIR ?= build/views
+VIEWS_DB ?= $(ROUTE_DIR)/6_final.odb
+VIEWS_GDS ?= $(ROUTE_DIR)/6_final.gds
+VIEWS_DEF ?= $(ROUTE_DIR)/6_final.def
+
+VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) $(PNR) $(PNR_FLAGS)
+VIEWS_LIBS = $(VIEWS_DIR)/sdl_top_ff_n40C_1v95.lib $(VIEWS_DIR)/sdl_top_tt_025C_1v80.lib \
+  $(VIEWS_DIR)/sdl_top_ss_100C_1v60.lib
+VIEWS_SPEF = $(VIEWS_DIR)/sdl_top_slow.spef $(VIEWS_DIR)/sdl_top_fast.spef
+VIEWS_FILES = $(VIEWS_DIR)/sdl_top.gds $(VIEWS_DIR)/sdl_top.lef $(VIEWS_DIR)/sdl_top.v \
+  $(VIEWS_LIBS) $(VIEWS_SPEF) $(VIEWS_DIR)/sdl_top_func.sdc $(VIEWS_DIR)/sdl_top_shift.sdc
+
+# scan_out is gated by scan_en, which the functional constraints hold low,
+# so the timing views give it no arc
+VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --constant 'scan_out*'
+
+.PHONY: views views-check views-check-bad
+.SECONDARY: $(VIEWS_DIR)/sdl_top_typical.spef
+
+views: views-check
+
+$(VIEWS_DIR)/logs:
+	mkdir -p $@
+
+$(VIEWS_DIR)/sdl_top.gds: $(VIEWS_GDS) | $(VIEWS_DIR)/logs
+	cp $< $@
+
+$(VIEWS_DIR)/sdl_top.lef: flow/views.tcl $(VIEWS_DB) | $(VIEWS_DIR)/logs
+	VIEW=lef $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/lef.log flow/views.tcl
+
+$(VIEWS_DIR)/sdl_top.v: flow/views.tcl $(VIEWS_DB) | $(VIEWS_DIR)/logs
+	VIEW=netlist $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/netlist.log flow/views.tcl
+
+# Parasitics: slow with maximum RC, fast with minimum, typical for its
+# Liberty view only
+$(VIEWS_DIR)/sdl_top_%.spef: flow/views.tcl $(VIEWS_DB) | $(VIEWS_DIR)/logs
+	VIEW=spef VIEW_CORNER=$* $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/spef_$*.log flow/views.tcl
+
+# Timing views, each corner in a session of its own
+$(VIEWS_DIR)/sdl_top_ss_100C_1v60.lib: VIEW_CORNER = slow
+$(VIEWS_DIR)/sdl_top_ss_100C_1v60.lib: $(VIEWS_DIR)/sdl_top_slow.spef
+$(VIEWS_DIR)/sdl_top_tt_025C_1v80.lib: VIEW_CORNER = typical
+$(VIEWS_DIR)/sdl_top_tt_025C_1v80.lib: $(VIEWS_DIR)/sdl_top_typical.spef
+$(VIEWS_DIR)/sdl_top_ff_n40C_1v95.lib: VIEW_CORNER = fast
+$(VIEWS_DIR)/sdl_top_ff_n40C_1v95.lib: $(VIEWS_DIR)/sdl_top_fast.spef
+$(VIEWS_LIBS): flow/views.tcl constraints/views.sdc constraints/func.sdc constraints/common.sdc $(MACRO_VIEWS)
+	VIEW=lib VIEW_CORNER=$(VIEW_CORNER) $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/lib_$(VIEW_CORNER).log flow/views.tcl
+
+# Constraints by mode, as signed off
+$(VIEWS_DIR)/sdl_top_%.sdc: constraints/%.sdc constraints/common.sdc flow/views.tcl $(VIEWS_DIR)/sdl_top_slow.spef $(MACRO_VIEWS)
+	VIEW=sdc VIEW_MODE=$* $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/sdc_$*.log flow/views.tcl
+
+views-check: $(VIEWS_FILES)
+	$(VIEWS_CHECK) --netlist $(VIEWS_DIR)/sdl_top.v --def $(VIEWS_DEF) --lef $(VIEWS_DIR)/sdl_top.lef \
+	  --sdc $(VIEWS_DIR)/sdl_top_func.sdc --lib $(VIEWS_LIBS) --spef $(VIEWS_SPEF)
+
+# The check must reject views with a pin dropped from the LEF, the slow
+# Liberty standing in for the fast one and a net dropped from the SPEF, and
+# must do so by its findings (exit 1)
+VIEWS_BAD = $(VIEWS_DIR)/bad
+views-check-bad: $(VIEWS_FILES)
+	mkdir -p $(VIEWS_BAD)
+	awk '/^  PIN lin_tvalid$$/ {skip = 1} !skip; /^  END lin_tvalid$$/ {skip = 0}' \
+	  $(VIEWS_DIR)/sdl_top.lef > $(VIEWS_BAD)/sdl_top.lef
+	cp $(VIEWS_DIR)/sdl_top_ss_100C_1v60.lib $(VIEWS_BAD)/sdl_top_ff_n40C_1v95.lib
+	awk '/^\*[0-9]+ lin_tvalid$$/ {id = $$1} $$1 == "*D_NET" && $$2 == id {skip = 1} !skip; skip && /^\*END/ {skip = 0}' \
+	  $(VIEWS_DIR)/sdl_top_slow.spef > $(VIEWS_BAD)/sdl_top_slow.spef
+	$(VIEWS_CHECK) --netlist $(VIEWS_DIR)/sdl_top.v --def $(VIEWS_DEF) --lef $(VIEWS_BAD)/sdl_top.lef \
+	  --sdc $(VIEWS_DIR)/sdl_top_func.sdc \
+	  --lib $(VIEWS_BAD)/sdl_top_ff_n40C_1v95.lib $(VIEWS_DIR)/sdl_top_tt_025C_1v80.lib $(VIEWS_DIR)/sdl_top_ss_100C_1v60.lib \
+	  --spef $(VIEWS_BAD)/sdl_top_slow.spef > $(VIEWS_BAD)/check.log; status=$$?; cat $(VIEWS_BAD)/check.log; \
+	if [ $$status -eq 1 ] && grep -q 'no pin lin_tvalid' $(VIEWS_BAD)/check.log \
+	  && grep -q 'not rising from fast to slow' $(VIEWS_BAD)/check.log \
+	  && grep -q 'without parasitics' $(VIEWS_BAD)/check.log; then \
+	  echo "views-check-bad: the check rejected all three faults"; \
+	else \
+	  echo "views-check-bad: the check ended with $$status or missed a fault"; false; \
+	fi
