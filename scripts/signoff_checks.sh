@@ -42,6 +42,8 @@ step clocks make check-clocks
 step clocks-rejects make check-clocks-bad
 step floorplan make check-floorplan
 step floorplan-rejects make check-floorplan-bad
+step views make views views-check
+step views-rejects make views-check-bad
 
 echo
 echo "signoff checks: $passed passed, $failed failed"
