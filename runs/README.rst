@@ -69,10 +69,30 @@ that decided something has a record beside this file.
      -
      - 2,284,601
      - this table
+   * - ``route-48``
+     - ``eca8f0c``
+     - GDS, clock targets
+     - +0.890 (slack)
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 2,307,069
+     - ``route_first.rst``
+   * - ``signoff-base``
+     - ``eca8f0c``
+     - whole sign-off, PASS
+     - +0.965 (slack)
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 2,307,069
+     - ``signoff_base.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
-or the placed cell area (386,657 um2 with taps and repair buffers) plus the
-SRAMs at placement. ``place-48`` is the design's current placement: 44.86%
+or the placed cell area (386,657 um2 with taps and repair buffers at
+placement, 409,125 um2 at sign-off) plus the SRAMs. ``place-48`` is the design's current placement: 44.86%
 utilization at global placement, 44.92% legalized, a 3,375 x 1,534 um core.
 Its one setup miss before the scan ports got their functional budget was an
 SCD check from ``scan_in`` at 10 ns, now 5 ns (+0.70 ns after). The early
