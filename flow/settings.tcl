@@ -30,9 +30,9 @@ set kit(dont_use) {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130
 # Floorplan
 set floorplan(utilization) 0.44
 set floorplan(aspect) 2.2
-# Core width and height in um once the outline is frozen; empty derives
-# them from the netlist
-set floorplan(core_size) {}
+# Core width and height in um. The outline was derived from the 48-phase
+# scan netlist at RTL freeze and is frozen here; empty derives it again
+set floorplan(core_size) {3392.96 1542.24}
 set floorplan(die_margin) 10
 set floorplan(macro_gap) 60
 set floorplan(halo) 10
