@@ -76,6 +76,15 @@ Lines from the report
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       19 figures were written to runs/signoff.csv, not compared
 
+The project's own checks on the same routed design (``scripts/signoff_checks.sh``)
+passed 13 of 14: the verdict, equivalence of the routed netlist with the
+RTL, the scan shift through all eight chains, the archive stages, the
+four-state run, the floorplan targets and the hand-off views, each beside
+its bad-input run. The clock targets failed, as below.
+
+With the outline frozen in the settings, a rebuild gave the same final DEF
+and netlist, and the goal on the die area (at most 5,338,245 um2) passes.
+
 What it does not cover
 ----------------------
 

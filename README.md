@@ -10,72 +10,92 @@ detector. A 144-bit archive bus passes through with two register stages. The
 block is built for sky130 (sky130_fd_sc_hd with seven sky130_sram_macros) at
 90 MHz at ss, 1.60 V, 100 C.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-The design is **not signed off**. It has reached placement; clock trees,
-routing, GDS and the sign-off run are the next work (see Status).
+The base revision is routed to GDS and has had a whole sign-off run, which
+ends **SIGNOFF PASS**: all 29 checks that apply pass, at every mode and
+corner. The design as a whole is **not signed off**, because the project's
+own clock-target script still misses two of the plan's targets. The
+functional ECO (revision `eco`) has not been started.
 
 ## Targets and results
 
-Figures come from commit `a0039f3` and the run named in each row. Timing at
-placement uses ideal clocks and wires estimated from placement. SRAM timing
-rests on the macros' typical-only Liberty and is an estimate.
+Figures come from the layout of commit `eca8f0c` (the frozen outline of later
+commits reproduces it exactly) and the run named in each row (see
+`runs/`). Every figure that passes through an SRAM rests on the macros'
+typical-only Liberty and is an estimate, and so are power and IR drop.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 11.111 ns (90 MHz) | +0.70 ns worst slack (estimate, ideal clocks) | `place-48` |
-| hold at ff_n40C_1v95 | >= 0 | +0.005 ns (estimate, ideal clocks) | `place-48` |
+| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss | +0.965 ns worst slack (func, ss) | sign-off `slack` |
+| hold at every corner and mode, ff included | >= 0 | +0.106 ns worst slack (ff) | sign-off `slack` |
+| uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), specification's budgets | met | sign-off `sdc`, `constrained` |
 | sustained rate, base | >= 0.80 pixel per cycle | 0.8707 (line gap 176 det_clk cycles) | testbench `workload` |
-| size | about 36,000 cells (ceiling 72,000) | 27,420 cells at first synthesis, 48 phases | `synth-48` |
-| utilization | 44% within one point at global placement | 44.86% at global placement, 44.92% legalized | `place-48` |
-| outline | about 2.2:1, long side east-west | 3,375 x 1,534 um core (2.200:1) | `place-48` |
-| pin edges, layers, scan chains | plan's floorplan and scan rules | all items pass | floorplan check |
-| port budgets, uncertainty, derates | specification's limits | early sign-off passes | `place-48` early |
-| equivalence | placed netlist equal to RTL | proved | `place-48` |
-| function | every testbench run passes | 12 of 12 | sign-off `bench` |
-| coverage | 90% lines and branches | passes | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control | sign-off `mutants` |
-| static IR drop | 3% per rail | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
-| sustained rate, ECO | >= 0.85 pixel per cycle | ECO not started | |
+| size | about 36,000 cells (ceiling 72,000) | 27,494 cells at synthesis, 48 phases | sign-off `size` |
+| utilization | 44% within one point at global placement | 44.83% at global placement, 45.11% final | floorplan check, sign-off `placement` |
+| outline | about 2.2:1, long side east-west | die 3,413.2 x 1,564.0 um, core 3,392.96 x 1,542.24 um (2.2:1) | floorplan |
+| layers | signals met1 to met4, grid met4 and met5 | met | sign-off `routing`, floorplan check |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.052% (estimate) | sign-off `ir` |
+| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | sign-off `drc`, `lvs`, `antenna` |
+| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 3.65 ns (open) | `make check-clocks` |
+| register skew, core_clk (plan) | <= 0.25 ns | 0.33 ns (open) | `make check-clocks` |
+| SRAM clock pins (plan) | within 0.3 ns of the register mean | met | `make check-clocks` |
+| function, coverage, mutants | all runs pass; 90%; 26 of 30 and 14 of 20 | pass; pass; 30 of 30 and 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| equivalence | netlists equal to the RTL | proved (synthesized, placed and routed) | sign-off `equiv`, `rtl`; `make equiv-route` |
+| sustained rate, ECO | >= 0.85 pixel per cycle | not started | |
 
 The planned size of about 36,000 cells is out of reach inside the allowed
 16 to 48 coefficient phases. The phase count is set to 48, the nearest, and
-the measured figure is given above (`runs/trial_synthesis.rst`).
+the measured figure is given above (`runs/trial_synthesis.rst`). The locked
+cell ceiling (72,000) is twice the planned size, so the row in
+`signoff/pending` keeps the synthesis count against 36,000 in view.
 
 ## Status
 
+RTL freeze: commit `8293a0e`. Any later RTL change needs a reason from a
+report, a review or a failing test, recorded in `runs/`. The outline is
+frozen at the figures above.
+
 Closed:
 
-- Specification, interface and review table (`doc/`).
-- Whole RTL, reference model, twelve generated cases and the self-checking
-  testbench; all runs pass.
+- Specification, interface, review table and integration notes (`doc/`).
+- RTL, reference model, twelve generated cases and the self-checking
+  testbench; coverage and mutants.
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan
-  insertion and stitching, placement, the floorplan and scan check, and
-  equivalence of the placed netlist with the RTL.
+  insertion and stitching, placement, clock trees, routing, antenna repair,
+  fill, GDS and the hand-off views.
+- The project's own checks: floorplan and scan targets, scan shift through
+  every chain, four-state run of the control outputs, the archive bus's two
+  stages, clock targets and the views, each seen to fail on a bad input.
 
-Open:
+Open (`signoff/pending`):
 
-- Clock trees, routing, GDS, the whole sign-off run and the project's own
-  post-layout scripts (clock targets, scan shift simulation, four-state run).
-- The functional ECO (revision `eco`).
-- Everything listed in `signoff/pending`.
+- `clock_insertion`, `clock_skew`: core_clk insertion 3.65 ns against the
+  plan's 2.5 ns and register skew 0.33 ns against 0.25 ns
+  (`runs/route_first.rst`). The next attempt keeps each coefficient clock
+  gate's registers together at placement.
+- `views_met5`: the abstract LEF blocks all of met5 over the block, so the
+  chip cannot yet route across it on met5.
+- `locked_cells`: the locked cell ceiling is twice the planned size.
+- The functional ECO, revision `eco`, with its own sign-off.
 
 ## Using it
 
 Needed tools: the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` (which also
-says which tool runs each step), OpenROAD and KLayout for pictures, Python 3
-and GNU make, with the sky130A PDK at `$PDK_ROOT`.
+says which tool runs each step), OpenROAD and KLayout (pictures and the GDS
+merge), ImageMagick for the pictures, Python 3 and GNU make, with the sky130A
+PDK at `$PDK_ROOT` and the flow scripts' platform at `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: cases up to date, sign-off's lock, design, bench, coverage and mutants, synthesis, equivalence, layout through placement, the floorplan check and early sign-off |
-| `make synth` | synthesis at ss (`PHASES=16`, `32` or `48`) |
-| `make place` | floorplan, power grid, scan and placement |
+| `make ci` | the test command: cases against the model, sign-off's lock, design, bench, coverage and mutants, synthesis, equivalence, layout through placement, the floorplan check, early sign-off and the own checks |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks on the routed design (about an hour) |
+| `make synth`, `make place`, `make gds`, `make views` | single stages (`PHASES=16`, `32` or `48` for synthesis) |
 | `make sim CASE=workload` | one testbench run in the simulator |
 | `python3 model/gen_cases.py` | regenerates the cases in `tests/cases/` |
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst` (ports,
 resets and ordering), `doc/design_review.rst` (review findings and the runs
-that cover them), `runs/` (the run table and records).
+that cover them), `doc/integration.rst`, and `runs/` (the run table and
+records).
