@@ -49,6 +49,19 @@ slower clock. Scan has eight chains: chain 7 on ``det_clk``, chains 0 to 6 on
 ``test_mode`` high; ``scan_out`` is gated by ``scan_en`` and is low in
 functional mode.
 
+Views
+-----
+
+``make views`` writes the hand-off set into ``build/views/``: the GDS, an
+abstract LEF, Liberty timing views at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 (functional mode, each written alone with its own corner),
+the final netlist without fill and taps, SPEF at maximum and minimum RC,
+and the constraints of both modes as the timer wrote them. The timing views
+carry the block's own uncertainty and derates, so the chip's margins add
+on top. The abstract still blocks all of met5 over the block, not just the
+supply straps; until that is fixed the chip cannot route across the block
+on met5.
+
 Estimates
 ---------
 
