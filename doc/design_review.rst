@@ -35,9 +35,9 @@ DR-7   dy = -20 everywhere pinned row 0 in the      moderate  Pixels outside the
        buffer and det_tready fell.                            edge row is held.
 DR-8   The rate figure depended on the bench's      moderate  The workload uses the specification's minimum   bench ``workload``
        flyback gap.                                           gap and prints it beside the figure.
-DR-9   The locked cell ceiling lets 108,000         serious   Not changed: the ceiling absorbs synthesis      first-synthesis count
-       cells pass.                                            swings; the size is held by the count at        in ``runs/``
-                                                              first synthesis against 36,000.
+DR-9   The locked cell ceiling lets 108,000         serious   The planned size is re-based on the measured    sign-off ``size``;
+       cells pass.                                            48-phase count (28,000), and the ceiling is     first-synthesis count
+                                                              twice that (56,000).                            in ``runs/``
 DR-10  The outline left out taps and had no         moderate  Taps enter the outline formula; 44% within      floorplan check at
        slack.                                                 one point at global placement.                  global placement
 DR-11  The phase count moves the size by only       moderate  Trial synthesis at 16, 32 and 48 phases sets    trial synthesis runs

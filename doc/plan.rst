@@ -321,6 +321,14 @@ support       clock_gate, reset_sync, sync_2ff,          both      300
               sram_512x32, sram_256x32
 ============  =========================================  ========  ==========
 
+The requirement estimates about 36,000 cells, with 32 coefficient phases
+planned and 16 to 48 allowed. Trial synthesis gave 24,726, 26,052 and
+27,891 cells at 16, 32 and 48 phases, because the filters use Booth rows and
+a carry-save tree and the coefficient table needs no load multiplexers. The
+estimate is out of reach inside the allowed range, so the phase count is 48,
+the nearest, and the planned size is re-based on the measured count: 28,000
+cells. The cell ceiling of the sign-off limits is twice that, 56,000.
+
 At ss a full adder or a mux4 costs about 1.2 ns, and a stage has about 8 ns
 of logic after uncertainty, derate, clock-to-output, setup and wire. Every
 register-to-register path is kept to six full-adder delays in the RTL.

@@ -33,11 +33,6 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130_fd_sc_hd cell meets at ss; its tables are flat in slew, and the SDC holds them to its design limit of 0.75 ns"
 
-# Outline frozen at RTL freeze: die 3,413.2 x 1,564.0 um
-[[goal]]
-figure = "die_area_um2"
-max = 5338245
-
 # Scan ports in functional mode: scan_en is held low there, so they carry
 # nothing; the scan flops still check SCD, so the ports take half a period
 [[timing.port]]
