@@ -11,12 +11,14 @@ VIEWS_LIBS = $(VIEWS_DIR)/sdl_top_ff_n40C_1v95.lib $(VIEWS_DIR)/sdl_top_tt_025C_
 VIEWS_SPEF = $(VIEWS_DIR)/sdl_top_slow.spef $(VIEWS_DIR)/sdl_top_fast.spef
 VIEWS_FILES = $(VIEWS_DIR)/sdl_top.gds $(VIEWS_DIR)/sdl_top.lef $(VIEWS_DIR)/sdl_top.v \
   $(VIEWS_LIBS) $(VIEWS_SPEF) $(VIEWS_DIR)/sdl_top_func.sdc $(VIEWS_DIR)/sdl_top_shift.sdc
+VIEWS_TIMER = $(VIEWS_DIR)/reports/timer_slow.txt
+VIEWS_TIMING_SDC = constraints/views.sdc constraints/func.sdc constraints/common.sdc
 
 # scan_out is gated by scan_en, which the functional constraints hold low,
 # so the timing views give it no arc
 VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --constant 'scan_out*'
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad views-eco
 .SECONDARY: $(VIEWS_DIR)/sdl_top_typical.spef
 
 views: views-check
@@ -45,36 +47,57 @@ $(VIEWS_DIR)/sdl_top_tt_025C_1v80.lib: VIEW_CORNER = typical
 $(VIEWS_DIR)/sdl_top_tt_025C_1v80.lib: $(VIEWS_DIR)/sdl_top_typical.spef
 $(VIEWS_DIR)/sdl_top_ff_n40C_1v95.lib: VIEW_CORNER = fast
 $(VIEWS_DIR)/sdl_top_ff_n40C_1v95.lib: $(VIEWS_DIR)/sdl_top_fast.spef
-$(VIEWS_LIBS): flow/views.tcl constraints/views.sdc constraints/func.sdc constraints/common.sdc $(MACRO_VIEWS)
+$(VIEWS_LIBS): flow/views.tcl $(VIEWS_TIMING_SDC) $(MACRO_VIEWS)
 	VIEW=lib VIEW_CORNER=$(VIEW_CORNER) $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/lib_$(VIEW_CORNER).log flow/views.tcl
+
+# The timer's own figures behind the slow view, with the same constraints
+$(VIEWS_TIMER): flow/views.tcl $(VIEWS_TIMING_SDC) $(VIEWS_DIR)/sdl_top_slow.spef $(MACRO_VIEWS) | $(VIEWS_DIR)/logs
+	VIEW=timer VIEW_CORNER=slow $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/timer_slow.log flow/views.tcl
 
 # Constraints by mode, as signed off
 $(VIEWS_DIR)/sdl_top_%.sdc: constraints/%.sdc constraints/common.sdc flow/views.tcl $(VIEWS_DIR)/sdl_top_slow.spef $(MACRO_VIEWS)
 	VIEW=sdc VIEW_MODE=$* $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/sdc_$*.log flow/views.tcl
 
-views-check: $(VIEWS_FILES)
+views-check: $(VIEWS_FILES) $(VIEWS_TIMER)
 	$(VIEWS_CHECK) --netlist $(VIEWS_DIR)/sdl_top.v --def $(VIEWS_DEF) --lef $(VIEWS_DIR)/sdl_top.lef \
-	  --sdc $(VIEWS_DIR)/sdl_top_func.sdc --lib $(VIEWS_LIBS) --spef $(VIEWS_SPEF)
+	  --sdc $(VIEWS_DIR)/sdl_top_func.sdc --lib $(VIEWS_LIBS) --spef $(VIEWS_SPEF) --timer $(VIEWS_TIMER)
 
-# The check must reject views with a pin dropped from the LEF, the slow
-# Liberty standing in for the fast one and a net dropped from the SPEF, and
-# must do so by its findings (exit 1)
+# The check must reject views with a pin dropped from the LEF, met5 closed
+# over the whole outline, the slow Liberty standing in for the fast one, a
+# slow Liberty written with the block's clock uncertainty and a net dropped
+# from the SPEF, and must do so by its findings (exit 1)
 VIEWS_BAD = $(VIEWS_DIR)/bad
-views-check-bad: $(VIEWS_FILES)
+views-check-bad: $(VIEWS_FILES) $(VIEWS_TIMER)
 	mkdir -p $(VIEWS_BAD)
-	awk '/^  PIN lin_tvalid$$/ {skip = 1} !skip; /^  END lin_tvalid$$/ {skip = 0}' \
+	awk '/^  SIZE / {width = $$2; height = $$4} \
+	  /^  PIN lin_tvalid$$/ {skip = 1} !skip; /^  END lin_tvalid$$/ {skip = 0} \
+	  /^  OBS$$/ {print "    LAYER met5 ;"; print "     RECT  0 0 " width " " height " ;"}' \
 	  $(VIEWS_DIR)/sdl_top.lef > $(VIEWS_BAD)/sdl_top.lef
 	cp $(VIEWS_DIR)/sdl_top_ss_100C_1v60.lib $(VIEWS_BAD)/sdl_top_ff_n40C_1v95.lib
+	{ echo 'source constraints/views.sdc'; grep '^set_clock_uncertainty' constraints/common.sdc; } \
+	  > $(VIEWS_BAD)/views_uncertainty.sdc
+	VIEW=lib VIEW_CORNER=slow VIEW_SDC=$(VIEWS_BAD)/views_uncertainty.sdc VIEW_SPEF=$(VIEWS_DIR)/sdl_top_slow.spef \
+	  VIEWS_DIR=$(VIEWS_BAD) VIEWS_DB=$(VIEWS_DB) $(PNR) $(PNR_FLAGS) -log $(VIEWS_BAD)/lib_slow.log flow/views.tcl
 	awk '/^\*[0-9]+ lin_tvalid$$/ {id = $$1} $$1 == "*D_NET" && $$2 == id {skip = 1} !skip; skip && /^\*END/ {skip = 0}' \
 	  $(VIEWS_DIR)/sdl_top_slow.spef > $(VIEWS_BAD)/sdl_top_slow.spef
 	$(VIEWS_CHECK) --netlist $(VIEWS_DIR)/sdl_top.v --def $(VIEWS_DEF) --lef $(VIEWS_BAD)/sdl_top.lef \
 	  --sdc $(VIEWS_DIR)/sdl_top_func.sdc \
-	  --lib $(VIEWS_BAD)/sdl_top_ff_n40C_1v95.lib $(VIEWS_DIR)/sdl_top_tt_025C_1v80.lib $(VIEWS_DIR)/sdl_top_ss_100C_1v60.lib \
-	  --spef $(VIEWS_BAD)/sdl_top_slow.spef > $(VIEWS_BAD)/check.log; status=$$?; cat $(VIEWS_BAD)/check.log; \
+	  --lib $(VIEWS_BAD)/sdl_top_ff_n40C_1v95.lib $(VIEWS_DIR)/sdl_top_tt_025C_1v80.lib $(VIEWS_BAD)/sdl_top_ss_100C_1v60.lib \
+	  --spef $(VIEWS_BAD)/sdl_top_slow.spef --timer $(VIEWS_TIMER) > $(VIEWS_BAD)/check.log; status=$$?; cat $(VIEWS_BAD)/check.log; \
 	if [ $$status -eq 1 ] && grep -q 'no pin lin_tvalid' $(VIEWS_BAD)/check.log \
+	  && grep -q 'met5 obstruction covers the whole outline' $(VIEWS_BAD)/check.log \
 	  && grep -q 'not rising from fast to slow' $(VIEWS_BAD)/check.log \
+	  && grep -q 'min_period of core_clk carries the block.s .* clock uncertainty' $(VIEWS_BAD)/check.log \
 	  && grep -q 'without parasitics' $(VIEWS_BAD)/check.log; then \
-	  echo "views-check-bad: the check rejected all three faults"; \
+	  echo "views-check-bad: the check rejected all five faults"; \
 	else \
 	  echo "views-check-bad: the check ended with $$status or missed a fault"; false; \
 	fi
+
+# The ECO revision's views come from its own routed database, with the same
+# constraints
+VIEWS_ECO_ROUTE ?= build/eco/route
+VIEWS_ECO_DIR ?= build/eco/views
+views-eco:
+	$(MAKE) views-check VIEWS_DB=$(VIEWS_ECO_ROUTE)/6_final.odb VIEWS_DEF=$(VIEWS_ECO_ROUTE)/6_final.def \
+	  VIEWS_GDS=$(VIEWS_ECO_ROUTE)/6_final.gds VIEWS_DIR=$(VIEWS_ECO_DIR)
