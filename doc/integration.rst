@@ -3,8 +3,45 @@ Integration notes
 
 crookston-sdl is one channel's linearizer, a flat sky130hd block of about
 3.4 x 1.6 mm with seven SRAM macros inside. The chip places four of them,
-one a detector channel. This note gives what the chip team needs beside the
+one for each detector channel. This note gives what the chip team needs beside the
 views. The ports and their timing are in the interface specification.
+
+Revisions
+---------
+
+The block is delivered in two revisions. The base revision is the design
+as frozen at netlist freeze. The ECO revision changes how the line-buffer
+arbiter treats a line write, and is a functional ECO on the base database.
+Macros, pins, power grid and clock tree are frozen, so both revisions have
+the same outline, the same pins at the same places and the same supply
+straps. The chip can swap one for the other without touching its floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - 
+     - base
+     - ECO
+   * - a line write meets a gather read on the bank's read-write port
+     - the write takes the port at once and the gather stalls
+     - the write waits up to three cycles while the gather read needs the
+       port, the input FIFO is held meanwhile, and the fourth cycle forces it
+   * - sustained rate target
+     - 0.80 pixel per core cycle
+     - 0.85 pixel per core cycle
+   * - output pixels
+     - as the reference model
+     - the same as the base
+
+In the ECO, pad words and writes in a cycle with the detector clear are
+still granted at once, as in the base. The interface specification gives
+the grant rule cycle by cycle in its ECO revision section.
+
+Because a deferred write holds the input FIFO, the ECO is only safe if the
+FIFO depth covers deferred writes at the peak detector burst. The depth
+derivation is in the specification, section ECO revision. The acquisition
+team's approval of that figure decides which revision the chip uses.
 
 Outline and pins
 ----------------
@@ -23,9 +60,36 @@ Signal pins are on met3 (west and east) and met2 or met4 (south). The
 archive bus keeps bit order on both edges, so bit n enters and leaves at the
 same height and the chip can run the bus straight through a row of blocks.
 
-Signals and clocks route on met1 to met4. met5 carries the block's supply
-straps (VPWR and VGND), which are its supply pins and cover at most a fifth
-of the area; the rest of met5 is the chip's.
+Power
+-----
+
+The supply nets are VPWR and VGND. The grid has three layers:
+
+=====  ==========  =======  ==========  ==================================
+layer  direction   width    pitch       use
+=====  ==========  =======  ==========  ==================================
+met1   horizontal  0.48 um  cell rows   cell rails
+met4   vertical    1.6 um   54.28 um    straps over the core
+met5   horizontal  3.2 um   40.8 um     straps, which are the supply pins
+=====  ==========  =======  ==========  ==================================
+
+The pitch is that of one net, and the VPWR and VGND straps alternate, so on
+met5 a strap of the other net lies every 20.4 um.
+
+The met5 straps cross every SRAM and land on the macro's own met4 ring. They
+run from the west edge to the east edge, so the chip joins them at either
+side. The lowest VPWR strap is the exception: it is only three short
+pieces between x = 1040 um and x = 1585 um, and the chip should connect to
+the other 75 straps (38 VGND, 37 VPWR).
+
+Signals and clocks route on met1 to met4. On met5 the abstract blocks only
+the straps, which cover 15.4% of the block's area. The rest of met5 is the
+chip's, and the chip's router keeps its usual met5 spacing from the straps.
+
+Static IR drop is the specification's 3% per rail for block and chip
+together, because the drops add. Sign-off measured 0.052% inside the block,
+assuming 5 mW per SRAM macro, so this figure is an estimate. The chip's grid
+can use the rest of the 3%.
 
 Clocks and timing
 -----------------
@@ -33,9 +97,20 @@ Clocks and timing
 ``core_clk`` is 90 MHz and ``det_clk`` 72 MHz, asynchronous. Port budgets
 count from the mean clock arrival at the block's registers: the chip's
 clock tree must deliver each clock to the pin so that the block's insertion
-delay is absorbed, as the block's timing view states once it is routed. Every
-input is timed against a sky130_fd_sc_hd__buf_4 driver and every output
-against 20 fF.
+delay is absorbed, as the block's timing view states.
+
+==================  ============  ===================  ===================
+interface           clock         input delay (max)    output delay (max)
+==================  ============  ===================  ===================
+detector stream     ``det_clk``   6.0 ns               6.0 ns (det_tready)
+linearized stream   ``core_clk``  4.0 ns (lin_tready)  4.0 ns
+archive bus         ``core_clk``  6.1 ns               5.0 ns
+==================  ============  ===================  ===================
+
+The minimum delays are 0 ns. In functional mode the scan ports are held to
+half a core period (5.0 ns), and both resets must reach every register
+within one core period. The signed-off constraints time every input against
+a sky130_fd_sc_hd__buf_4 driver and every output against 20 fF.
 
 The two register stages of the archive bus sit within 150 um of their pins,
 so the chip sees a full core cycle on each side (6.1 ns in, 5.0 ns out).
@@ -52,15 +127,90 @@ functional mode.
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/views/``: the GDS, an
-abstract LEF, Liberty timing views at ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95 (functional mode, each written alone with its own corner),
-the final netlist without fill and taps, SPEF at maximum and minimum RC,
-and the constraints of both modes as the timer wrote them. The timing views
-carry the block's own uncertainty and derates, so the chip's margins add
-on top. The abstract still blocks all of met5 over the block, not just the
-supply straps; until that is fixed the chip cannot route across the block
-on met5.
+``make views`` writes the base revision's hand-off set into
+``build/views/`` from the routed database in ``build/route/``, and checks
+it. ``make views-eco`` does the same for the ECO revision, from
+``build/eco/route/`` into ``build/eco/views/``, with the same constraints.
+Each set holds these files:
+
+==========================  ==================================================
+file                        view
+==========================  ==================================================
+sdl_top.gds                 layout
+sdl_top.lef                 abstract
+sdl_top_ss_100C_1v60.lib    timing at the slow corner, functional mode
+sdl_top_tt_025C_1v80.lib    timing at the typical corner, functional mode
+sdl_top_ff_n40C_1v95.lib    timing at the fast corner, functional mode
+sdl_top.v                   final netlist without fill and taps
+sdl_top_slow.spef           parasitics at maximum RC
+sdl_top_fast.spef           parasitics at minimum RC
+sdl_top_func.sdc            signed-off constraints, functional mode
+sdl_top_shift.sdc           signed-off constraints, scan shift
+==========================  ==================================================
+
+Each timing view is written in a session of its own with only its corner's
+libraries loaded, because with several loaded the timer mixes their
+clock-to-output delays.
+
+Abstract
+~~~~~~~~
+
+The abstract closes met1 to met4 over the whole block, because the block's
+signals use them. The abstract writer can only close a layer in use over
+the whole die, so we replace its met5 obstruction with the block's own met5
+shapes, the straps above, read from the routed database. The view check
+holds the met5 obstruction to the DEF's met5 special wiring. It must cover
+the same share of the block, leave none of that wiring outside and never
+close the whole outline. On the base revision both are 15.4%.
+
+Uncertainty and derates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing views are written from the functional constraints without their
+driving cells and without their clock uncertainty. The chip's sign-off
+applies its own uncertainty at every register that it times, the block's
+ports included, so the block's 330 ps setup and 50 ps hold uncertainty
+would otherwise count twice. The block's internal paths were signed off at
+block level with that uncertainty.
+
+The 5% derates (10% on the SRAMs) stay in. A chip that times the block
+through its views cannot derate the paths between a port and the block's
+first register, because they are inside the setup and hold arcs, so the
+view must carry the block's derate on them. Note that the timer does not
+treat every arc alike:
+
+- Setup and hold arcs at the inputs and the clock pins' minimum period carry
+  the derates.
+- Clock uncertainty reaches only the minimum period (10.285 ns for
+  ``core_clk`` with it, 9.955 ns without), never the port arcs.
+- Clock-to-output arcs are written without derates, and the chip's own
+  cell-delay derate applies to them as to any cell. A 5% late derate at the
+  chip turns the 5.863 ns of ``lin_tvalid`` into 6.156 ns, within 5 ps of
+  the block's own derated figure.
+
+The chip must therefore derate the block's delay arcs like its own cells,
+and must not add a check derate to the block's setup and hold arcs.
+
+``make views-check`` shows this on the routed design. A timer session reads
+the same constraints at the slow corner, with no slew at the ports and no
+load, which is the first entry of each table. Its figures are compared with
+the slow view. On the base revision:
+
+=================================  =======  ================  ===================
+arc                                view     timer, derated    timer, not derated
+=================================  =======  ================  ===================
+``det_tvalid`` setup (det_clk)     2.913    2.913             2.692
+``det_tvalid`` hold (det_clk)      0.021    0.021             -0.093
+``lin_tvalid`` clock-to-output     5.863    6.151             5.858
+``core_clk`` minimum period        9.955    9.96              9.44
+``det_clk`` minimum period         4.583    4.58              4.39
+=================================  =======  ================  ===================
+
+All figures are in ns, and the timer gives the minimum period to 10 ps.
+The check fails if a view differs from the timer
+by more than rounding, and names the uncertainty where the difference
+equals it. ``make views-check-bad`` writes a slow view with the block's
+uncertainty, and the check rejects it on both minimum periods.
 
 Estimates
 ---------

@@ -51,8 +51,8 @@ def netlist_ports_and_nets(path, top):
     return ports, joined
 
 
-def die_size(def_path):
-    """Die width and height in um, from the DEF's DIEAREA."""
+def die_area(def_path):
+    """DEF units per um and the die as (x0, y0, x1, y1) in DEF units."""
     units = None
     with open(def_path) as handle:
         for line in handle:
@@ -62,8 +62,114 @@ def die_size(def_path):
                 numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                 if units is None or len(numbers) != 4:
                     break
-                return (numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units
+                return units, tuple(numbers)
     raise SystemExit(f"check_views: no DIEAREA with units in {def_path}")
+
+
+def union_area(rects):
+    """Area covered by (x0, y0, x1, y1) rectangles, overlaps counted once."""
+    area = 0
+    heights = sorted({y for rect in rects for y in (rect[1], rect[3])})
+    for low, high in zip(heights, heights[1:]):
+        spans = sorted((rect[0], rect[2]) for rect in rects if rect[1] <= low and rect[3] >= high)
+        covered = 0
+        end = None
+        for start, stop in spans:
+            if end is None or start > end:
+                covered += stop - start
+                end = stop
+            elif stop > end:
+                covered += stop - end
+                end = stop
+        area += covered * (high - low)
+    return area
+
+
+def def_via_plates(lines, layer):
+    """{via: [rect relative to its origin]} for the DEF's own vias with a shape on layer."""
+    plates = {}
+    text = " ".join(lines)
+    for name, body in re.findall(r"-\s+(\S+)\s+(.*?);", text):
+        shapes = [tuple(int(value) for value in box)
+                  for box in re.findall(rf"\+\s*RECT\s+{layer}\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)]
+        rule = re.search(r"\+\s*LAYERS\s+(\S+)\s+\S+\s+(\S+)", body)
+        if rule and layer in rule.groups():
+            numbers = {}
+            for key, count in (("CUTSIZE", 2), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2), ("ORIGIN", 2), ("OFFSET", 4)):
+                found = re.search(rf"\+\s*{key}((?:\s+-?\d+){{{count}}})", body)
+                if found:
+                    numbers[key] = [int(value) for value in found.group(1).split()]
+            if "PATTERN" in body or any(key not in numbers for key in ("CUTSIZE", "CUTSPACING", "ENCLOSURE")):
+                raise SystemExit(f"check_views: can't read the shape of via {name} in the DEF")
+            rows, columns = numbers.get("ROWCOL", [1, 1])
+            top = rule.group(2) == layer
+            enclosure_x, enclosure_y = numbers["ENCLOSURE"][2:] if top else numbers["ENCLOSURE"][:2]
+            offset_x, offset_y = (numbers.get("OFFSET", [0, 0, 0, 0])[2:] if top else numbers.get("OFFSET", [0, 0])[:2])
+            origin_x, origin_y = numbers.get("ORIGIN", [0, 0])
+            half_width = (columns * numbers["CUTSIZE"][0] + (columns - 1) * numbers["CUTSPACING"][0]) / 2 + enclosure_x
+            half_height = (rows * numbers["CUTSIZE"][1] + (rows - 1) * numbers["CUTSPACING"][1]) / 2 + enclosure_y
+            center_x = origin_x + offset_x
+            center_y = origin_y + offset_y
+            shapes.append((center_x - half_width, center_y - half_height, center_x + half_width, center_y + half_height))
+        if shapes:
+            plates[name] = shapes
+    return plates
+
+
+def def_special_shapes(def_path, layer):
+    """Rectangles of the special wiring on layer, in DEF units: wires with
+    flush ends, their vias' plates and RECT shapes."""
+    sections = {"VIAS": [], "SPECIALNETS": []}
+    section = None
+    with open(def_path) as handle:
+        for line in handle:
+            word = line.split(maxsplit=1)[0] if line.strip() else ""
+            if word in sections:
+                section = word
+                continue
+            if word == "END" and line.split()[1:2] == [section]:
+                section = None
+                continue
+            if section:
+                sections[section].append(line.strip())
+    if not sections["SPECIALNETS"]:
+        raise SystemExit(f"check_views: no special wiring in {def_path}")
+    plates = def_via_plates(sections["VIAS"], layer)
+    rects = []
+    text = " ".join(sections["SPECIALNETS"])
+    point = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)"
+    for kind, segment in re.findall(r"\b(ROUTED|NEW|FIXED|COVER|SHIELD)\s+(.*?)(?=\+\s*(?:ROUTED|FIXED|COVER|SHIELD|USE|SOURCE|WEIGHT|PROPERTY|RECT|POLYGON|VIA)\b|\bNEW\b|;)", text):
+        tokens = segment.split()
+        if kind == "SHIELD":
+            tokens = tokens[1:]
+        if len(tokens) < 2:
+            continue
+        wire_layer, width = tokens[0], int(tokens[1])
+        last = None
+        body = re.sub(r"\+\s*(SHAPE|MASK|STYLE)\s+\S+", " ", " ".join(tokens[2:]))
+        for match in re.finditer(point + r"|(\S+)", body):
+            x, y, extension, via = match.groups()
+            if via is not None:
+                if via in plates and last:
+                    rects += [(last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3]) for box in plates[via]]
+                continue
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            if last and wire_layer == layer:
+                half = width // 2
+                grow = int(extension) if extension else 0
+                x0, x1 = sorted((last[0], x))
+                y0, y1 = sorted((last[1], y))
+                if y0 == y1:
+                    rects.append((x0 - grow, y0 - half, x1 + grow, y1 + half))
+                else:
+                    rects.append((x0 - half, y0 - grow, x1 + half, y1 + grow))
+            last = (x, y)
+    for box in re.findall(rf"\+\s*RECT\s+{layer}\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+        rects.append(tuple(int(value) for value in box))
+    if re.search(rf"\+\s*POLYGON\s+{layer}\b", text):
+        raise SystemExit(f"check_views: can't read the {layer} polygons of the special wiring in {def_path}")
+    return rects
 
 
 def check_lef(path, top, ports, die, faults):
@@ -94,8 +200,56 @@ def check_lef(path, top, ports, die, faults):
     return {port: pins[port][1] for port in ports if port in pins}
 
 
+def lef_obstruction(path, top, layer, units):
+    """Rectangles of the macro's obstruction on layer, in DEF units from the
+    macro's origin."""
+    text = Path(path).read_text()
+    macro = re.search(rf"^MACRO {re.escape(top)}\n(.*?)^END {re.escape(top)}", text, re.M | re.S)
+    obstruction = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", macro.group(1) if macro else "", re.M | re.S)
+    if not obstruction:
+        return []
+    rects = []
+    current = None
+    for line in obstruction.group(1).splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            current = words[1]
+        elif words[:1] == ["RECT"] and current == layer:
+            x0, y0, x1, y1 = (round(float(value) * units) for value in words[-4:])
+            rects.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        elif words[:1] == ["POLYGON"] and current == layer:
+            raise SystemExit(f"check_views: can't read the {layer} polygon in the obstruction of {path}")
+    return rects
+
+
+def check_met5(lef_path, def_path, top, units, die, faults):
+    """The abstract's met5 obstruction must be the block's own met5 supply
+    wiring, which leaves the rest of met5 to the chip."""
+    x0, y0, x1, y1 = die
+    outline = (x1 - x0) * (y1 - y0)
+    straps = [(a - x0, b - y0, c - x0, d - y0) for a, b, c, d in def_special_shapes(def_path, "met5")]
+    if not straps:
+        faults.append("def: no met5 special wiring, so the block has no supply pins on met5")
+        return
+    obstruction = lef_obstruction(lef_path, top, "met5", units)
+    strap_share = union_area(straps) / outline
+    obstruction_share = union_area(obstruction) / outline if obstruction else 0.0
+    outside = (union_area(straps + obstruction) - union_area(obstruction)) / outline if obstruction else strap_share
+    print(f"check_views: met5 obstruction {100 * obstruction_share:.1f}% of the block,"
+          f" met5 special wiring {100 * strap_share:.1f}% ({len(obstruction)} and {len(straps)} shapes)")
+    if obstruction_share > 0.999:
+        faults.append(f"lef: met5 obstruction covers the whole outline ({100 * obstruction_share:.1f}%)")
+    if abs(obstruction_share - strap_share) > 0.002:
+        faults.append(f"lef: met5 obstruction covers {100 * obstruction_share:.1f}% of the block,"
+                      f" the met5 special wiring {100 * strap_share:.1f}%")
+    if outside > 0.002:
+        faults.append(f"lef: {100 * outside:.1f}% of the block's area has met5 special wiring outside the obstruction")
+    if obstruction_share > 0.2:
+        faults.append(f"lef: met5 obstruction covers more than a fifth of the block ({100 * obstruction_share:.1f}%)")
+
+
 def liberty_pins(path, top):
-    """{pin: [(related pin, timing type, first cell_rise value)]} of the cell."""
+    """{pin: [(related pin, timing type, first cell_rise or rise_constraint value)]} of the cell."""
     pins = {}
     pin = None
     timing = None
@@ -126,7 +280,7 @@ def liberty_pins(path, top):
                 timing["related"] = related.group(1)
             elif kind:
                 timing["type"] = kind.group(1)
-            elif stripped.startswith("cell_rise") and timing["rise"] is None:
+            elif stripped.startswith(("cell_rise", "rise_constraint")) and timing["rise"] is None:
                 want_value = True
             elif want_value and stripped.startswith("values"):
                 timing["rise"] = float(re.search(r'"\s*([-\d.eE+]+)', stripped).group(1))
@@ -196,6 +350,55 @@ def check_corner_order(delays, faults):
           + ", ".join(f"{name} {table[example]:.3f} ns" for name, table in delays))
 
 
+def clock_uncertainty(sdc_path):
+    """The largest setup and hold uncertainty that the constraints set."""
+    found = {"setup": 0.0, "hold": 0.0}
+    for line in open(sdc_path):
+        match = re.match(r"set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)", line)
+        if match:
+            found[match.group(1)] = max(found[match.group(1)], float(match.group(2)))
+    return found
+
+
+def check_timer(lib_path, timer_path, top, uncertainty, faults):
+    """The slow view's port checks, clock-to-output and least periods against
+    the timer's own figures on the routed design with the same constraints.
+    Checks and periods must carry the derates and no clock uncertainty. The
+    timer writes clock-to-output arcs without derates."""
+    pins = liberty_pins(lib_path, top)
+    name = Path(lib_path).name
+    rows = [line.split() for line in open(timer_path) if line.strip() and not line.startswith("#")]
+    if len(rows) < 4 or any(len(row) != 5 for row in rows):
+        raise SystemExit(f"check_views: can't read the timer's figures in {timer_path}")
+    arc_types = {"setup": ("setup_rising",), "hold": ("hold_rising",),
+                 "clock_to_output": EDGE_TYPES, "min_period": ("minimum_period",)}
+    margins = {"setup": 0.002, "hold": 0.002, "clock_to_output": 0.010, "min_period": 0.006}
+    uncertainty_kind = {"setup": "setup", "hold": "hold", "min_period": "setup"}
+    for check, pin, clock, derated, underated in rows:
+        if check not in arc_types:
+            raise SystemExit(f"check_views: unknown check {check} in {timer_path}")
+        values = [arc["rise"] for arc in pins.get(pin, [])
+                  if arc["related"] == clock and arc["type"] in arc_types[check] and arc["rise"] is not None]
+        if not values:
+            faults.append(f"{name}: no {check} arc of {pin} to {clock}")
+            continue
+        view = max(values)
+        timer = float(underated if check == "clock_to_output" else derated)
+        difference = view - timer
+        kind = uncertainty_kind.get(check)
+        added = uncertainty[kind] if kind else 0.0
+        basis = "without derates" if check == "clock_to_output" else f"with derates, {float(underated):.3f} without"
+        print(f"check_views: {check} {pin} ({clock}): view {view:.3f} ns, timer {timer:.3f} ns {basis},"
+              f" difference {difference:+.3f} ns" + (f", block uncertainty {added:.3f} ns not counted" if kind else ""))
+        if abs(difference) <= margins[check]:
+            continue
+        if added and abs(difference - added) <= margins[check]:
+            faults.append(f"{name}: {check} of {pin} carries the block's {added:.3f} ns {kind} clock uncertainty"
+                          f" (view {view:.3f} ns, timer {timer:.3f} ns)")
+        else:
+            faults.append(f"{name}: {check} of {pin} is {view:.3f} ns, the timer's {timer:.3f} ns")
+
+
 def check_spef(path, top, nets, faults):
     names = {}
     annotated = set()
@@ -233,26 +436,30 @@ def main():
     parser.add_argument("--sdc", required=True, help="handed-off functional constraints")
     parser.add_argument("--lib", nargs=3, required=True, metavar=("FAST", "TYPICAL", "SLOW"))
     parser.add_argument("--spef", nargs="+", required=True)
+    parser.add_argument("--timer", required=True, help="the timer's figures behind the slow timing view")
     parser.add_argument("--constant", nargs="*", default=[], metavar="PORT",
                         help="ports that the mode's case analysis holds constant, as glob patterns")
     args = parser.parse_args()
 
-    for path in [args.netlist, args.def_file, args.lef, args.sdc, *args.lib, *args.spef]:
+    for path in [args.netlist, args.def_file, args.lef, args.sdc, *args.lib, *args.spef, args.timer]:
         if not Path(path).is_file():
             raise SystemExit(f"check_views: missing {path}")
 
     faults = []
     ports, nets = netlist_ports_and_nets(args.netlist, args.top)
-    die = die_size(args.def_file)
+    units, outline = die_area(args.def_file)
+    die = ((outline[2] - outline[0]) / units, (outline[3] - outline[1]) / units)
     layers = check_lef(args.lef, args.top, ports, die, faults) or {}
     used = sorted({layer for pin_layers in layers.values() for layer in pin_layers})
     print(f"check_views: {len(ports)} ports, die {die[0]} x {die[1]} um, pin layers {' '.join(used)}")
+    check_met5(args.lef, args.def_file, args.top, units, outline, faults)
 
     clocked = clocked_ports(args.sdc)
     delays = []
     for path in args.lib:
         delays.append((Path(path).stem, check_liberty(path, args.top, ports, clocked, args.constant, faults)))
     check_corner_order(delays, faults)
+    check_timer(args.lib[2], args.timer, args.top, clock_uncertainty(args.sdc), faults)
 
     for path in args.spef:
         count = check_spef(path, args.top, nets, faults)
