@@ -17,6 +17,7 @@ NETLIST     := $(SYNTH_DIR)/sdl_top.v
 all: synth
 
 include tools/*.mk
+include eco.mk
 
 # Run-time macro views
 # The SRAMs' Liberty limits address and mask slew to 0.04 ns, which no cell

@@ -79,3 +79,42 @@ capture at ss, the port budgets, the archive bus's middle stage, the
 grant-and-hold path, the SRAM input setup, the static drop, pin capacity on
 every edge, bank and word addressing and the 3/4 stall estimate. The 3/4
 estimate holds only where the x scale is not 1.0, which R2-2 corrects.
+
+Review of the ECO change
+------------------------
+
+The deferred line write of the ECO revision was reviewed the same way before
+its RTL was written, by a reviewer who had no part in the change and worked
+cases by hand from the requirements, the plan, the specification and the
+base RTL of the arbiter, writer, gather, FIFO and decoder.
+
+=====  ===========================================  ========  ==============================================  =======================
+id     failing case                                 severity  fix                                             covered by
+=====  ===========================================  ========  ==============================================  =======================
+E-1    A 300-pixel row with tlast at x scale 1.0,   serious   A write requested while the writer pads is      ECO bench
+       the next row after the 176-cycle gap. Each             granted at once, as in the base: the writer's   ``eco_short_row``
+       of the 181 pad words waits for a pixel that            padding state reaches the arbiter.
+       does not straddle, so padding takes about
+       517 core cycles instead of 181 and
+       det_tready falls for about 220 cycles.
+E-2    A detector reset while a row's last word     moderate  A waiting write is forced in any cycle in       ECO bench
+       waits. The clear closes the input frame at             which the detector clear is high, so the row    ``eco_det_reset``
+       once, the row counts only at the write, and            counts on the edge that closes the frame.
+       the coordinate generator ends the output
+       frame a line early.
+E-3    The base grants at once, so the writer's     note      None in the RTL. The grant is decoded from      ECO sign-off timing,
+       pop enable was constant and synthesis                  registers alone (issue register, request,       path slack in the ECO
+       removed it. The ECO adds a one-cycle path              wait count, padding state and the               run record
+       from the issue register through the grant              synchronized clear).
+       and the writer's pop to the FIFO read
+       pointer, on a frozen placement.
+=====  ===========================================  ========  ==============================================  =======================
+
+Checked and found sound in this review: deferral by one to three cycles and
+the forced write keep the order of the words and lose none; row completion
+and slot reuse follow the actual write; amplitude slots, frame starts and
+table headers are unaffected; a core reset clears the waiting write; the
+FIFO depth covers whole 1,024-pixel rows at peak burst; and the rate at x
+scale 0.9, 1.0 and 1.1 reaches 0.85 with margin. The review did not check the
+slack of the new paths, the clock leaves and hold of the new flops or the
+chain balance, which the ECO's layout and sign-off cover.

@@ -160,3 +160,209 @@ slot amplitude 0 .. 7  8 each   0                      pending, at each row's fi
 coefficients           P x 32   none (undefined)       kind 0x05
 grid, hysteresis       SRAM     none (undefined)       kinds 0x03, 0x04
 =====================  =======  =====================  ======================================
+
+ECO revision
+------------
+
+The ECO revision (variant ``eco``) has the same ports, stream formats, output
+values and reset behavior at the ports as the base, and every rule above holds
+for it. It differs in the cycle in which a packed word takes port 0 of its
+bank, and so in the rate, in the input FIFO's fill and in the cycle in which a
+row counts as complete. The specification's ECO revision section derives the
+rate and the FIFO depth.
+
+At the ports a testbench sees the same output beats as in the base, and the
+ECO's rate from Rates. ``det_tready`` stays high under the conditions given
+there, also for a short row followed by the minimum line gap. Latency stays
+unspecified, so everything else that differs is seen only at the arbiter.
+
+Observed signals
+~~~~~~~~~~~~~~~~
+
+The arbiter's ports carry the whole policy. All are ``core_clk`` signals of
+the instance ``u_lb_arbiter`` in ``sdl_top``, and values below are those just
+before the rising edge that ends cycle n.
+
+==============  =====  ===  ==================================================
+signal          width  dir  meaning
+==============  =====  ===  ==================================================
+wr_req          1      in   a packed word waits for port 0 (the writer's
+                            request register ``u_line_writer.wr_req_q``)
+wr_pad          1      in   a word waits while the writer pads a short row
+                            (``u_line_writer.padding_q & wr_req``)
+det_clear       1      in   detector clear seen by the core domain
+                            (output of ``u_det_clear_sync``)
+issue_valid     1      in   the issue register holds a pixel
+issue_straddle  1      in   that pixel's window straddles two words, so it
+                            reads port 0 of every bank
+wr_grant        1      out  the word is written in this cycle
+issue_hold      1      out  the issue register keeps its pixel in this cycle
+wait_count_q    2      reg  cycles that the present request has waited
+==============  =====  ===  ==================================================
+
+Grant rule
+~~~~~~~~~~
+
+With ``conflict = issue_valid & issue_straddle``, in every cycle::
+
+    wr_grant   = wr_req & (~conflict | wait_count_q == 3 | wr_pad | det_clear)
+    issue_hold = wr_grant & conflict
+
+``wait_count_q`` is 0 after a core reset. At each rising edge it is
+incremented when ``wr_req & ~wr_grant`` and otherwise set to 0. ``wr_req``
+stays high until its word is granted, and it is high again in the next cycle
+only if a new word was packed in the grant cycle. A conflict is counted
+whether or not the pixel has an output credit, so with ``lin_tready`` low a
+write still waits three cycles before it is forced.
+
+These follow and can be asserted as they stand:
+
+- A request first seen in cycle n is granted in one of cycles n to n + 3.
+- ``wait_count_q`` is nonzero only while ``wr_req`` is high, and never passes 3.
+- ``wr_req & ~wr_grant`` implies ``conflict & ~wr_pad & ~det_clear`` and
+  ``wait_count_q < 3``.
+- ``issue_hold`` implies ``wait_count_q == 3 | wr_pad | det_clear``, and
+  every cycle with ``issue_hold`` high is the grant cycle of one word.
+- While ``wr_req & ~wr_grant``, the line writer takes no pixel that would
+  complete a word (the fourth pixel of a word, the pixel at column W_in - 1,
+  or a pixel with ``det_tlast``), does not act on a frame start and packs no
+  pad word.
+  It takes every other item, so the decoder's pop stops only when the pixel
+  that completes the next word is waiting in its item register.
+
+In the base revision ``wr_grant = wr_req`` and
+``issue_hold = wr_req & conflict``, and there is no wait count.
+
+Deferred write against a gather read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the tables a word is packed in cycle 0, so ``wr_req`` is first high in
+cycle 1. S is a straddling pixel at the issue stage, N one that does not
+straddle, and a dash an empty issue register.
+
+A non-straddling pixel comes within the wait, as at unit x scale:
+
+=====  =====  ======  ============  ========  ==========  ==========================
+cycle  issue  wr_req  wait_count_q  wr_grant  issue_hold  outcome
+=====  =====  ======  ============  ========  ==========  ==========================
+1      S      1       0             0         0           S reads ports 0 and 1
+2      S      1       1             0         0           S reads ports 0 and 1
+3      N      1       2             1         0           write on port 0, N on port 1
+4      any    0       0             0         0
+=====  =====  ======  ============  ========  ==========  ==========================
+
+Four straddling pixels in a row, so the write is forced:
+
+=====  =====  ======  ============  ========  ==========  ==========================
+cycle  issue  wr_req  wait_count_q  wr_grant  issue_hold  outcome
+=====  =====  ======  ============  ========  ==========  ==========================
+1      S      1       0             0         0           S issues
+2      S      1       1             0         0           S issues
+3      S      1       2             0         0           S issues
+4      S      1       3             1         1           write, S held
+5      S      0       0             0         0           S issues
+=====  =====  ======  ============  ========  ==========  ==========================
+
+With an empty issue register (a dash) or N in cycle 1, the word is written in
+cycle 1, as in the base. In the base the write of the second table would take
+cycle 1 and hold S there.
+
+Other cases
+~~~~~~~~~~~
+
+Each table starts from a word packed in cycle 0 and an S pixel at the issue
+stage in every cycle, unless it says otherwise.
+
+Row completion. The word is the last of row r. ``rows_done`` counts it at the
+edge that ends the grant cycle, and when r is the input frame's last row,
+``in_frame_open`` falls on the same edge. An output line that waits for row r
+can start no earlier than the cycle after.
+
+=====  ============  ========  =========  ================================
+cycle  wait_count_q  wr_grant  rows_done  rows_done in the base
+=====  ============  ========  =========  ================================
+1      0             0         r          r (the base grants here)
+2      1             0         r          r + 1
+3      2             0         r          r + 1
+4      3             1         r          r + 1
+5      0             0         r + 1      r + 1
+=====  ============  ========  =========  ================================
+
+Slot release. No interaction. The writer checks row r's slot
+(``r < release + 8``) when it takes the row's first pixel, ``release`` never
+decreases within a frame, and no output line reads row r before ``rows_done``
+has passed it. A slot that is freed while a word waits is seen in the cycle
+after, as in the base. A word of the next row waits only for its own grant.
+
+Frame start. A frame-start pixel in the decoder's item register in cycle 1
+closes the open frame only in the cycle in which no write waits, which is the
+grant cycle or later. The waiting word is written, and counted if it ends a
+row, on the edge that closes the frame.
+
+=====  ============  ========  =============================================
+cycle  wait_count_q  wr_grant  frame start
+=====  ============  ========  =============================================
+1      0             0         waits (base: closes the frame here)
+2      1             0         waits
+3      2             0         waits
+4      3             1         closes the frame; the new one opens on this
+                               edge if the output has finished, else later
+=====  ============  ========  =============================================
+
+Table packet. A table header waits until the writer is idle (no item in the
+decoder's register, no request, no padding) before it decides between
+discarding the packet (input frame open) and writing it after the output
+frame. With the header popped in cycle 1 and the last word of the frame
+waiting, the decision is taken in cycle 5, after ``in_frame_open`` has fallen
+on the grant edge of cycle 4. The packet is therefore written, as in the base,
+where the decision falls in cycle 2.
+
+Pad word (E-1). The pixel with ``det_tlast`` of a short row is taken in cycle
+0 and completes a word, and the writer pads from cycle 1 (``padding_q``
+high, so ``wr_pad`` is high with every request). Every request seen while
+the writer pads is granted at once and a straddling pixel is held, exactly as
+in the base. This includes the word that holds the
+``det_tlast`` pixel. A pad word is packed in each grant cycle, so padding
+takes one cycle per word. The last pad word completes the row and clears
+``padding_q`` on the edge that packs it, so its request is an ordinary one
+and can wait up to three cycles.
+
+=====  ======  ============  ========  ==========  ===========================
+cycle  wr_pad  wait_count_q  wr_grant  issue_hold  word written
+=====  ======  ============  ========  ==========  ===========================
+1      1       0             1         1           holds the det_tlast pixel
+2      1       0             1         1           first pad word
+k      1       0             1         1           pad word k - 1
+last   0       0 to 3        by rule   by rule     last pad word, ordinary
+=====  ======  ============  ========  ==========  ===========================
+
+Detector clear (E-2). In any cycle in which ``det_clear`` is high a waiting
+word is granted. The clear closes the input frame on the same edge, so
+``rows_done`` and ``in_frame_open`` change together, as in the base. While
+``det_clear`` is high the writer packs no word, so ``wr_req`` is low from the
+cycle after the grant until the clear ends, and a partly packed word is
+discarded.
+
+=====  =========  ============  ========  ==========  ============================
+cycle  det_clear  wait_count_q  wr_grant  issue_hold  outcome
+=====  =========  ============  ========  ==========  ============================
+1      0          0             0         0           S issues
+2      1          1             1         1           write; frame closes and the
+                                                      row counts on this edge
+3      1          0             0         0           S issues, no request
+=====  =========  ============  ========  ==========  ============================
+
+Detector reset alone. ``det_rst_n`` reaches the core domain as ``det_clear``
+two or three ``core_clk`` edges after it falls, so a word packed before the
+clear is written by the rule above, never lost. The rest is as in Resets:
+the output finishes the line in progress and ends the frame. In the first
+cycle after ``det_clear`` falls ``wr_req`` and ``wait_count_q`` are 0.
+
+Core reset alone. The core reset clears ``wr_req`` and ``wait_count_q`` at
+once with the rest of the core domain, so a waiting word is lost with the
+frame that the output abandons. Both are 0 in the first cycle after the
+release reaches the core domain, and the first word after it is granted by
+the rule above.
+
+Both revisions compare the same output beats with the reference model. The
+rate guarantee of the ECO is in Rates.

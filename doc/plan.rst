@@ -410,6 +410,117 @@ grid.
 Output FIFO depth. Sixteen entries, larger than the issue-to-FIFO latency, so
 that credits never stall the gather while ``lin_tready`` is high.
 
+ECO revision
+------------
+
+The ECO revision (variant ``eco``) changes only the cycle in which a line
+write takes port 0 of its bank. It is a patch on ``lb_arbiter``,
+``line_writer`` and ``sdl_top``, applied after netlist freeze, and the rest of
+this specification holds for both revisions. Output values are the same in
+both, so only the rate, the FIFO fill and the cycle in which a row counts as
+complete differ. The interface specification gives the exact grant rule and
+the outcome of each case cycle by cycle.
+
+Deferred writes
+~~~~~~~~~~~~~~~
+
+In the base a write that meets a straddling pixel always wins, and at unit x
+scale this costs the gather one cycle in five. In the ECO a ready write waits
+while the issue register holds a straddling pixel, and takes the port in the
+first cycle in which it does not. At unit x scale the straddle pattern of a
+line repeats three straddling pixels and one that is not, so a write never
+waits longer than three cycles and the gather does not stop. Where the local
+scale makes a longer run of straddling pixels (below 1.0 a column repeats,
+above 1.0 the aligned one can be skipped), the write waits three cycles and is
+forced in the fourth, and the straddling pixel is then held for one cycle as
+in the base. A 2-bit wait count in ``lb_arbiter`` is the only new state.
+
+Two kinds of write are granted at once, as in the base:
+
+- Writes requested while the writer pads a short row. Padding takes no beat
+  from the FIFO, so a deferred pad word only loses time. A 300-pixel row needs
+  181 pad words, which would take about 500 core cycles instead of 181 behind
+  a line that is issuing, and the next row would fill the FIFO at the minimum
+  gap.
+- Writes in a cycle in which the detector clear is high. The clear closes the
+  input frame on that edge, and ``rows_done`` must count the row's last word
+  on the same edge. Otherwise the coordinate generator sees a closed frame
+  whose row is not yet complete and ends the output frame a line early.
+
+Writer pop
+~~~~~~~~~~
+
+While a word waits, the writer goes on packing the next one and stops only at
+the pixel that would complete it. A waiting word is written within four cycles
+of its request and the next word needs at least four pixels, so the writer
+still takes one beat per core cycle and a deferral costs the input side
+nothing on whole words. Holding every pop while a word waits would not do: at
+unit x scale each word would then take four cycles of pixels plus a wait of
+1.5 cycles on average, 0.73 beat per core cycle against the 0.80 that arrive,
+and a 1,024-pixel row would leave about 90 beats behind.
+
+Rate
+~~~~
+
+At unit x scale words are ready every 5 core cycles, and any four consecutive
+issue cycles hold a pixel that does not straddle, so no write stalls the
+gather. Inside a row's write traffic the ECO issues one pixel per cycle,
+against 0.80 in the base.
+
+On the workload table the x scale swings by up to 10% and the hysteresis term
+bends the first 256 columns, which makes some runs of four or more straddling
+pixels. A count of the arbiter alone over the workload's 20 lines, with a
+write every 5 cycles through the whole line, gives about 10 forced writes per
+line against about 205 stalls in the base, or 0.99 pixel per cycle against
+0.83. These are estimates of the arbiter alone. The figures that count are
+measured by the workload run on each revision at the same 176-cycle gap, and
+the requirement for the ECO is 0.85.
+
+Input FIFO depth under deferral
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak burst is a 1,024-pixel row at one pixel per ``det_clk`` cycle
+followed by the minimum flyback gap of 176 cycles. That is 1,024 beats over
+1,280 core cycles, then 220 core cycles that carry only an amplitude packet.
+With a backlog the writer takes one beat per core cycle, 0.2 more than arrive.
+
+A deferral can stall the writer only where a word completes less than four
+cycles after the word before it, or where the writer waits for a write to
+finish. There are four such places:
+
+- The last word of a row whose width is not a multiple of 4 holds k < 4
+  pixels, so the pixel that completes it can wait up to 4 - k cycles.
+- A frame start closes the previous frame once no write waits, up to 3 cycles
+  later than in the base.
+- A table header waits for the writer to be idle, up to 3 cycles later, and
+  only between frames.
+- A row's first pixel can wait up to 3 cycles longer for its slot, because
+  ``rows_done`` counts at the write, so the line that frees the slot may start
+  up to 3 cycles later.
+
+At a row boundary at most the first and the last of these meet, 6 core cycles
+in all. In 6 core cycles 4.8 beats arrive, so the deferral adds at most 5
+entries to the fill, and the writer works them off within 30 core cycles, long
+before the next row ends. The extra fill therefore does not add up from word
+to word or row to row, and the bound holds for a row of any length.
+
+The base fill at peak burst is the pointer round trip: a beat is seen by the
+reader 3 to 4 core cycles after its write, and the write side sees the read
+pointer 3 to 4 ``det_clk`` cycles late, so the write side counts about 8
+entries in use while the writer keeps pace. The ECO then needs at most
+8 + 5 = 13 of the 16 entries.
+
+The figure that the acquisition team needs for its approval is therefore 5
+entries. Deferred writes add at most 5 entries to the input FIFO's fill, so a
+1,024-pixel row at 72 Mpx/s with the 176-cycle gap uses at most 13 of the 16
+entries as counted by the write side, and ``det_tready`` does not fall. The
+peak fill of both revisions is to be measured by the workload run.
+
+In a band at y scale 0.9 each output line starts up to 3 cycles later in the
+ECO than its rows allow in the base, but a line takes about 1,034 core cycles
+at 0.99 pixel per cycle instead of 1,280 at 0.80, so the 176-cycle gap derived
+for the base leaves the ECO more margin, not less.
+
 Resets
 ------
 
