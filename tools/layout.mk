@@ -63,7 +63,7 @@ ROUTE_ENV = $(LAYOUT_ENV) ROUTE_DIR=$(ROUTE_DIR) LAYOUT_HOOKS=tools/layout_hooks
 ROUTE_RUN = $(ROUTE_ENV) $(PNR) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR_FLAGS))
 ROUTE_COMMON = $(LAYOUT_COMMON) flow/settings_route.tcl flow/report_stage.tcl
 
-.PHONY: cts global-route route final gds route-picture check-clocks check-clocks-bad
+.PHONY: cts global-route route final gds route-picture check-clocks check-clocks-bad clock-breakdown
 
 cts: $(ROUTE_DIR)/4_2_repair.odb
 global-route: $(ROUTE_DIR)/5_2_grt_repair.odb
@@ -106,6 +106,14 @@ $(ROUTE_DIR)/route.png: flow/picture.tcl $(ROUTE_DIR)/6_final.odb
 CLOCK_CHECK_DB ?= $(ROUTE_DIR)/6_final.odb
 check-clocks: $(CLOCK_CHECK_DB)
 	CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/check_clocks.log flow/check_clocks.tcl
+
+# core_clk tree stage by stage, and its registers' arrivals by region and
+# unit, on the same database
+CLOCK_BREAKDOWN_REPORT ?= $(ROUTE_DIR)/reports/clock_breakdown.rpt
+clock-breakdown: $(CLOCK_CHECK_DB)
+	CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) CLOCK_BREAKDOWN_REPORT=$(CLOCK_BREAKDOWN_REPORT) \
+	  $(ROUTE_RUN) -log $(ROUTE_DIR)/logs/clock_breakdown.log flow/clock_breakdown.tcl > /dev/null
+	cat $(CLOCK_BREAKDOWN_REPORT)
 
 # The check must reject a skew limit that the tree can't meet, by its
 # findings (exit 1)
