@@ -67,6 +67,64 @@ global_placement -timing_driven -density $place(density) -random_seed $place(see
 write_db $design(out)/3_1_gpl.odb
 write_def $design(out)/3_1_gpl.def
 
+# Coefficient clock groups
+# Each coefficient clock gate drives the eight registers of one byte, which
+# the first pass spreads toward the multiplexer columns that read them.
+# Spread, they need a buffer behind the gate, one clock stage more than the
+# other registers. So the bytes are laid out as an array of small boxes
+# around the bank's centre, one box for each gate and its byte, in the
+# order that the first pass gave them.
+set groups {}
+foreach inst [$block getInsts] {
+  if {![string match $place(clock_group_gates) [$inst getName]]} {
+    continue
+  }
+  set members [list $inst]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend members [$iterm getInst]
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign [$member getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lappend groups [list $members [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set columns $place(clock_group_columns)
+set rows [expr {([llength $groups] + $columns - 1) / $columns}]
+set tile_width [expr {round($place(clock_group_width) * $dbu)}]
+set tile_height [expr {round($place(clock_group_rows) * $row_height * $dbu)}]
+set centre_x [expr {[tcl::mathop::+ {*}[lmap group $groups {lindex $group 1}]] / [llength $groups]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap group $groups {lindex $group 2}]] / [llength $groups]}]
+set array_x [expr {round($centre_x - $columns * $tile_width / 2.0)}]
+set array_y [expr {[$core yMin] + round(($centre_y - $rows * $tile_height / 2.0 - [$core yMin]) / ($row_height * $dbu)) * round($row_height * $dbu)}]
+
+set by_row [lsort -real -index 2 $groups]
+for {set row 0} {$row < $rows} {incr row} {
+  set chunk [lsort -real -index 1 [lrange $by_row [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]]
+  set column 0
+  foreach group $chunk {
+    set low_x [expr {$array_x + $column * $tile_width}]
+    set low_y [expr {$array_y + $row * $tile_height}]
+    set region [odb::dbRegion_create $block clock_group_${row}_$column]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $low_x $low_y [expr {$low_x + $tile_width}] [expr {$low_y + $tile_height}]
+    foreach member [lindex $group 0] {
+      $region addInst $member
+      $member setLocation [expr {$low_x + $tile_width / 2}] [expr {$low_y + $tile_height / 2}]
+    }
+    incr column
+  }
+}
+puts [format "place: %d coefficient clock groups in %d x %d boxes at (%.0f, %.0f)" \
+  [llength $groups] $columns $rows [expr {$array_x / double($dbu)}] [expr {$array_y / double($dbu)}]]
+
 # Chains by location
 source flow/scan_stitch.tcl
 write_db $design(out)/3_2_scan.odb
@@ -117,6 +175,9 @@ proc archive_pin {iterm} {
   return ""
 }
 foreach region [$block getRegions] {
+  if {![string match archive_* [$region getName]]} {
+    continue
+  }
   foreach inst [$region getRegionInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
       continue

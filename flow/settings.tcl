@@ -86,6 +86,14 @@ set place(seed) 1
 set place(archive_input) arc_in
 set place(archive_output) arc_out
 set place(archive_reach) 150
+# Coefficient clock gates, and the array of boxes that holds each gate and
+# its byte: eight scan flops and the gate take about 270 um2, and a box of
+# 36 um by 8 rows (783 um2) leaves room for their share of the multiplexers
+# and for the bytes' wires out of the array, which overflowed met2 at 24 and 32 um
+set place(clock_group_gates) {u_coef_bank.phase*.u_gate.u_cell}
+set place(clock_group_columns) 24
+set place(clock_group_width) 36
+set place(clock_group_rows) 8
 
 # Scan
 set scan(enable) scan_en

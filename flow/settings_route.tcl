@@ -2,19 +2,18 @@
 set design(route_dir) [setting_from_env ROUTE_DIR build/route]
 
 # Clock tree
-set cts(buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Inverters in the tree: an inverter stage cost 0.13 to 0.32 ns at ss where
+# a buffer stage cost 0.4 to 0.5 ns, and took insertion from 3.49 to 2.72 ns
+set cts(buffers) {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 # A tighter skew limit made the tree pad every branch, a nanosecond more
 # insertion for no less skew once routed. The slew aim at ss keeps clock
 # pins under 150 ps at the typical corner, where 0.22 ns read 150.2 ps.
 set cts(max_skew) 0.25
 set cts(max_slew) 0.2
-# Each coefficient clock gate serves eight registers that placement spreads
-# over the resampler, one per multiplexer column. Copies of a gate next to
-# groups of them brought these registers 0.1 ns closer to the rest, but the
-# copies have no partner in the RTL and left the routed netlist's
-# equivalence proof undecided. Skew misses its target either way, so the
-# gates stay single.
+# Each coefficient clock gate drives its byte's eight registers, which
+# placement holds in a box beside it, so copies of the gates would serve
+# nothing
 set cts(gate_copies) 0
 # Small leaf clusters keep the leaves' delay down, which shortens the
 # insertion by about a nanosecond at ss against clusters of 64
@@ -57,3 +56,16 @@ set fill(cells) {
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
   sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
+
+# ECO revision
+# The ECO starts from a copy of the routed base, named by BASE_ROUTE
+set eco(base_route) [setting_from_env BASE_ROUTE build/route]
+set eco(patch) $design(route_dir)/patch.tcl
+set eco(antenna_rounds) 3
+# The new one-cycle path runs from the issue register through the deferral
+# decision and the writer's pop to the input FIFO's read pointer
+set eco(path_from) {u_gather.issue_valid* u_gather.issue_straddle*}
+set eco(path_to) {u_in_fifo.rd_bin_q* u_in_fifo.rd_gray_q*}
+# Decap cells this close to a new cell make room for it
+set eco(decap_cells) sky130_fd_sc_hd__decap_*
+set eco(decap_window) 8
