@@ -125,6 +125,10 @@ for {set row 0} {$row < $rows} {incr row} {
 puts [format "place: %d coefficient clock groups in %d x %d boxes at (%.0f, %.0f)" \
   [llength $groups] $columns $rows [expr {$array_x / double($dbu)}] [expr {$array_y / double($dbu)}]]
 
+# The multiplexers and the rest follow the moved bytes before repair, which
+# would otherwise buffer the bytes' wires to where their readers were
+global_placement -timing_driven -incremental -density $place(density) -random_seed $place(seed)
+
 # Chains by location
 source flow/scan_stitch.tcl
 write_db $design(out)/3_2_scan.odb

@@ -71,6 +71,7 @@ first tree (buffers)                        3.651      0.331  +0.936  +0.057
 a. coefficient bytes held beside the gate   3.494      0.358  +0.750  +0.107
 b. own trunk from the pin to the centre     4.91 est.  0.39   (not routed)
 c. as a, with an inverter tree              2.720      0.414  +0.950  +0.077
+c, final placement                          2.946      0.290  +0.829  +0.085
 ==========================================  =========  =====  =====  ==========
 
 Setup and hold are the flow's own figures at the last stage.
@@ -105,8 +106,22 @@ met1 and met2 cost more than it allowed for. A skew bound of 0.1 ns in place
 of 0.25 gave a later estimate (2.54 to 2.84 ns) and one track of overflow,
 and was dropped.
 
-Attempt c has the least insertion and is kept; it misses insertion by
-0.22 ns and skew by 0.16 ns. Moving the gates two inverter stages up the
-tree, to a net of the same polarity, would take their 0.48 ns off, but it
-would put 10 to 63 gates on nets that now drive 3 or 4 inverters. Both
-targets stay in ``signoff/pending`` with these figures.
+Attempt c has the least insertion and is kept. Its placement then left
+utilization at 45.01% at global placement, just outside the floorplan
+target of 44% within one point: the repair after the bytes were moved
+buffered their wires to where the multiplexers had been (1,286 buffers
+against 212). A second incremental pass right after the move lets the
+multiplexers follow first, and utilization is 44.93% (``c, final
+placement``). That placement gave a tree of two buffer stages and six
+inverter stages, 2.946 ns of insertion and 0.290 ns of skew, which miss the
+targets by 0.45 and 0.04 ns. The latest registers are coefficient bytes
+(2.83 to 2.95 ns) and the earliest archive and coordinate registers
+(2.66 ns); by unit the ungated registers reach 2.91 ns, so taking the gate
+delay off the bytes alone would no longer help. A skew trim on the extracted routes of the final placement was tried
+as well and dropped. A delay cell in front of an early leaf overshoots,
+since the shortest at ss (clkbuf_2, 0.39 ns) is more than any leaf has to
+spare below the latest register. Weaker leaf drivers (clkinv_16 down to
+clkinv_1) moved 86 leaves, but 60 stayed early within the slew aim, and
+their lighter inputs sped up the leaves beside them (earliest 2.621 to
+2.589 ns). Both targets stay in ``signoff/pending`` with the final
+placement's figures, which the whole sign-off run reads.
