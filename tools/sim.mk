@@ -2,19 +2,24 @@
 
 SIM_DIR    ?= build/sim
 SIM_CELLS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-SIM_CASES   = $(sort $(basename $(notdir $(wildcard tests/cases/*.stim))))
+SIM_DESIGN_FILE ?= design.json
+SIM_CASE_DIR    ?= tests/cases
+SIM_CASES   = $(sort $(basename $(notdir $(wildcard $(SIM_CASE_DIR)/*.stim))))
 SIM_MODELS  = $(wildcard tb/models/*.v)
-SIM_DESIGN  = python3 -c 'import json; d = json.load(open("design.json")); $(1)'
+# Bench files outside design.json's list, such as checks bound into the design
+SIM_EXTRA  ?=
+SIM_DESIGN  = python3 -c 'import json; d = json.load(open("$(SIM_DESIGN_FILE)")); $(1)'
 SIM_TOP     = $(shell $(call SIM_DESIGN,print(d["bench"]["top"])))
 SIM_SOURCES = $(shell $(call SIM_DESIGN,print(" ".join(d["files"] + d["bench"]["files"]))))
 SIM_PERIOD  = $(shell $(call SIM_DESIGN,print(d["clocks"][0]["period_ns"])))
 
-# A case's plusargs are its entry in design.json, else +case=NAME alone
-sim_plusargs = $(shell $(call SIM_DESIGN,print(next((p for p in d["bench"]["plusargs"] if "+case=$(1)" in p.split()), "+case=$(1)"))))
+# A case's plusargs are its entry in design.json, else +case=NAME and the
+# case folder
+sim_plusargs = $(shell $(call SIM_DESIGN,print(next((p for p in d["bench"]["plusargs"] if "+case=$(1)" in p.split()), "+case=$(1) +case_dir=$(SIM_CASE_DIR)"))))
 
 SIM_COMMAND = $(SIM) sim $(SIM_FLAGS) --cache $(SIM_DIR)/cache --top $(SIM_TOP) --timescale 1ns/1ps \
   -DFUNCTIONAL -DUNIT_DELAY= -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v \
-  $(SIM_MODELS) $(SIM_SOURCES)
+  $(SIM_MODELS) $(SIM_SOURCES) $(SIM_EXTRA)
 
 # One run: it passes on exit status 0 with BENCH PASS as the last line of its log
 define sim_case
@@ -36,7 +41,7 @@ endef
 
 sim:
 	@test -n "$(CASE)" || { echo "usage: make sim CASE=name (one of: $(SIM_CASES))"; exit 1; }
-	@test -f tests/cases/$(CASE).stim || { echo "no case tests/cases/$(CASE).stim"; exit 1; }
+	@test -f $(SIM_CASE_DIR)/$(CASE).stim || { echo "no case $(SIM_CASE_DIR)/$(CASE).stim"; exit 1; }
 	$(call sim_case,$(CASE))
 
 sim-all:
