@@ -8,6 +8,12 @@ ECO_SIM_DIR   := $(ECO_DIR)/sim
 ECO_THREADS   ?= 4
 ECO_PATCHES    = $(sort $(wildcard eco/*.patch))
 ECO_TREES     := rtl tb model tests constraints design.json
+# Cases that the ECO's patch to the generator adds, made in the copy
+ECO_CASES     := eco_defer eco_det_reset eco_peak eco_short_row
+# Checks bound into the arbiter, writer, decoder and FIFO; sign-off's bench
+# takes no bound checks, so they run here and as an extra bench of the
+# ECO's sign-off
+ECO_BENCH_EXTRA := tb/eco_checks.sv
 
 .PHONY: eco-src eco-synth eco-equiv eco-sim eco-sim-all
 
@@ -28,6 +34,7 @@ $(ECO_DIR)/design.json: $(ECO_PATCHES) $(shell git ls-files $(ECO_TREES)) eco.mk
 	    || { echo "eco-src: $$patch_file does not apply"; exit 1; }; \
 	done
 	@! find $(ECO_SRC) -name '*.rej' | grep . || { echo "eco-src: rejected hunks"; exit 1; }
+	cd $(ECO_SRC) && python3 model/gen_cases.py --out tests/cases $(ECO_CASES)
 	@python3 -c 'import json, os, sys; \
 	  d = json.load(open("$(ECO_SRC)/design.json")); \
 	  move = lambda p: "$(ECO_SRC)/" + p if os.path.exists("$(ECO_SRC)/" + p) else p; \
@@ -36,6 +43,7 @@ $(ECO_DIR)/design.json: $(ECO_PATCHES) $(shell git ls-files $(ECO_TREES)) eco.mk
 	  d["spec"] = move(d["spec"]); d["model"] = move(d["model"]); \
 	  d["bench"].update({k: walk(d["bench"][k]) for k in ("files", "inc", "data")}); \
 	  d["flow"]["sdc"] = walk(d["flow"]["sdc"]); \
+	  d["bench"]["plusargs"] = [p + " +case_dir=$(ECO_SRC)/tests/cases" for p in d["bench"]["plusargs"]]; \
 	  json.dump(d, open("$@", "w"), indent=2); print("$@: paths under $(ECO_SRC)")'
 
 # Synthesis of the patched RTL with the base script, run inside the copy
@@ -54,19 +62,15 @@ $(ECO_SYNTH_DIR)/sdl_top.v: $(ECO_DIR)/design.json tools/synth.tcl $(MACRO_VIEWS
 eco-equiv: $(ECO_SYNTH_DIR)/sdl_top.v
 	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(ECO_THREADS) tools/equiv.sh $(ECO_SYNTH_DIR)
 
-# Testbench runs on the copy, whose design.json lists the cases
-ECO_SIM = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tools/tools.mk -f $(CURDIR)/tools/sim.mk \
-  SIM_DIR=$(CURDIR)/$(ECO_SIM_DIR) THREADS=$(ECO_THREADS)
+# Testbench runs on the copy, whose design.json lists the cases with the
+# copy's case folder
+ECO_SIM = $(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk \
+  SIM_DESIGN_FILE=$(ECO_DIR)/design.json SIM_CASE_DIR=$(ECO_SRC)/tests/cases \
+  SIM_DIR=$(ECO_SIM_DIR) THREADS=$(ECO_THREADS) SIM_EXTRA=$(ECO_SRC)/$(ECO_BENCH_EXTRA)
 
 eco-sim: $(ECO_DIR)/design.json
 	@test -n "$(CASE)" || { echo "usage: make eco-sim CASE=name"; exit 1; }
 	$(ECO_SIM) sim CASE=$(CASE)
 
 eco-sim-all: $(ECO_DIR)/design.json
-	@failed=""; count=0; \
-	for name in $$(ls $(ECO_SRC)/tests/cases/*.stim | sed 's|.*/||; s|\.stim$$||'); do \
-	  count=$$((count + 1)); \
-	  $(ECO_SIM) sim CASE=$$name || failed="$$failed $$name"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco-sim-all: failed:$$failed"; exit 1; fi; \
-	echo "eco-sim-all: $$count cases passed"
+	$(ECO_SIM) sim-all

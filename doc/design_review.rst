@@ -118,3 +118,13 @@ FIFO depth covers whole 1,024-pixel rows at peak burst; and the rate at x
 scale 0.9, 1.0 and 1.1 reaches 0.85 with margin. The review did not check the
 slack of the new paths, the clock leaves and hold of the new flops or the
 chain balance, which the ECO's layout and sign-off cover.
+
+E-1 fails at the ports: with the pad term taken out, ``det_tready`` falls in
+``eco_short_row``. E-2 is shown only by the checks bound into the arbiter
+and writer in ``eco_det_reset`` (the grant rule under the clear, and the
+row count on the edge that closes the frame). No stimulus was found that
+has the coordinate generator waiting for exactly the row whose last word
+waits at the clear, so the comparison of the output lines with the base
+passes with or without the fix, and a mutant that drops the clear term
+would be caught only by the bound checks, which run as the ECO sign-off's
+extra bench.

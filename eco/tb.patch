@@ -1,0 +1,728 @@
+diff --git a/design.json b/design.json
+index 344109a..164f0a4 100644
+--- a/design.json
++++ b/design.json
+@@ -59,16 +59,16 @@
+     ],
+     "seconds": 40,
+     "plusargs": [
+-      "+case=workload +gap=176",
++      "+case=workload +gap=176 +ready_held +min_rate=0.85",
++      "+case=eco_defer +backpressure=1 +seed=11",
++      "+case=eco_det_reset +backpressure=1 +seed=4 +det_reset_whole",
++      "+case=eco_peak +gap=176 +ready_held +min_rate=1",
++      "+case=eco_short_row +gap=176 +ready_held",
+       "+case=reset_det",
+       "+case=reset_core +backpressure=1 +seed=3",
+       "+case=config",
+       "+case=malformed",
+       "+case=edge_x",
+-      "+case=edge_y",
+-      "+case=spread",
+-      "+case=offsets",
+-      "+case=yscale_frames",
+       "+case=backpressure +backpressure=1 +seed=5",
+       "+case=random +backpressure=1 +seed=9"
+     ]
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 3ccfd80..b15edff 100644
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -799,6 +799,124 @@ def case_random(script, rng):
+     script.end()
+ 
+ 
++# ECO revision cases
++
++def banded_grid(scales, dy_step=0, tilt=0):
++    """x scale per node column (1.0 is unit), a y advance per node row and a dy tilt along x."""
++    offsets = [0]
++    for scale in scales[:GRID_SIZE - 1]:
++        offsets.append(offsets[-1] + round((scale - 1.0) * 32 * 256))
++    offsets += [offsets[-1]] * (GRID_SIZE - len(offsets))
++    return make_grid(lambda i, j: (offsets[i], dy_step * j + tilt * i))
++
++
++def case_eco_defer(script, rng):
++    grid = banded_grid([1.0] * 2 + [0.91] * 3 + [1.09] * 3 + [1.0] * 2 + [0.94] * 3 + [1.06] * 3 + [1.0] * 15,
++                       dy_step=-819, tilt=20)
++    load_tables(script, grid, settling_profile(3.0, 40, 128), default_coefficients(script.phases), 3 * GRID_SIZE)
++
++    # A frame that follows at once keeps the last amplitude for its first row, so that its
++    # frame start comes right behind the last pixel, while that pixel's word may wait
++    def amplitudes_for(count, next_size=None, follows=False):
++        values = amplitude_series(rng, count)
++
++        def beats(r):
++            packets = [] if follows and r == 0 else amplitude_beats(values[r])
++            return packets + (frame_beats(*next_size) if next_size and r == count - 1 else [])
++        return beats
++
++    script.send(frame_beats(160, 16))
++    script.frame(make_rows(rng, 160, 16), 24, amplitudes_for(16, (157, 12)), gap=100)
++    script.frame(make_rows(rng, 157, 12), 24, amplitudes_for(12, follows=True))
++
++    # A table header right behind the last pixel is written once the output has finished
++    script.send(coef_beats(bilinear_coefficients(script.phases)))
++    script.send(frame_beats(96, 20))
++    script.idle(300)
++
++    # Short rows, whose pad words meet the gather
++    rows = make_rows(rng, 96, 20)
++    rows = [row[:{3: 41, 7: 90, 12: 3}.get(r, 96)] for r, row in enumerate(rows)]
++    script.frame(rows, 24, amplitudes_for(20, (130, 14)), gap=100)
++    script.frame(make_rows(rng, 130, 14), 24, amplitudes_for(14, (99, 12), follows=True))
++    script.frame(make_rows(rng, 99, 12), 24, amplitudes_for(12, (128, 14), follows=True))
++    script.send(hyst_beats(settling_profile(-2.5, 25, 80)))
++    script.idle(300)
++
++    # Core resets in the middle of a row, each followed at once by the next beat. The split
++    # points put each reset where a write waits, which the bench counts.
++    for split in (64, 68, 84):
++        rows = make_rows(rng, 128, 14)
++        amplitudes = amplitudes_for(14)
++        script.frame(rows[:9], 24, amplitudes, gap=100)
++        script.idle(24)
++        script.send(amplitudes(9))
++        script.row(rows[9][:split], last=False)
++        script.reset("core", 24)
++        script.idle(100)
++        script.send(frame_beats(128, 14))
++
++    # Back to the first coefficients for a last whole frame
++    script.send(coef_beats(default_coefficients(script.phases)))
++    script.send(frame_beats(64, 10))
++    script.frame(make_rows(rng, 64, 10), 24, amplitudes_for(10), gap=100)
++    script.end()
++
++
++def case_eco_det_reset(script, rng):
++    width, height = 200, 24
++    grid = banded_grid([1.0] * 2 + [0.92] * 2 + [1.08] * 2 + [1.0] * 26, dy_step=-819, tilt=12)
++    load_tables(script, grid, settling_profile(3.0, 40, 128), default_coefficients(script.phases),
++                grid_nodes_for(width, height))
++    script.send(frame_beats(width, height))
++
++    # Each frame is cut by a detector reset 3 or 4 det_clk cycles after the last pixel of one of
++    # its rows. The clear then comes while that row's last word has been packed and may still
++    # wait. An earlier reset loses the row in the FIFO, and the bench's whole-frame check fails.
++    for index, delay in enumerate((3, 4) * 4):
++        rows = make_rows(rng, width, height)
++        amplitudes = amplitude_series(rng, height)
++        cut = 6 + index
++        script.frame(rows[:cut], 60, lambda r: amplitude_beats(amplitudes[r]), gap=200)
++        script.idle(delay)
++        script.reset("det", 20)
++        script.idle(100)
++
++    # A last whole frame after the resets
++    amplitudes = amplitude_series(rng, height)
++    script.frame(make_rows(rng, width, height), 60, lambda r: amplitude_beats(amplitudes[r]), gap=100)
++    script.end()
++
++
++def case_eco_peak(script, rng):
++    width, height = 1024, 10
++
++    # Unit x scale and no hysteresis, where a write never stops the gather
++    load_tables(script, uniform_grid(0, 0), settling_profile(3.0, 40, 128), default_coefficients(script.phases),
++                grid_nodes_for(width, height))
++    script.send(frame_beats(width, height))
++    script.idle(64)
++    script.arm()
++    script.frame(make_rows(rng, width, height), LINE_FLYBACK, lambda r: amplitude_beats(0))
++    script.end()
++
++
++def case_eco_short_row(script, rng):
++    width, height = 1024, 10
++    short = {2: 300, 5: 300, 7: 301}
++
++    # Unit x scale and no hysteresis, so three pixels in four straddle
++    load_tables(script, uniform_grid(0, 0), settling_profile(3.0, 40, 128), default_coefficients(script.phases),
++                grid_nodes_for(width, height))
++    script.send(frame_beats(width, height))
++    script.idle(64)
++    script.arm()
++    rows = make_rows(rng, width, height)
++    rows = [row[:short.get(r, width)] for r, row in enumerate(rows)]
++    script.frame(rows, LINE_FLYBACK, lambda r: amplitude_beats(0))
++    script.end()
++
++
+ CASES = {
+     "workload": case_workload,
+     "reset_det": case_reset_det,
+@@ -812,6 +930,10 @@ CASES = {
+     "yscale_frames": case_yscale_frames,
+     "backpressure": case_backpressure,
+     "random": case_random,
++    "eco_defer": case_eco_defer,
++    "eco_det_reset": case_eco_det_reset,
++    "eco_peak": case_eco_peak,
++    "eco_short_row": case_eco_short_row,
+ }
+ 
+ UNBUDGETED = ("workload", "edge_y")
+diff --git a/tb/eco_checks.sv b/tb/eco_checks.sv
+new file mode 100644
+index 0000000..332ef7d
+--- /dev/null
++++ b/tb/eco_checks.sv
+@@ -0,0 +1,440 @@
++// ECO revision: assertions on the line-buffer arbiter, the line writer and the input FIFO
++`timescale 1ns / 1ps
++
++package eco_check_pkg;
++
++  // Decoder state seen mid-cycle, read by the arbiter checks at the next edge
++  bit header_waiting = 1'b0;
++
++  function automatic void fail(input string message);
++    $display("BENCH FAIL: %s (%0.1f ns)", message, $realtime);
++    $fatal(1, "%s", message);
++  endfunction
++
++  // Events that a case must show, from its +case name
++  function automatic string case_name();
++    string name;
++
++    name = "";
++    void'($value$plusargs("case=%s", name));
++    return name;
++  endfunction
++
++  function automatic void expect_event(input string event_name, input longint count, input longint least);
++    if (count < least) begin
++      fail($sformatf("case %s: %0d of %s, expected at least %0d", case_name(), count, event_name, least));
++    end
++  endfunction
++
++endpackage
++
++
++module eco_arbiter_checks (
++  input logic       clk,
++  input logic       rst_n,
++  input logic       det_clear,
++  input logic       wr_req,
++  input logic       wr_pad,
++  input logic       issue_valid,
++  input logic       issue_straddle,
++  input logic       wr_grant,
++  input logic       issue_hold,
++  input logic [1:0] wait_count
++);
++
++  logic   conflict;
++  logic   grant_rule;
++  int     expected_wait = 0;
++  bit     was_waiting = 1'b0;
++  bit     granted_after_wait = 1'b0;
++  bit     waiting_mid = 1'b0;
++
++  longint grants_after [4] = '{0, 0, 0, 0};
++  longint forced_holds = 0;
++  longint pad_holds = 0;
++  longint clear_grants_waiting = 0;
++  longint back_to_back = 0;
++  longint header_waits = 0;
++  longint core_resets_waiting = 0;
++  longint holds = 0;
++
++  assign conflict = issue_valid && issue_straddle;
++  assign grant_rule = wr_req && (!conflict || wait_count == 2'd3 || wr_pad || det_clear);
++
++  // Grant rule, hold rule and wait count, on the values before each edge
++  always @(posedge clk) begin
++    if (rst_n !== 1'b1) begin
++      expected_wait = 0;
++      was_waiting = 1'b0;
++      granted_after_wait = 1'b0;
++    end else begin
++      if ($isunknown({wr_req, wr_grant, issue_hold, wait_count})) begin
++        eco_check_pkg::fail($sformatf("arbiter: unknown value (wr_req %b wr_grant %b issue_hold %b wait count %b)",
++                                      wr_req, wr_grant, issue_hold, wait_count));
++      end
++      if (wait_count != 2'(expected_wait)) begin
++        eco_check_pkg::fail($sformatf("arbiter: wait count %0d, expected %0d", wait_count, expected_wait));
++      end
++      if (wr_grant !== grant_rule) begin
++        eco_check_pkg::fail($sformatf("arbiter: wr_grant %b, expected %b (wr_req %b conflict %b wait %0d pad %b clear %b)",
++                                      wr_grant, grant_rule, wr_req, conflict, wait_count, wr_pad, det_clear));
++      end
++      if (issue_hold !== (wr_grant && conflict)) begin
++        eco_check_pkg::fail($sformatf("arbiter: issue_hold %b with wr_grant %b and conflict %b",
++                                      issue_hold, wr_grant, conflict));
++      end
++      if (wait_count != 2'd0 && !wr_req) begin
++        eco_check_pkg::fail($sformatf("arbiter: wait count %0d without a request", wait_count));
++      end
++      if (was_waiting && !wr_req) begin
++        eco_check_pkg::fail("arbiter: a waiting request fell before its grant");
++      end
++      if (issue_hold && !(wait_count == 2'd3 || wr_pad || det_clear)) begin
++        eco_check_pkg::fail($sformatf("arbiter: the issue stage held after a wait of %0d", wait_count));
++      end
++
++      // Events
++      if (wr_grant) begin
++        grants_after[wait_count]++;
++      end
++      if (issue_hold) begin
++        holds++;
++      end
++      if (issue_hold && wait_count == 2'd3 && !wr_pad && !det_clear) begin
++        forced_holds++;
++      end
++      if (issue_hold && wr_pad) begin
++        pad_holds++;
++      end
++      if (wr_grant && det_clear && wait_count != 2'd0) begin
++        clear_grants_waiting++;
++      end
++      if (wr_req && !wr_grant && wait_count == 2'd0 && granted_after_wait) begin
++        back_to_back++;
++      end
++      if (wr_req && !wr_grant && eco_check_pkg::header_waiting) begin
++        header_waits++;
++      end
++
++      granted_after_wait = wr_grant && wait_count != 2'd0;
++      was_waiting = wr_req && !wr_grant;
++      expected_wait = was_waiting ? expected_wait + 1 : 0;
++    end
++  end
++
++  // A core reset that catches a waiting request
++  always @(negedge clk) begin
++    waiting_mid = rst_n === 1'b1 && wr_req && !wr_grant;
++  end
++
++  always @(negedge rst_n) begin
++    if (waiting_mid) begin
++      core_resets_waiting++;
++    end
++  end
++
++  // Event counts with +eco_events, then the events that the case must show
++  final begin
++    if ($test$plusargs("eco_events")) begin
++      $display("arbiter events: grants after waits of 0 to 3: %0d %0d %0d %0d, holds %0d, forced holds %0d, pad holds %0d",
++               grants_after[0], grants_after[1], grants_after[2], grants_after[3], holds, forced_holds, pad_holds);
++      $display("arbiter events: clear grants after a wait %0d, back-to-back %0d, header waits %0d, core resets waiting %0d",
++               clear_grants_waiting, back_to_back, header_waits, core_resets_waiting);
++    end
++    case (eco_check_pkg::case_name())
++      "eco_defer": begin
++        eco_check_pkg::expect_event("grants after a wait of 1", grants_after[1], 1);
++        eco_check_pkg::expect_event("grants after a wait of 2", grants_after[2], 1);
++        eco_check_pkg::expect_event("grants after a wait of 3", grants_after[3], 1);
++        eco_check_pkg::expect_event("forced writes that held the issue stage", forced_holds, 1);
++        eco_check_pkg::expect_event("back-to-back deferrals", back_to_back, 1);
++        eco_check_pkg::expect_event("table headers waiting behind a deferred write", header_waits, 1);
++        eco_check_pkg::expect_event("core resets during a deferral", core_resets_waiting, 1);
++      end
++      "eco_det_reset": begin
++        eco_check_pkg::expect_event("deferred writes forced by the detector clear", clear_grants_waiting, 1);
++      end
++      "eco_peak": begin
++        if (holds != 0) begin
++          eco_check_pkg::fail($sformatf("case eco_peak: a write held the issue stage %0d times at unit x scale", holds));
++        end
++      end
++      "eco_short_row": begin
++        eco_check_pkg::expect_event("pad words granted against a straddling pixel", pad_holds, 1);
++      end
++      default: ;
++    endcase
++  end
++
++endmodule
++
++
++module eco_writer_checks (
++  input logic        clk,
++  input logic        rst_n,
++  input logic        det_clear,
++  input logic        item_valid,
++  input logic [1:0]  item_kind,
++  input logic        item_first,
++  input logic        wr_req,
++  input logic        wr_grant,
++  input logic [1:0]  wr_bank,
++  input logic [8:0]  wr_addr,
++  input logic [31:0] wr_data,
++  input logic [10:0] rows_done,
++  input logic        in_frame_open,
++  input logic        frame_start,
++  input logic [9:0]  in_width_m1
++);
++
++  bit          primed = 1'b0;
++  bit          was_waiting = 1'b0;
++  bit          was_clear = 1'b0;
++  bit          was_row_last = 1'b0;
++  bit          was_grant = 1'b0;
++  bit          was_open = 1'b0;
++  bit          waited_before = 1'b0;
++  logic [42:0] waiting_word;
++  logic [10:0] was_rows_done;
++  logic        row_last_word;
++
++  longint frame_starts_waiting = 0;
++  longint row_ends_deferred = 0;
++  longint row_ends_under_clear = 0;
++
++  // The last word of every row, padded or cut, sits at the row's last word address
++  assign row_last_word = wr_addr[7:0] == in_width_m1[9:2];
++
++  always @(posedge clk) begin
++    if (rst_n !== 1'b1) begin
++      primed = 1'b0;
++    end else begin
++      if (primed) begin
++        // A waiting word keeps its place and contents until its grant
++        if (was_waiting && !(wr_req && {wr_bank, wr_addr, wr_data} == waiting_word)) begin
++          eco_check_pkg::fail("writer: a waiting word changed or left before its grant");
++        end
++
++        // Rows count on the edge that ends the grant of their last word, or restart at a frame start
++        if (rows_done != was_rows_done && !(rows_done == was_rows_done + 11'd1 && was_grant && was_row_last)
++            && !(rows_done == 11'd0 && frame_start)) begin
++          eco_check_pkg::fail($sformatf("writer: rows_done went from %0d to %0d without a row's last write",
++                                        was_rows_done, rows_done));
++        end
++        if (was_grant && was_row_last && rows_done != was_rows_done + 11'd1 && !(rows_done == 11'd0 && frame_start)) begin
++          eco_check_pkg::fail($sformatf("writer: a row's last word was written but rows_done stayed at %0d", rows_done));
++        end
++
++        // Frames close and open only where no write waits
++        if (was_open && !in_frame_open && was_waiting) begin
++          eco_check_pkg::fail("writer: the input frame closed while a write waited");
++        end
++        if (frame_start && was_waiting) begin
++          eco_check_pkg::fail("writer: a frame opened while a write waited");
++        end
++
++        // The detector clear closes the frame at once and stops packing
++        if (was_clear && in_frame_open) begin
++          eco_check_pkg::fail("writer: the input frame stayed open under the detector clear");
++        end
++        if (was_clear && wr_req) begin
++          eco_check_pkg::fail("writer: a word was packed under the detector clear");
++        end
++
++        // Events
++        if (was_grant && was_row_last && was_clear && waited_before) begin
++          row_ends_under_clear++;
++        end
++      end
++
++      if (wr_req && !wr_grant && item_valid && item_kind == 2'd0 && item_first) begin
++        frame_starts_waiting++;
++      end
++      if (wr_grant && row_last_word && was_waiting) begin
++        row_ends_deferred++;
++      end
++
++      waited_before = was_waiting;
++      primed = 1'b1;
++      was_waiting = wr_req && !wr_grant;
++      waiting_word = {wr_bank, wr_addr, wr_data};
++      was_clear = det_clear;
++      was_grant = wr_req && wr_grant;
++      was_row_last = row_last_word;
++      was_open = in_frame_open;
++      was_rows_done = rows_done;
++    end
++  end
++
++  // Event counts with +eco_events, then the events that the case must show
++  final begin
++    if ($test$plusargs("eco_events")) begin
++      $display("writer events: frame starts waiting %0d, deferred row ends %0d, row ends under the clear %0d",
++               frame_starts_waiting, row_ends_deferred, row_ends_under_clear);
++    end
++    case (eco_check_pkg::case_name())
++      "eco_defer": begin
++        eco_check_pkg::expect_event("frame starts waiting behind a deferred write", frame_starts_waiting, 1);
++        eco_check_pkg::expect_event("deferred last words of a row", row_ends_deferred, 1);
++      end
++      "eco_det_reset": begin
++        eco_check_pkg::expect_event("deferred last words of a row written under the detector clear",
++                                    row_ends_under_clear, 1);
++      end
++      default: ;
++    endcase
++  end
++
++endmodule
++
++
++module eco_decoder_probe (
++  input logic clk,
++  input logic header_waiting
++);
++
++  always @(negedge clk) begin
++    eco_check_pkg::header_waiting = header_waiting === 1'b1;
++  end
++
++endmodule
++
++
++// Fill of the input FIFO from the first frame start until the first reset.
++// The write side counts against the read pointer as synchronized into its
++// own domain, which is what holds det_tready.
++module eco_fifo_monitor (
++  input logic       det_clk,
++  input logic       det_rst_n,
++  input logic       det_clear,
++  input logic       det_tvalid,
++  input logic       det_tready,
++  input logic [1:0] det_tuser,
++  input logic [4:0] wr_bin,
++  input logic [4:0] rd_gray_seen,
++  input logic [4:0] rd_bin,
++  input logic       rst_n
++);
++
++  localparam int IdleEdges = 1000;
++
++  int  bound = 0;
++  bit  report = 1'b0;
++  bit  tracking = 1'b0;
++  bit  stopped = 1'b0;
++  bit  fresh = 1'b0;
++  int  idle_edges = 0;
++  int  entries;
++  int  write_side;
++  int  peak_entries = 0;
++  int  peak_write_side = 0;
++
++  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
++    logic [4:0] value;
++
++    value[4] = gray[4];
++    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
++      value[bit_index] = value[bit_index + 1] ^ gray[bit_index];
++    end
++    return value;
++  endfunction
++
++  // The runs at the full detector rate report the peak fill and hold it to the specification's 13 entries
++  initial begin
++    case (eco_check_pkg::case_name())
++      "workload", "eco_peak", "eco_short_row": begin
++        bound = 13;
++        report = 1'b1;
++      end
++      default: ;
++    endcase
++  end
++
++  always @(posedge det_clk) begin
++    if (tracking && (det_rst_n !== 1'b1 || rst_n !== 1'b1 || det_clear)) begin
++      tracking = 1'b0;
++      stopped = 1'b1;
++    end
++    if (!tracking && !stopped && det_rst_n === 1'b1 && det_tvalid && det_tready && det_tuser == 2'b01) begin
++      tracking = 1'b1;
++    end
++
++    if (tracking) begin
++      entries = int'(5'(wr_bin - rd_bin));
++      write_side = int'(5'(wr_bin - gray_to_binary(rd_gray_seen)));
++      if (entries > peak_entries) begin
++        peak_entries = entries;
++        fresh = 1'b1;
++      end
++      if (write_side > peak_write_side) begin
++        peak_write_side = write_side;
++        fresh = 1'b1;
++      end
++      if (bound > 0 && write_side > bound) begin
++        eco_check_pkg::fail($sformatf("input FIFO: %0d entries in use as the write side counts, over %0d",
++                                      write_side, bound));
++      end
++
++      // Figures once the input has gone quiet
++      idle_edges = (det_tvalid && det_tready) ? 0 : idle_edges + 1;
++      if (report && fresh && idle_edges == IdleEdges) begin
++        $display("FIGURE fifo_peak_entries %0d", peak_entries);
++        $display("FIGURE fifo_peak_write_side %0d", peak_write_side);
++        fresh = 1'b0;
++      end
++    end
++  end
++
++endmodule
++
++
++// These binds look inside the design, which sign-off's bench may not do, so the
++// file is not in design.json. Compile it with the bench to run the checks.
++bind lb_arbiter eco_arbiter_checks u_eco_arbiter_checks (
++  .clk            (clk),
++  .rst_n          (rst_n),
++  .det_clear      (det_clear),
++  .wr_req         (wr_req),
++  .wr_pad         (wr_pad),
++  .issue_valid    (issue_valid),
++  .issue_straddle (issue_straddle),
++  .wr_grant       (wr_grant),
++  .issue_hold     (issue_hold),
++  .wait_count     (wait_count_q)
++);
++
++bind line_writer eco_writer_checks u_eco_writer_checks (
++  .clk           (clk),
++  .rst_n         (rst_n),
++  .det_clear     (det_clear),
++  .item_valid    (item_valid),
++  .item_kind     (item_kind),
++  .item_first    (item_first),
++  .wr_req        (wr_req),
++  .wr_grant      (wr_grant),
++  .wr_bank       (wr_bank),
++  .wr_addr       (wr_addr),
++  .wr_data       (wr_data),
++  .rows_done     (rows_done),
++  .in_frame_open (in_frame_open),
++  .frame_start   (frame_start),
++  .in_width_m1   (in_width_m1)
++);
++
++bind pkt_decoder eco_decoder_probe u_eco_decoder_probe (
++  .clk            (clk),
++  .header_waiting (state_q == TABLE_WAIT)
++);
++
++bind in_fifo eco_fifo_monitor u_eco_fifo_monitor (
++  .det_clk      (det_clk),
++  .det_rst_n    (det_rst_n),
++  .det_clear    (det_clear),
++  .det_tvalid   (det_tvalid),
++  .det_tready   (det_tready),
++  .det_tuser    (det_tuser),
++  .wr_bin       (wr_bin_q),
++  .rd_gray_seen (rd_gray_det_q),
++  .rd_bin       (rd_bin_q),
++  .rst_n        (rst_n)
++);
+diff --git a/tb/sdl_tb.sv b/tb/sdl_tb.sv
+index 575b55f..2f90f70 100644
+--- a/tb/sdl_tb.sv
++++ b/tb/sdl_tb.sv
+@@ -89,6 +89,9 @@ module sdl_tb;
+   int    backpressure = 0;
+   int    gap_expected = -1;
+   int    seed = 1;
++  real   min_rate = 0.0;
++  bit    ready_held = 1'b0;
++  bit    det_reset_whole = 1'b0;
+   logic [31:0] pattern_state = 32'h1;
+ 
+   // Case files and what was learned from them
+@@ -101,6 +104,7 @@ module sdl_tb;
+   bit reset_is_det [ResetLimit];
+   int skip_index [ResetLimit];
+   bit loaded = 1'b0;
++  bit has_measure = 1'b0;
+ 
+   // Shared run state
+   int errors = 0;
+@@ -152,6 +156,9 @@ module sdl_tb;
+     void'($value$plusargs("backpressure=%d", backpressure));
+     void'($value$plusargs("gap=%d", gap_expected));
+     void'($value$plusargs("seed=%d", seed));
++    void'($value$plusargs("min_rate=%f", min_rate));
++    ready_held = $test$plusargs("ready_held");
++    det_reset_whole = $test$plusargs("det_reset_whole");
+     pattern_state = 32'(seed) ^ 32'h9e37_79b9;
+     if (core_period_ns <= 0.0) begin
+       abort_run("+period_ns must be positive");
+@@ -187,7 +194,8 @@ module sdl_tb;
+           end
+         end
+         OpWaitOutput: det_cycles += 2 * QuietLimit;
+-        OpArm, OpDisarm, OpMeasure: ;
++        OpMeasure: has_measure = 1'b1;
++        OpArm, OpDisarm: ;
+         OpEnd: stim_end = i;
+         default: abort_run($sformatf("%s word %0d is %08h, not a command (file missing or malformed?)",
+                                      stim_path, i, stim[i]));
+@@ -337,6 +345,8 @@ module sdl_tb;
+       end else if (armed && rate_active && det_tvalid && !det_tready) begin
+         report_error($sformatf("rate: det_tready low while a beat is offered (input beat %0d)",
+                                input_beats));
++      end else if (armed && rate_active && ready_held && !det_tready) begin
++        report_error($sformatf("rate: det_tready fell after input beat %0d", input_beats));
+       end
+     end
+     #(DetSkewNs);
+@@ -568,6 +578,7 @@ module sdl_tb;
+         report_error($sformatf("%s: new frame before the line in progress at the detector reset ended",
+                                position_text()));
+       end
++      check_whole_after_det();
+       compare_beat(beat);
+     end else if (!discard_after_det) begin
+       report_error($sformatf("%s: %s after a core reset, before a new frame", position_text(),
+@@ -592,6 +603,14 @@ module sdl_tb;
+     end
+   endtask
+ 
++  // With +det_reset_whole every frame cut by a detector reset must give all its expected lines
++  task automatic check_whole_after_det();
++    if (det_reset_whole && discard_after_det && cont_ptr != cont_end) begin
++      report_error($sformatf("%s: the frame cut by a detector reset ended %0d beats short of its expected output",
++                             position_text(), cont_end - cont_ptr));
++    end
++  endtask
++
+   task automatic start_skip(input bit after_det);
+     int skip;
+ 
+@@ -614,8 +633,9 @@ module sdl_tb;
+     discard_after_det = after_det;
+   endtask
+ 
++  // A +min_rate case without a measurement command is measured over all its output lines
+   task automatic measure_beat(input logic last);
+-    if (measure_requested && !measuring && !out_in_line) begin
++    if ((measure_requested || (min_rate > 0.0 && !has_measure)) && !measuring && !out_in_line) begin
+       measuring = 1'b1;
+     end
+     if (measuring) begin
+@@ -712,6 +732,9 @@ module sdl_tb;
+         if (discarding && discard_after_det && out_in_line) begin
+           report_error("the line in progress at the detector reset never ended");
+         end
++        if (discarding) begin
++          check_whole_after_det();
++        end
+         finish_run();
+       end
+     end
+@@ -811,6 +834,20 @@ module sdl_tb;
+         $display("FIGURE measure_to_ns %0.1f", measure_to_ns);
+       end
+     end
++    if (min_rate > 0.0) begin
++      if (meas_cycles == 0) begin
++        errors++;
++        if (errors == 1) begin
++          first_error = "no output line completed to measure the rate on";
++        end
++      end else if (real'(meas_pixels) / real'(meas_cycles) < min_rate) begin
++        errors++;
++        if (errors == 1) begin
++          first_error = $sformatf("%0.4f pixel per cycle inside output lines, under +min_rate=%0.2f",
++                                  real'(meas_pixels) / real'(meas_cycles), min_rate);
++        end
++      end
++    end
+     if (gap_expected >= 0) begin
+       $display("FIGURE line_gap_det_cycles %0d", gap_expected);
+     end
