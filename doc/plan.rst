@@ -454,10 +454,10 @@ While a word waits, the writer goes on packing the next one and stops only at
 the pixel that would complete it. A waiting word is written within four cycles
 of its request and the next word needs at least four pixels, so the writer
 still takes one beat per core cycle and a deferral costs the input side
-nothing on whole words. Holding every pop while a word waits would not do: at
-unit x scale each word would then take four cycles of pixels plus a wait of
-1.5 cycles on average, 0.73 beat per core cycle against the 0.80 that arrive,
-and a 1,024-pixel row would leave about 90 beats behind.
+nothing on whole words. Holding every pop while a word waits would not do.
+At unit x scale no word waits, but on the workload table, where the local
+scale makes runs of straddling pixels, a writer built that way let the
+input FIFO reach 14 entries and ``det_tready`` fell.
 
 Rate
 ~~~~
