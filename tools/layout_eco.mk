@@ -1,0 +1,73 @@
+# ECO revision on the routed base database; PNR, EQUIV and SIM come from tools.mk
+
+BASE_ROUTE ?= build/route
+ECO_ROUTE_DIR ?= build/eco/route
+ECO_DFT_DIR ?= build/eco/dft
+ECO_CELL_LIMIT ?= 150
+ECO_SYNTH_DIR ?= build/eco/synth
+
+ECO_ROUTE_RUN = $(LAYOUT_ENV) ROUTE_DIR=$(ECO_ROUTE_DIR) BASE_ROUTE=$(BASE_ROUTE) LAYOUT_HOOKS=tools/layout_hooks.tcl \
+  $(PNR) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR_FLAGS))
+
+.PHONY: eco-patch eco-layout eco-gds eco-picture eco-count eco-count-bad eco-equiv-route eco-scan-shift
+
+eco-patch: $(ECO_ROUTE_DIR)/patch.tcl
+eco-layout: $(ECO_ROUTE_DIR)/6_final.odb
+eco-gds: $(ECO_ROUTE_DIR)/6_final.gds
+eco-picture: $(ECO_ROUTE_DIR)/route.png
+
+# The base database is an input here and is never rebuilt by these rules:
+# its own rules would redo the base's stages whenever a flow script changed
+$(ECO_ROUTE_DIR)/patch.tcl: scripts/eco_patch.py scripts/netlist.py $(BASE_ROUTE)/6_final.v $(BASE_ROUTE)/6_final.def \
+    $(ECO_SYNTH_DIR)/sdl_top.v
+	mkdir -p $(ECO_ROUTE_DIR)/logs $(ECO_ROUTE_DIR)/reports
+	python3 scripts/eco_patch.py --base $(BASE_ROUTE)/6_final.v --base-def $(BASE_ROUTE)/6_final.def \
+	  --eco $(ECO_SYNTH_DIR)/sdl_top.v --output $@ --report $(ECO_ROUTE_DIR)/reports/patch.txt \
+	  2> $(ECO_ROUTE_DIR)/logs/patch.log || { tail -20 $(ECO_ROUTE_DIR)/logs/patch.log; exit 1; }
+	tail -3 $(ECO_ROUTE_DIR)/logs/patch.log
+
+$(ECO_ROUTE_DIR)/6_final.odb: flow/eco.tcl $(ROUTE_COMMON) $(LAYOUT_SDC) $(ECO_ROUTE_DIR)/patch.tcl
+	@test -f $(BASE_ROUTE)/6_final.odb -a -f $(BASE_ROUTE)/6_final.spef \
+	  || { echo "eco-layout: no routed base in $(BASE_ROUTE)"; exit 1; }
+	cp $(BASE_ROUTE)/6_final.odb $(ECO_ROUTE_DIR)/6_0_base.odb
+	$(ECO_ROUTE_RUN) -log $(ECO_ROUTE_DIR)/logs/eco.log flow/eco.tcl
+
+$(ECO_ROUTE_DIR)/6_final.gds: flow/gds.py $(ECO_ROUTE_DIR)/6_final.odb
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_ROUTE_DIR)/6_final.def --top sdl_top --out $@ \
+	  --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	    $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lef) \
+	  --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(SRAM_GDS_DIR)/$(m).gds)
+
+$(ECO_ROUTE_DIR)/route.png: flow/picture.tcl $(ECO_ROUTE_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_DEF=$(ECO_ROUTE_DIR)/6_final.def LAYOUT_PICTURE=$(ECO_ROUTE_DIR)/route_full.png \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_ROUTE_DIR)/logs/picture.log 2>&1 \
+	  || (tail -20 $(ECO_ROUTE_DIR)/logs/picture.log; false)
+	$(CONVERT) $(ECO_ROUTE_DIR)/route_full.png -resize 1000x -colors 64 $@
+
+# Cells added, removed and moved against the base
+eco-count: $(ECO_ROUTE_DIR)/6_final.odb scripts/eco_count.py
+	python3 scripts/eco_count.py --base $(BASE_ROUTE)/6_final.def --eco $(ECO_ROUTE_DIR)/6_final.def \
+	  --limit $(ECO_CELL_LIMIT) --report $(ECO_ROUTE_DIR)/reports/eco_count.txt
+
+# A copy of the base with 200 cells shifted by one site must fail the count
+# by its findings (exit 1)
+eco-count-bad: scripts/eco_count.py
+	@mkdir -p $(ECO_DFT_DIR)
+	python3 scripts/eco_count.py --base $(BASE_ROUTE)/6_final.def --shift 200 --output $(ECO_DFT_DIR)/moved_200.def
+	@python3 scripts/eco_count.py --base $(BASE_ROUTE)/6_final.def --eco $(ECO_DFT_DIR)/moved_200.def \
+	  --limit $(ECO_CELL_LIMIT); status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "eco-count-bad: the count rejected 200 moved cells"; \
+	else \
+	  echo "eco-count-bad: the count ended with $$status, not 1"; false; \
+	fi
+
+# Equivalence of the routed ECO netlist with the patched RTL (scan held off)
+eco-equiv-route: $(ECO_SYNTH_DIR)/sdl_top.v $(ECO_ROUTE_DIR)/6_final.odb
+	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(ECO_THREADS) \
+	  tools/equiv.sh $(ECO_SYNTH_DIR) $(ECO_ROUTE_DIR)/6_final.v $(ECO_ROUTE_DIR)/equiv
+
+# Scan shift through every chain of the routed ECO netlist
+eco-scan-shift: $(ECO_ROUTE_DIR)/6_final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_ROUTE_DIR)/6_final.v DFT_DIR=$(ECO_DFT_DIR)
