@@ -61,10 +61,11 @@ equiv-route: $(NETLIST) build/route/6_final.odb
 	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(THREADS) \
 	  tools/equiv.sh $(SYNTH_DIR) build/route/6_final.v build/route/equiv
 
-# Every level from the sources to GDS, the whole sign-off run, and the
-# project's own checks on the routed design
-signoff: gds
+# Both revisions from the sources to GDS, the whole sign-off run of each,
+# and the project's own checks on both routed designs
+signoff: gds eco-gds
 	-signoff run signoff/sdl.toml -D variant=$(VARIANT)
+	-signoff run signoff/sdl_eco.toml
 	scripts/signoff_checks.sh
 
 # Integration checks, as CI runs them

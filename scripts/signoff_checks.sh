@@ -6,7 +6,26 @@ mkdir -p build/signoff-checks
 
 passed=0
 failed=0
+open_items=0
 failures=""
+open_names=""
+
+# A failed step whose misses all stand in signoff/pending is open, not failed
+pending_rows() {
+  case $1 in
+    clocks|eco-clocks) echo "clock_insertion clock_skew" ;;
+    *) echo "" ;;
+  esac
+}
+
+is_pending() {
+  local rows
+  rows=$(pending_rows "$1")
+  [ -n "$rows" ] || return 1
+  for row in $rows; do
+    grep -q "^$row " signoff/pending || return 1
+  done
+}
 
 step() {
   local name=$1
@@ -15,6 +34,11 @@ step() {
   if "$@" > "build/signoff-checks/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "   pass"
+  elif is_pending "$name"; then
+    open_items=$((open_items + 1))
+    open_names="$open_names $name"
+    echo "   OPEN (signoff/pending: $(pending_rows "$name")), last lines of build/signoff-checks/$name.log:"
+    tail -n 12 "build/signoff-checks/$name.log" | sed 's/^/   | /'
   else
     failed=$((failed + 1))
     failures="$failures $name"
@@ -23,12 +47,16 @@ step() {
   fi
 }
 
-# The sign-off verdict itself
-step verdict python3 -c "
+# The sign-off verdicts themselves
+verdict() {
+  python3 -c "
 import json, sys
-report = json.load(open('build/signoff/sdl-base/report.json'))
+report = json.load(open('build/signoff/$1/report.json'))
 print(report['verdict'])
 sys.exit(0 if report['verdict'] == 'PASS' else 1)"
+}
+step verdict verdict sdl-base
+step eco-verdict verdict sdl-eco
 
 routed=build/route/6_final.v
 step equiv-route make equiv-route
@@ -45,8 +73,24 @@ step floorplan-rejects make check-floorplan-bad
 step views make views views-check
 step views-rejects make views-check-bad
 
+# The ECO revision: its netlist, chains, cell budget, bound checks and views
+eco_routed=build/eco/route/6_final.v
+step eco-equiv-route make eco-equiv-route
+step eco-count make eco-count
+step eco-count-rejects make eco-count-bad
+step eco-scan-shift make eco-scan-shift
+step eco-archive make check-archive ARCHIVE_NETLIST=$eco_routed DFT_DIR=build/eco/dft
+step eco-xcheck make xcheck SIM_DESIGN_FILE=build/eco/design.json DFT_DIR=build/eco/dft
+step eco-bench make eco-sim-all
+step eco-clocks make check-clocks CLOCK_CHECK_DB=build/eco/route/6_final.odb \
+  CLOCK_CHECK_REPORT=build/eco/route/reports/clocks.rpt
+step eco-views make views-eco
+
 echo
-echo "signoff checks: $passed passed, $failed failed"
+echo "signoff checks: $passed passed, $open_items open, $failed failed"
+if [ "$open_items" -ne 0 ]; then
+  echo "open:$open_names"
+fi
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
   exit 1

@@ -90,9 +90,10 @@ plusargs = [
 # supply straps on met5 and the clock tree stay as they are
 [frozen]
 start = "build/route/6_final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5"]
-reason = "functional ECO after netlist freeze; the specification allows at most 150 cells added or moved"
+except = ["u_lb_arbiter.wait_count_q*", "_32650_"]
+reason = "functional ECO after netlist freeze: the arbiter's two wait-count flops join an existing clock leaf, and one gate of the base whose function the patch replaces is removed; the specification allows at most 150 cells added or moved"
 
 # Rate after the ECO, from the workload run
 [[goal]]
