@@ -62,10 +62,12 @@ equiv-route: $(NETLIST) build/route/6_final.odb
 	  tools/equiv.sh $(SYNTH_DIR) build/route/6_final.v build/route/equiv
 
 # Both revisions from the sources to GDS, the whole sign-off run of each,
-# and the project's own checks on both routed designs
+# and the project's own checks on both routed designs; SIGNOFF_FLAGS=--release
+# applies the release bars
+SIGNOFF_FLAGS ?=
 signoff: gds eco-gds
-	-signoff run signoff/sdl.toml -D variant=$(VARIANT)
-	-signoff run signoff/sdl_eco.toml
+	-signoff run signoff/sdl.toml -D variant=$(VARIANT) $(SIGNOFF_FLAGS)
+	-signoff run signoff/sdl_eco.toml $(SIGNOFF_FLAGS)
 	scripts/signoff_checks.sh
 
 # Integration checks, as CI runs them

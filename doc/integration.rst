@@ -181,12 +181,11 @@ treat every arc alike:
 
 - Setup and hold arcs at the inputs and the clock pins' minimum period carry
   the derates.
-- Clock uncertainty reaches only the minimum period (10.285 ns for
-  ``core_clk`` with it, 9.955 ns without), never the port arcs.
+- Clock uncertainty reaches only the minimum period (10.353 ns for
+  ``core_clk`` with it, 10.023 ns without), never the port arcs.
 - Clock-to-output arcs are written without derates, and the chip's own
   cell-delay derate applies to them as to any cell. A 5% late derate at the
-  chip turns the 5.863 ns of ``lin_tvalid`` into 6.156 ns, within 5 ps of
-  the block's own derated figure.
+  chip turns the 5.407 ns of ``lin_tvalid`` into 5.677 ns.
 
 The chip must therefore derate the block's delay arcs like its own cells,
 and must not add a check derate to the block's setup and hold arcs.
@@ -194,19 +193,19 @@ and must not add a check derate to the block's setup and hold arcs.
 ``make views-check`` shows this on the routed design. A timer session reads
 the same constraints at the slow corner, with no slew at the ports and no
 load, which is the first entry of each table. Its figures are compared with
-the slow view. On the base revision:
+the slow view. On the base revision (layout of commit ``1449b64``):
 
 =================================  =======  ================  ===================
 arc                                view     timer, derated    timer, not derated
 =================================  =======  ================  ===================
-``det_tvalid`` setup (det_clk)     2.913    2.913             2.692
-``det_tvalid`` hold (det_clk)      0.021    0.021             -0.093
-``lin_tvalid`` clock-to-output     5.863    6.151             5.858
-``core_clk`` minimum period        9.955    9.96              9.44
-``det_clk`` minimum period         4.583    4.58              4.39
+``det_tvalid`` setup (det_clk)     2.942    2.942             2.738
+``det_tvalid`` hold (det_clk)      -0.074   -0.074            -0.172
+``lin_tvalid`` clock-to-output     5.407    (not read)        5.401
+``core_clk`` minimum period        10.023   10.020            9.530
+``det_clk`` minimum period         5.264    5.260             5.050
 =================================  =======  ================  ===================
 
-All figures are in ns, and the timer gives the minimum period to 10 ps.
+All figures are in ns.
 The check fails if a view differs from the timer
 by more than rounding, and names the uncertainty where the difference
 equals it. ``make views-check-bad`` writes a slow view with the block's
