@@ -39,6 +39,12 @@ step floorplan-rejects make check-floorplan-bad
 step equiv-place make equiv-place
 step early-place make early-place
 
+# The ECO revision: patched copy, function, synthesis and equivalence
+step eco-src make eco-src
+step eco-function signoff run signoff/sdl_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco-function
+step eco-synth make eco-synth
+step eco-equiv make eco-equiv
+
 # Own checks on the placed netlist and the RTL, each beside its bad input
 step scan-shift make scan-shift
 step scan-shift-rejects make scan-shift-bad
