@@ -89,10 +89,71 @@ that decided something has a record beside this file.
      - 0
      - 2,307,069
      - ``signoff_base.rst``
+   * - ``route-clock-a``
+     - (working tree)
+     - GDS, clock targets
+     - +0.750 (slack)
+     - 0
+     - +0.107
+     - 0
+     - 0
+     -
+     - ``clock_tree.rst``
+   * - ``cts-clock-b``
+     - (working tree)
+     - clock tree (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - ``route-clock-c``
+     - (working tree)
+     - GDS, clock targets
+     - +0.950 (slack)
+     - 0
+     - +0.077
+     - 0
+     - 0
+     -
+     - ``clock_tree.rst``
+   * - ``route-base``
+     - ``1449b64``
+     - GDS, clock targets
+     - +0.829 (slack)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     -
+     - ``clock_tree.rst``
+   * - ``signoff-base-final``
+     - ``1449b64``
+     - whole sign-off, PASS
+     - +0.851 (slack)
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 2,326,339
+     - ``signoff_closed.rst``
+   * - ``eco-layout``
+     - ``7297c12``
+     - ECO stage, GDS
+     - +0.711 (slack)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     -
+     - ``eco_layout.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at
-placement, 409,125 um2 at sign-off) plus the SRAMs. ``place-48`` is the design's current placement: 44.86%
+placement, 409,125 um2 at the first sign-off and 428,395 um2 at the final
+one) plus the SRAMs. ``place-48`` is the design's current placement: 44.86%
 utilization at global placement, 44.92% legalized, a 3,375 x 1,534 um core.
 Its one setup miss before the scan ports got their functional budget was an
 SCD check from ``scan_in`` at 10 ns, now 5 ns (+0.70 ns after). The early
