@@ -74,6 +74,12 @@ R2-6   After a reset a cut packet's next beat       serious   det_tuser = 2'b11 
                                                               header or frame start is accepted.
 =====  ===========================================  ========  ==============================================  =======================
 
+Every bench run named in both tables passed again in the whole sign-off of
+the final base layout (``runs/signoff_closed.rst``). The later change to
+placement, which holds each coefficient byte beside its clock gate, touched
+DR-10 and DR-12: the floorplan check passed again (44.93% at global
+placement) and the port-1 paths are met in that sign-off's timing.
+
 Checked and found sound in the first review: the half-cycle SRAM read
 capture at ss, the port budgets, the archive bus's middle stage, the
 grant-and-hold path, the SRAM input setup, the static drop, pin capacity on
