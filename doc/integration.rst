@@ -39,9 +39,12 @@ still granted at once, as in the base. The interface specification gives
 the grant rule cycle by cycle in its ECO revision section.
 
 Because a deferred write holds the input FIFO, the ECO is only safe if the
-FIFO depth covers deferred writes at the peak detector burst. The depth
-derivation is in the specification, section ECO revision. The acquisition
-team's approval of that figure decides which revision the chip uses.
+FIFO depth covers deferred writes at the peak detector burst. The
+specification (section ECO revision) derives that deferred writes add at
+most 5 entries, so a 1,024-pixel row at 72 Mpx/s with the 176-cycle line
+gap uses at most 13 of the 16 entries as the write side counts them; the
+ECO testbench's peak-burst run measured 6. The acquisition team's approval
+of that figure decides which revision the chip uses.
 
 Outline and pins
 ----------------
