@@ -149,6 +149,16 @@ that decided something has a record beside this file.
      - 0
      -
      - ``eco_layout.rst``
+   * - ``signoff-eco``
+     - ``7297c12``
+     - whole sign-off, PASS
+     - +0.727 (slack)
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 2,326,499
+     - ``signoff_eco.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at

@@ -18,3 +18,23 @@ sdl-base,setup_slack_ns,0.850545
 sdl-base,synth_cells,27487
 sdl-base,timed_endpoints,29754
 sdl-base,wire_length_um,2.73875e+06
+sdl-eco,bench_cycles,37377
+sdl-eco,bench_line_gap_det_cycles,176
+sdl-eco,bench_measure_from_ns,14775.3
+sdl-eco,bench_measure_to_ns,359768
+sdl-eco,bench_measured_lines,20
+sdl-eco,bench_pixels_per_cycle,0.992
+sdl-eco,cell_area_um2,428555
+sdl-eco,core_area_um2,5.23276e+06
+sdl-eco,die_area_um2,5.33824e+06
+sdl-eco,eco_cells,21
+sdl-eco,excepted_endpoints,492
+sdl-eco,exceptions,13
+sdl-eco,hold_slack_ns,0.077481
+sdl-eco,max_delays_ns,11.111
+sdl-eco,period_ns,11.111
+sdl-eco,power_mw,119.087
+sdl-eco,setup_slack_ns,0.72722
+sdl-eco,synth_cells,27496
+sdl-eco,timed_endpoints,29764
+sdl-eco,wire_length_um,2.74127e+06
