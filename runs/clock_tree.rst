@@ -64,15 +64,15 @@ skew needs the gates to sit earlier in the tree than the leaves.
 Attempts
 --------
 
-==========================================  =========  =====  =====  ==========
-layout                                      insertion  skew   setup  hold (ff)
-==========================================  =========  =====  =====  ==========
-first tree (buffers)                        3.651      0.331  +0.936  +0.057
-a. coefficient bytes held beside the gate   3.494      0.358  +0.750  +0.107
+==========================================  =========  =====  ============  ==========
+layout                                      insertion  skew   setup         hold (ff)
+==========================================  =========  =====  ============  ==========
+first tree (buffers)                        3.651      0.331  +0.936        +0.057
+a. coefficient bytes held beside the gate   3.494      0.358  +0.750        +0.107
 b. own trunk from the pin to the centre     4.91 est.  0.39   (not routed)
-c. as a, with an inverter tree              2.720      0.414  +0.950  +0.077
-c, final placement                          2.946      0.290  +0.829  +0.085
-==========================================  =========  =====  =====  ==========
+c. as a, with an inverter tree              2.720      0.414  +0.950        +0.077
+c, final placement                          2.946      0.290  +0.829        +0.085
+==========================================  =========  =====  ============  ==========
 
 Setup and hold are the flow's own figures at the last stage.
 

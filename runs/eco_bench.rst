@@ -13,9 +13,9 @@ case                what it shows                                    result
 ==================  ===============================================  ==========
 ``eco_defer``       waits of one, two and three cycles and the       pass
                     forced write, back-to-back deferrals, a frame
-                    start and a table header behind a waiting write,
-                    a core reset during a deferral and a transfer in
-                    the first cycle after it
+                    start and a table header behind a waiting
+                    write, a core reset during a deferral and a
+                    transfer in the first cycle after it
 ``eco_det_reset``   a detector reset while a row's last word waits,  pass
                     written under the clear; every line of the cut
                     frame as in the base
@@ -56,7 +56,7 @@ pop taken while a word waits            ``eco_defer``      waiting word; wrong p
 rows counted at the request             ``eco_defer``      rows_done check; wrong pixels
 word packed under the clear             ``eco_det_reset``  packing check
 every pop held while a word waits       ``workload``       FIFO 14 of 13; det_tready falls
-det_tready dropped with nothing offered ``eco_peak``       ``+ready_held``
+det_tready dropped, nothing offered     ``eco_peak``       ``+ready_held``
 ======================================  =================  ===============================
 
 Misses and limits
