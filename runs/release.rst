@@ -1,0 +1,109 @@
+Release 1.0: clean-checkout sign-off of both revisions
+======================================================
+
+Commit ``0cc44f6`` was cloned into an empty folder, with an empty home
+folder and no build results, and ``make signoff SIGNOFF_FLAGS=--release``
+was run there. It rebuilt both revisions from the sources to GDS (the base
+through every flow stage, then the ECO stage on that base), ran the whole
+sign-off of each with the release bars, and then the project's own checks
+on both routed designs. It took 105 minutes.
+
+==============================  ==================================================
+step                            result
+==============================  ==================================================
+base, sign-off ``--release``    ``SIGNOFF PASS sdl-base: 29 passed``
+ECO, sign-off ``--release``     ``SIGNOFF PASS sdl-eco: 30 passed``
+record                          every figure equal to ``runs/signoff.csv`` (21 and
+                                22 figures), so the layouts came out as recorded
+own checks                      22 passed, 2 open, 0 failed
+open                            ``clocks`` and ``eco-clocks``: the plan's clock
+                                targets, in ``signoff/pending``
+==============================  ==================================================
+
+The release bars leave out the ECO configuration's extra bench, so the
+checks bound into the arbiter ran only in the own checks (``eco-bench``, all
+sixteen cases). The lock check had nothing to compare in the clean folder,
+which holds only the repository; it passed in the runs in the working
+checkout (``runs/signoff_closed.rst``, ``runs/signoff_eco.rst``). The clock
+check read the same figures as before: 2.946 ns of insertion and 0.290 ns of
+skew on the base, and the ECO count 21 cells.
+
+Lines from the report
+---------------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 34 s
+   PASS  structure    6 of 6 items passed, 41 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   PASS  crossings    6 of 6 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 153 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  antenna      1 of 1 items passed, 176 s
+   PASS  parasitics   3 of 3 items passed, 198 s
+   PASS  electrical   19 of 19 items passed, 200 s
+   PASS  slack        42 of 42 items passed, 205 s
+   PASS  macros       11 of 11 items passed, 225 s
+   PASS  corners      12 of 12 items passed, 230 s
+   PASS  mutants      2 of 2 items passed, 260 s
+   PASS  gatesim      24 of 24 items passed, 290 s
+   PASS  constrained  19 of 19 items passed, 319 s
+   PASS  clocks       16 of 16 items passed, 320 s
+   PASS  exceptions   3 of 3 items passed, 321 s
+   PASS  sdc          23 of 23 items passed, 322 s
+   PASS  power        4 of 4 items passed, 386 s
+   PASS  placement    4 of 4 items passed, 452 s
+   PASS  rtl          6 of 6 items passed, 455 s
+   PASS  ir           2 of 2 items passed, 486 s
+   PASS  routing      6 of 6 items passed, 538 s
+   PASS  lvs          11 of 11 items passed, 1356 s
+   PASS  drc          3 of 3 items passed, 2797 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sdl-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 33 s
+   PASS  structure    6 of 6 items passed, 42 s
+   PASS  crossings    6 of 6 items passed, 107 s
+   PASS  grid         7 of 7 items passed, 149 s
+   PASS  parasitics   3 of 3 items passed, 156 s
+   PASS  electrical   19 of 19 items passed, 158 s
+   PASS  slack        42 of 42 items passed, 165 s
+   PASS  antenna      1 of 1 items passed, 169 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  coverage     3 of 3 items passed, 235 s
+   PASS  corners      12 of 12 items passed, 235 s
+   PASS  macros       11 of 11 items passed, 236 s
+   PASS  mutants      2 of 2 items passed, 269 s
+   PASS  exceptions   3 of 3 items passed, 280 s
+   PASS  clocks       16 of 16 items passed, 280 s
+   PASS  constrained  19 of 19 items passed, 280 s
+   PASS  sdc          23 of 23 items passed, 287 s
+   PASS  gatesim      24 of 24 items passed, 291 s
+   PASS  frozen       7 of 7 items passed, 345 s
+   PASS  power        4 of 4 items passed, 405 s
+   PASS  ir           2 of 2 items passed, 503 s
+   PASS  placement    4 of 4 items passed, 507 s
+   PASS  rtl          6 of 6 items passed, 515 s
+   PASS  routing      6 of 6 items passed, 598 s
+   PASS  lvs          11 of 11 items passed, 1484 s
+   PASS  drc          3 of 3 items passed, 2893 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sdl-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+   signoff checks: 22 passed, 2 open, 0 failed
+   open: clocks eco-clocks

@@ -15,8 +15,9 @@ read before it takes its bank's read-write port.
 ![routed layout of the base revision](runs/route.png)
 
 Both revisions are routed to GDS, and each has had a whole sign-off run
-that ends **SIGNOFF PASS**: the base with 29 checks, the ECO revision with
-30 (its frozen-layout check and goals included). The ECO revision is
+that ends **SIGNOFF PASS**, also under the release bars: the base with 29
+checks, the ECO revision with 30 (its frozen-layout check and goals
+included). The ECO revision is
 proved equal to the patched RTL, sustains 0.992 pixel per cycle and added
 21 cells to the base layout. The design is **not signed off** as a whole,
 because the project's own clock-target check still misses two of the plan's
@@ -27,7 +28,8 @@ targets for the core clock on both revisions.
 Figures come from the layouts of commits `1449b64` (base) and `7297c12`
 (ECO stage on that base); later commits changed neither layout. Each row
 names the run (see `runs/`): `signoff-base-final` and `signoff-eco` are the
-whole sign-off runs, recorded in `runs/signoff.csv`. Every figure that passes
+whole sign-off runs, recorded in `runs/signoff.csv` and reproduced from a
+clean checkout at release 1.0 (`runs/release.rst`). Every figure that passes
 through an SRAM rests on the macros' typical-only Liberty and is an
 estimate, and so are power and IR drop.
 
@@ -60,8 +62,12 @@ the locked ceiling at twice that (`runs/trial_synthesis.rst`).
 ## Status
 
 RTL freeze: commit `8293a0e`; the ECO's RTL change is `eco/rtl.patch`.
-Release 1.0: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of this
-commit is running; its result will be recorded here and in `runs/`.
+Release 1.0 is commit `0cc44f6`. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions, ended
+SIGNOFF PASS on each with the release bars, reproduced every figure of
+`runs/signoff.csv`, and the own checks gave 22 passed, 2 open (the clock
+targets) and 0 failed (`runs/release.rst`). The README's figures are those
+of that run.
 
 Closed:
 
@@ -94,7 +100,11 @@ Open (`signoff/pending`):
   and the clock gates add about 0.48 ns to the coefficient bytes.
 - Review finding E-2 shows only in the checks bound into the arbiter and
   writer; no port-level stimulus was found that tells the fix apart
-  (`doc/design_review.rst`).
+  (`doc/design_review.rst`, `runs/eco_bench.rst`).
+- From random start states (three of eight seeds) the base testbench
+  reports `arc_out` not zero at the first clock edge of the initial core
+  reset, before the reset has acted; sign-off's gate-level runs from random
+  starts pass (`runs/mutant_control.rst`).
 
 ## Using it
 
