@@ -17,9 +17,8 @@ read before it takes its bank's read-write port.
 Both revisions are routed to GDS, and each has had a whole sign-off run
 that ends **SIGNOFF PASS**, also under the release bars: the base with 29
 checks, the ECO revision with 30 (its frozen-layout check and goals
-included). The ECO revision is
-proved equal to the patched RTL, sustains 0.992 pixel per cycle and added
-21 cells to the base layout. The design is **not signed off** as a whole,
+included). The ECO revision is proved equal to the patched RTL, sustains
+0.992 pixel per cycle and added 21 cells to the base layout. The design is **not signed off** as a whole,
 because the project's own clock-target check still misses two of the plan's
 targets for the core clock on both revisions.
 
@@ -98,13 +97,16 @@ Open (`signoff/pending`):
   `runs/clock_tree.rst`: a buffer tree needs seven stages of 0.4 to 0.5 ns on
   this outline, the inverter tree brought insertion from 3.65 to 2.95 ns,
   and the clock gates add about 0.48 ns to the coefficient bytes.
+
+Known weaknesses of the tests:
+
 - Review finding E-2 shows only in the checks bound into the arbiter and
   writer; no port-level stimulus was found that tells the fix apart
   (`doc/design_review.rst`, `runs/eco_bench.rst`).
-- From random start states (three of eight seeds) the base testbench
-  reports `arc_out` not zero at the first clock edge of the initial core
-  reset, before the reset has acted; sign-off's gate-level runs from random
-  starts pass (`runs/mutant_control.rst`).
+- From random start states (three of eight seeds) the testbench reports
+  `arc_out` not zero during the initial core reset. Its check also runs at
+  the reset's first clock edge, before the reset has acted; sign-off's
+  gate-level runs from random starts pass (`runs/mutant_control.rst`).
 
 ## Using it
 
