@@ -155,7 +155,9 @@ low, so the archive stages see no falling reset edge when test mode passes
 the reset port through. The failure does not depend on the mutant, and this
 record does not diagnose it further. Sign-off runs the RTL from all ones,
 where the edge is seen. Seeds 2, 4, 5, 6 and 8 pass all twelve runs with
-the mutant on.
+the mutant on. The cause was later found in the testbench's archive
+check, which sampled the first clock edge before the simulator applied a
+reset that was low from time zero (``random_start.rst``).
 
 We did not prove the reader argument formally at the top level. It rests on
 the pipeline timing, the zero term for a zero weight, and the decoder's rule

@@ -84,6 +84,10 @@ Closed:
 - Hand-off views of both revisions (GDS, LEF, Liberty at three corners,
   netlist, SPEF, SDC), with met5 free outside the block's straps and no
   clock uncertainty in the timing views (`doc/integration.rst`).
+- Testbench runs from random start states, seeds 1 to 8: every case of
+  both revisions passes, after the archive check during the initial reset
+  was moved past the first clock edge, where the simulator had not yet
+  applied a reset that was low from time zero (`runs/random_start.rst`).
 - The project's own checks on both revisions: floorplan and scan targets,
   scan shift through every chain, the four-state run, the archive stages,
   the ECO cell count, equivalence of both routed netlists and the views,
@@ -103,10 +107,6 @@ Known weaknesses of the tests:
 - Review finding E-2 shows only in the checks bound into the arbiter and
   writer; no port-level stimulus was found that tells the fix apart
   (`doc/design_review.rst`, `runs/eco_bench.rst`).
-- From random start states (three of eight seeds) the testbench reports
-  `arc_out` not zero during the initial core reset. Its check also runs at
-  the reset's first clock edge, before the reset has acted; sign-off's
-  gate-level runs from random starts pass (`runs/mutant_control.rst`).
 
 ## Using it
 
