@@ -9,10 +9,10 @@ ECO_THREADS   ?= 4
 ECO_PATCHES    = $(sort $(wildcard eco/*.patch))
 ECO_TREES     := rtl tb model tests constraints design.json
 # Cases that the ECO's patch to the generator adds, made in the copy
-ECO_CASES     := eco_defer eco_det_reset eco_peak eco_short_row
-# Checks bound into the arbiter, writer, decoder and FIFO; sign-off's bench
-# takes no bound checks, so they run here and as an extra bench of the
-# ECO's sign-off
+ECO_CASES     := eco_defer eco_det_reset eco_peak eco_short_row eco_clear_wait
+# Checks bound into the arbiter, writer, decoder, FIFO and coordinate
+# generator; sign-off's bench takes no bound checks, so they run here and
+# as an extra bench of the ECO's sign-off
 ECO_BENCH_EXTRA := tb/eco_checks.sv
 
 .PHONY: eco-src eco-synth eco-equiv eco-sim eco-sim-all

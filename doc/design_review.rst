@@ -104,8 +104,8 @@ E-1    A 300-pixel row with tlast at x scale 1.0,   serious   A write requested 
        517 core cycles instead of 181 and
        det_tready falls for about 220 cycles.
 E-2    A detector reset while a row's last word     moderate  A waiting write is forced in any cycle in       ECO bench
-       waits. The clear closes the input frame at             which the detector clear is high, so the row    ``eco_det_reset``
-       once, the row counts only at the write, and            counts on the edge that closes the frame.
+       waits. The clear closes the input frame at             which the detector clear is high, so the row    ``eco_clear_wait``,
+       once, the row counts only at the write, and            counts on the edge that closes the frame.       ``eco_det_reset``
        the coordinate generator ends the output
        frame a line early.
 E-3    The base grants at once, so the writer's     note      None in the RTL. The grant is decoded from      ECO sign-off timing,
@@ -126,11 +126,8 @@ slack of the new paths, the clock leaves and hold of the new flops or the
 chain balance, which the ECO's layout and sign-off cover.
 
 E-1 fails at the ports: with the pad term taken out, ``det_tready`` falls in
-``eco_short_row``. E-2 is shown only by the checks bound into the arbiter
-and writer in ``eco_det_reset`` (the grant rule under the clear, and the
-row count on the edge that closes the frame). No stimulus was found that
-has the coordinate generator waiting for exactly the row whose last word
-waits at the clear, so the comparison of the output lines with the base
-passes with or without the fix, and a mutant that drops the clear term
-would be caught only by the bound checks, which run as the ECO sign-off's
-extra bench.
+``eco_short_row``. E-2 fails at the ports too: with the clear term taken
+out, ``eco_clear_wait`` loses a line in each of its four cut frames, where
+the output waits for exactly the row whose last word is deferred when the
+detector clear arrives (``runs/eco_bench.rst``). ``eco_det_reset`` shows the
+same term only in the checks bound into the arbiter and writer.

@@ -25,10 +25,69 @@ index 344109a..164f0a4 100644
        "+case=random +backpressure=1 +seed=9"
      ]
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 3ccfd80..b15edff 100644
+index 3ccfd80..0284e86 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -799,6 +799,124 @@ def case_random(script, rng):
+@@ -28,8 +28,14 @@ CMD_ARM = 4
+ CMD_DISARM = 5
+ CMD_MEASURE = 6
+ CMD_WAIT = 7
++CMD_HOLD = 8
+ CMD_END = 15
+ 
++# Output holds count in units of 16 core cycles. A detector reset with this
++# bit set must leave its frame whole.
++HOLD_UNIT = 16
++RESET_WHOLE = 1 << 16
++
+ # Rates and gaps
+ LINE_FLYBACK = 176
+ BASE_RATE = 0.80
+@@ -259,6 +265,7 @@ class Script:
+         self.row_open = False
+         self.last_record = None
+         self.beyond_limits = set()
++        self.holds = []
+ 
+     def idle(self, cycles):
+         self.idle_pending += max(0, cycles)
+@@ -329,11 +336,13 @@ class Script:
+             self.send(beats)
+             self.row(pixels, first=(r == 0))
+ 
+-    def reset(self, domain, cycles):
++    def reset(self, domain, cycles, whole=False):
+         frame_open = self.model.frame is not None
+         if not frame_open and not self.quiet:
+             raise CaseError("reset outside a frame without a quiet output before it")
+-        self._command(CMD_DET_RESET if domain == "det" else CMD_CORE_RESET, cycles)
++        if whole and domain != "det":
++            raise CaseError("only a detector reset leaves its frame whole")
++        self._command(CMD_DET_RESET if domain == "det" else CMD_CORE_RESET, cycles | (RESET_WHOLE if whole else 0))
+         self.det_cycles += cycles if domain == "det" else math.ceil(cycles * DET_PER_CORE)
+         self.model.reset(domain)
+         if frame_open:
+@@ -343,6 +352,19 @@ class Script:
+         self.since_pixel = None
+         self.row_open = False
+ 
++    def hold_output(self, line, pixel, cycles):
++        """lin_tready low for the given core cycles once the output has taken this pixel of the open frame."""
++        frame = self.model.frame
++        if frame is None:
++            raise CaseError("output hold outside an input frame")
++        if cycles % HOLD_UNIT or not 0 < cycles // HOLD_UNIT < 256:
++            raise CaseError(f"output hold of {cycles} cycles")
++        word = len(self.model.words) + line * frame.width + pixel
++        if word >> 20:
++            raise CaseError("output hold past the bench's expected-word field")
++        self._command(CMD_HOLD, (cycles // HOLD_UNIT) << 20 | word)
++        self.holds.append((word, pixel == frame.width - 1))
++
+     def arm(self):
+         self._command(CMD_ARM)
+         self.armed = True
+@@ -799,6 +821,155 @@ def case_random(script, rng):
      script.end()
  
  
@@ -150,10 +209,41 @@ index 3ccfd80..b15edff 100644
 +    script.end()
 +
 +
++def case_eco_clear_wait(script, rng):
++    width, height = 128, 24
++    load_tables(script, uniform_grid(0, 0), settling_profile(3.0, 40, 128), default_coefficients(script.phases),
++                grid_nodes_for(width, height))
++    script.send(frame_beats(width, height))
++
++    # At unit scale line y needs row y + 2. Each frame is cut by a detector reset 3 or 4 det_clk
++    # cycles after the last pixel of row cut - 1, so that the clear comes while that row's last
++    # word waits. The output is held from pixel 102 of line cut - 4, which leaves a straddling
++    # pixel of that line in the issue register while the next line waits for row cut - 1. The
++    # frame must still give that next line.
++    for delay, cut in ((3, 10), (4, 11), (3, 12), (4, 13)):
++        rows = make_rows(rng, width, height)
++        amplitudes = amplitude_series(rng, height)
++        for r in range(cut):
++            beats = amplitude_beats(amplitudes[r])
++            script.idle((200 if r == 0 else LINE_FLYBACK) - len(beats))
++            script.send(beats)
++            script.row(rows[r], first=(r == 0))
++            if r == 0:
++                script.hold_output(cut - 4, width - 26, 800)
++        script.idle(delay)
++        script.reset("det", 20, whole=True)
++        script.idle(1000)
++
++    # A last whole frame after the resets
++    amplitudes = amplitude_series(rng, height)
++    script.frame(make_rows(rng, width, height), LINE_FLYBACK, lambda r: amplitude_beats(amplitudes[r]), gap=200)
++    script.end()
++
++
  CASES = {
      "workload": case_workload,
      "reset_det": case_reset_det,
-@@ -812,6 +930,10 @@ CASES = {
+@@ -812,6 +983,11 @@ CASES = {
      "yscale_frames": case_yscale_frames,
      "backpressure": case_backpressure,
      "random": case_random,
@@ -161,22 +251,49 @@ index 3ccfd80..b15edff 100644
 +    "eco_det_reset": case_eco_det_reset,
 +    "eco_peak": case_eco_peak,
 +    "eco_short_row": case_eco_short_row,
++    "eco_clear_wait": case_eco_clear_wait,
  }
  
  UNBUDGETED = ("workload", "edge_y")
+@@ -891,6 +1067,9 @@ def check_case(script, stim_words, exp_words):
+         raise CaseError("the expected output must end with exactly one end word")
+     if stim_words[-1] != CMD_END << 28:
+         raise CaseError("the stimulus must end with the end command")
++    for word, line_end in script.holds:
++        if word >= len(exp_words) or exp_words[word] >= EXP_SKIP or bool(exp_words[word] & 0x100) != line_end:
++            raise CaseError(f"output hold at expected word {word}, which is not the pixel it names")
+     for record in script.model.records:
+         if record.number not in script.beyond_limits:
+             check_limits(record.grid, record.width, record.height, record.lines)
+diff --git a/model/sdl_model.py b/model/sdl_model.py
+index 7eb0403..f32cd77 100644
+--- a/model/sdl_model.py
++++ b/model/sdl_model.py
+@@ -498,7 +498,7 @@ def run_stimulus(words, phases=48):
+             model.reset("core")
+         elif command == 15:
+             break
+-        elif command not in (1, 4, 5, 6, 7):
++        elif command not in (1, 4, 5, 6, 7, 8):
+             raise ModelError(f"unknown command word {word:08x}")
+     else:
+         raise ModelError("the stimulus has no end command")
 diff --git a/tb/eco_checks.sv b/tb/eco_checks.sv
 new file mode 100644
-index 0000000..332ef7d
+index 0000000..0170139
 --- /dev/null
 +++ b/tb/eco_checks.sv
-@@ -0,0 +1,440 @@
+@@ -0,0 +1,480 @@
 +// ECO revision: assertions on the line-buffer arbiter, the line writer and the input FIFO
 +`timescale 1ns / 1ps
 +
 +package eco_check_pkg;
 +
-+  // Decoder state seen mid-cycle, read by the arbiter checks at the next edge
++  // Decoder, arbiter and coordinate generator state seen mid-cycle, read by the checks at the next edge
 +  bit header_waiting = 1'b0;
++  bit clear_grant = 1'b0;
++  bit rows_awaited = 1'b0;
++  bit rows_met = 1'b0;
 +
 +  function automatic void fail(input string message);
 +    $display("BENCH FAIL: %s (%0.1f ns)", message, $realtime);
@@ -294,9 +411,10 @@ index 0000000..332ef7d
 +    end
 +  end
 +
-+  // A core reset that catches a waiting request
++  // A core reset that catches a waiting request, and a grant that only the clear gives
 +  always @(negedge clk) begin
 +    waiting_mid = rst_n === 1'b1 && wr_req && !wr_grant;
++    eco_check_pkg::clear_grant = rst_n === 1'b1 && wr_grant && det_clear && conflict && wait_count != 2'd3 && !wr_pad;
 +  end
 +
 +  always @(negedge rst_n) begin
@@ -366,6 +484,7 @@ index 0000000..332ef7d
 +  bit          was_grant = 1'b0;
 +  bit          was_open = 1'b0;
 +  bit          waited_before = 1'b0;
++  bit          was_awaited_clear_grant = 1'b0;
 +  logic [42:0] waiting_word;
 +  logic [10:0] was_rows_done;
 +  logic        row_last_word;
@@ -373,6 +492,7 @@ index 0000000..332ef7d
 +  longint frame_starts_waiting = 0;
 +  longint row_ends_deferred = 0;
 +  longint row_ends_under_clear = 0;
++  longint awaited_rows_under_clear = 0;
 +
 +  // The last word of every row, padded or cut, sits at the row's last word address
 +  assign row_last_word = wr_addr[7:0] == in_width_m1[9:2];
@@ -417,6 +537,12 @@ index 0000000..332ef7d
 +        if (was_grant && was_row_last && was_clear && waited_before) begin
 +          row_ends_under_clear++;
 +        end
++
++        // A row's last word that only the clear let through, while the output waited for
++        // exactly that row
++        if (was_awaited_clear_grant && eco_check_pkg::rows_met) begin
++          awaited_rows_under_clear++;
++        end
 +      end
 +
 +      if (wr_req && !wr_grant && item_valid && item_kind == 2'd0 && item_first) begin
@@ -427,6 +553,8 @@ index 0000000..332ef7d
 +      end
 +
 +      waited_before = was_waiting;
++      was_awaited_clear_grant = wr_req && wr_grant && row_last_word && eco_check_pkg::clear_grant
++                                && eco_check_pkg::rows_awaited;
 +      primed = 1'b1;
 +      was_waiting = wr_req && !wr_grant;
 +      waiting_word = {wr_bank, wr_addr, wr_data};
@@ -443,6 +571,8 @@ index 0000000..332ef7d
 +    if ($test$plusargs("eco_events")) begin
 +      $display("writer events: frame starts waiting %0d, deferred row ends %0d, row ends under the clear %0d",
 +               frame_starts_waiting, row_ends_deferred, row_ends_under_clear);
++      $display("writer events: rows awaited by the output whose last word the clear let through %0d",
++               awaited_rows_under_clear);
 +    end
 +    case (eco_check_pkg::case_name())
 +      "eco_defer": begin
@@ -452,6 +582,10 @@ index 0000000..332ef7d
 +      "eco_det_reset": begin
 +        eco_check_pkg::expect_event("deferred last words of a row written under the detector clear",
 +                                    row_ends_under_clear, 1);
++      end
++      "eco_clear_wait": begin
++        eco_check_pkg::expect_event("rows awaited by the output whose last word the detector clear let through",
++                                    awaited_rows_under_clear, 1);
 +      end
 +      default: ;
 +    endcase
@@ -467,6 +601,20 @@ index 0000000..332ef7d
 +
 +  always @(negedge clk) begin
 +    eco_check_pkg::header_waiting = header_waiting === 1'b1;
++  end
++
++endmodule
++
++
++module eco_coord_probe (
++  input logic clk,
++  input logic rows_awaited,
++  input logic rows_met
++);
++
++  always @(negedge clk) begin
++    eco_check_pkg::rows_awaited = rows_awaited === 1'b1;
++    eco_check_pkg::rows_met = rows_met === 1'b1;
 +  end
 +
 +endmodule
@@ -598,6 +746,12 @@ index 0000000..332ef7d
 +  .header_waiting (state_q == TABLE_WAIT)
 +);
 +
++bind coord_gen eco_coord_probe u_eco_coord_probe (
++  .clk          (clk),
++  .rows_awaited (state == WAIT && bounds_valid && !rows_ready),
++  .rows_met     (state == WAIT && bounds_valid && rows_ready)
++);
++
 +bind in_fifo eco_fifo_monitor u_eco_fifo_monitor (
 +  .det_clk      (det_clk),
 +  .det_rst_n    (det_rst_n),
@@ -611,10 +765,27 @@ index 0000000..332ef7d
 +  .rst_n        (rst_n)
 +);
 diff --git a/tb/sdl_tb.sv b/tb/sdl_tb.sv
-index 575b55f..2f90f70 100644
+index 3a1a3d7..84ab060 100644
 --- a/tb/sdl_tb.sv
 +++ b/tb/sdl_tb.sv
-@@ -89,6 +89,9 @@ module sdl_tb;
+@@ -18,6 +18,8 @@ module sdl_tb;
+   localparam int ResetEdges = 20;
+   localparam int ProbeLowEdges = 3;
+   localparam int ProbeHighEdges = 4;
++  localparam int HoldLimit = 256;
++  localparam int HoldUnit = 16;
+ 
+   // Script commands
+   localparam logic [3:0] OpBeat = 4'd0;
+@@ -28,6 +30,7 @@ module sdl_tb;
+   localparam logic [3:0] OpDisarm = 4'd5;
+   localparam logic [3:0] OpMeasure = 4'd6;
+   localparam logic [3:0] OpWaitOutput = 4'd7;
++  localparam logic [3:0] OpHoldOutput = 4'd8;
+   localparam logic [3:0] OpEnd = 4'd15;
+ 
+   // Expected-output markers
+@@ -89,6 +92,9 @@ module sdl_tb;
    int    backpressure = 0;
    int    gap_expected = -1;
    int    seed = 1;
@@ -624,15 +795,29 @@ index 575b55f..2f90f70 100644
    logic [31:0] pattern_state = 32'h1;
  
    // Case files and what was learned from them
-@@ -101,6 +104,7 @@ module sdl_tb;
+@@ -99,8 +105,13 @@ module sdl_tb;
+   int reset_count = 0;
+   int skip_count = 0;
    bit reset_is_det [ResetLimit];
++  bit reset_whole [ResetLimit];
    int skip_index [ResetLimit];
++  int hold_count = 0;
++  int hold_word [HoldLimit];
++  int hold_length [HoldLimit];
    bit loaded = 1'b0;
 +  bit has_measure = 1'b0;
  
    // Shared run state
    int errors = 0;
-@@ -152,6 +156,9 @@ module sdl_tb;
+@@ -142,6 +153,7 @@ module sdl_tb;
+     longint det_cycles;
+     longint exp_beats;
+     real out_factor;
++    longint hold_cycles;
+ 
+     if (!$value$plusargs("case=%s", case_name)) begin
+       abort_run("no +case=NAME given");
+@@ -152,6 +164,9 @@ module sdl_tb;
      void'($value$plusargs("backpressure=%d", backpressure));
      void'($value$plusargs("gap=%d", gap_expected));
      void'($value$plusargs("seed=%d", seed));
@@ -642,17 +827,68 @@ index 575b55f..2f90f70 100644
      pattern_state = 32'(seed) ^ 32'h9e37_79b9;
      if (core_period_ns <= 0.0) begin
        abort_run("+period_ns must be positive");
-@@ -187,7 +194,8 @@ module sdl_tb;
+@@ -180,6 +195,7 @@ module sdl_tb;
+             abort_run($sformatf("%s has more than %0d reset commands", stim_path, ResetLimit));
+           end
+           reset_is_det[reset_count] = (op == OpDetReset);
++          reset_whole[reset_count] = (op == OpDetReset) && stim[i][16];
+           reset_count++;
+           det_cycles += 8 + longint'(stim[i][15:0]);
+           if (stim[i][15:0] == 0) begin
+@@ -187,7 +203,20 @@ module sdl_tb;
            end
          end
          OpWaitOutput: det_cycles += 2 * QuietLimit;
 -        OpArm, OpDisarm, OpMeasure: ;
++        OpHoldOutput: begin
++          if (hold_count == HoldLimit) begin
++            abort_run($sformatf("%s has more than %0d output holds", stim_path, HoldLimit));
++          end
++          hold_word[hold_count] = int'(stim[i][19:0]);
++          hold_length[hold_count] = HoldUnit * int'(stim[i][27:20]);
++          if (hold_length[hold_count] == 0
++              || (hold_count > 0 && hold_word[hold_count] <= hold_word[hold_count - 1])) begin
++            abort_run($sformatf("%s word %0d: an output hold of zero cycles or out of order", stim_path, i));
++          end
++          hold_count++;
++        end
 +        OpMeasure: has_measure = 1'b1;
 +        OpArm, OpDisarm: ;
          OpEnd: stim_end = i;
          default: abort_run($sformatf("%s word %0d is %08h, not a command (file missing or malformed?)",
                                       stim_path, i, stim[i]));
-@@ -337,6 +345,8 @@ module sdl_tb;
+@@ -199,6 +228,7 @@ module sdl_tb;
+ 
+     // Expected beats: data words, SKIP markers and the end marker
+     exp_beats = 0;
++    hold_cycles = 0;
+     for (int i = 0; i < ExpDepth && exp_end < 0; i++) begin
+       if (expected[i] == ExpEnd) begin
+         exp_end = i;
+@@ -221,6 +251,13 @@ module sdl_tb;
+       abort_run($sformatf("%s has %0d reset commands but %s has %0d SKIP markers",
+                           stim_path, reset_count, exp_path, skip_count));
+     end
++    for (int h = 0; h < hold_count; h++) begin
++      if (hold_word[h] >= exp_end || expected[hold_word[h]][15]) begin
++        abort_run($sformatf("%s: output hold %0d starts at exp word %0d, which is not a beat", stim_path, h,
++                            hold_word[h]));
++      end
++      hold_cycles += longint'(hold_length[h]);
++    end
+ 
+     // Line gap of the first frame, packet beats in the flyback included
+     if (gap_expected >= 0) begin
+@@ -237,7 +274,7 @@ module sdl_tb;
+     if (timeout_us <= 0.0) begin
+       out_factor = (backpressure != 0) ? 6.0 : 3.0;
+       timeout_us = (3.0 * real'(det_cycles) * DetPeriodNs
+-                    + out_factor * real'(exp_beats) * core_period_ns) / 1000.0 + 2000.0;
++                    + (out_factor * real'(exp_beats) + real'(hold_cycles)) * core_period_ns) / 1000.0 + 2000.0;
+     end
+     loaded = 1'b1;
+   end
+@@ -337,6 +374,8 @@ module sdl_tb;
        end else if (armed && rate_active && det_tvalid && !det_tready) begin
          report_error($sformatf("rate: det_tready low while a beat is offered (input beat %0d)",
                                 input_beats));
@@ -661,7 +897,46 @@ index 575b55f..2f90f70 100644
        end
      end
      #(DetSkewNs);
-@@ -568,6 +578,7 @@ module sdl_tb;
+@@ -419,6 +458,7 @@ module sdl_tb;
+         end
+         OpArm: armed = 1'b1;
+         OpDisarm: armed = 1'b0;
++        OpHoldOutput: ;
+         OpMeasure: begin
+           measure_requested = 1'b1;
+           measure_from_ns = $realtime;
+@@ -498,6 +538,10 @@ module sdl_tb;
+   int tready_left = 0;
+   logic tready_next = 1'b1;
+   bit hold_request = 1'b0;
++  bit whole_after_det = 1'b0;
++  int hold_next = 0;
++  int hold_start = 0;
++  int hold_left = 0;
+ 
+   // Backpressure pattern from +seed alone, the same in every simulator
+   function automatic int pattern_draw(input int low, input int high);
+@@ -550,10 +594,19 @@ module sdl_tb;
+         report_error($sformatf("%s: got %s, expected %s (exp word %0d)", position_text(),
+                                beat_text(beat), beat_text(expected[exp_ptr][9:0]), exp_ptr));
+       end
++      start_hold(exp_ptr);
+       exp_ptr++;
+     end
+   endtask
+ 
++  // An output hold of the script starts once the beat of its expected word has been taken
++  task automatic start_hold(input int index);
++    if (hold_next < hold_count && hold_word[hold_next] == index) begin
++      hold_start = hold_length[hold_next];
++      hold_next++;
++    end
++  endtask
++
+   task automatic take_beat(input logic [9:0] beat);
+     if (beat[9]) begin
+       out_frame++;
+@@ -568,6 +621,7 @@ module sdl_tb;
          report_error($sformatf("%s: new frame before the line in progress at the detector reset ended",
                                 position_text()));
        end
@@ -669,13 +944,22 @@ index 575b55f..2f90f70 100644
        compare_beat(beat);
      end else if (!discard_after_det) begin
        report_error($sformatf("%s: %s after a core reset, before a new frame", position_text(),
-@@ -592,6 +603,14 @@ module sdl_tb;
+@@ -578,6 +632,7 @@ module sdl_tb;
+                                position_text(), beat_text(beat), beat_text(expected[cont_ptr][9:0]),
+                                cont_ptr));
+       end
++      start_hold(cont_ptr);
+       cont_ptr++;
+     end else begin
+       report_error($sformatf("%s: %s after the detector reset, past the frame's expected output",
+@@ -592,6 +647,15 @@ module sdl_tb;
      end
    endtask
  
-+  // With +det_reset_whole every frame cut by a detector reset must give all its expected lines
++  // With +det_reset_whole, or a detector reset marked whole in the script, the frame cut by
++  // the reset must give all its expected lines
 +  task automatic check_whole_after_det();
-+    if (det_reset_whole && discard_after_det && cont_ptr != cont_end) begin
++    if (whole_after_det && discard_after_det && cont_ptr != cont_end) begin
 +      report_error($sformatf("%s: the frame cut by a detector reset ended %0d beats short of its expected output",
 +                             position_text(), cont_end - cont_ptr));
 +    end
@@ -684,7 +968,15 @@ index 575b55f..2f90f70 100644
    task automatic start_skip(input bit after_det);
      int skip;
  
-@@ -614,8 +633,9 @@ module sdl_tb;
+@@ -600,6 +664,7 @@ module sdl_tb;
+       if (!discarding) begin
+         cont_ptr = exp_ptr;
+         cont_end = skip;
++        whole_after_det = det_reset_whole || reset_whole[resets_handled];
+       end else if (!discard_after_det) begin
+         cont_ptr = 0;
+         cont_end = 0;
+@@ -614,8 +679,9 @@ module sdl_tb;
      discard_after_det = after_det;
    endtask
  
@@ -695,7 +987,7 @@ index 575b55f..2f90f70 100644
        measuring = 1'b1;
      end
      if (measuring) begin
-@@ -712,6 +732,9 @@ module sdl_tb;
+@@ -712,14 +778,26 @@ module sdl_tb;
          if (discarding && discard_after_det && out_in_line) begin
            report_error("the line in progress at the detector reset never ended");
          end
@@ -705,7 +997,26 @@ index 575b55f..2f90f70 100644
          finish_run();
        end
      end
-@@ -811,6 +834,20 @@ module sdl_tb;
+ 
+     // Output backpressure. A long stall also starts a few beats before the end of every
+     // frame, so that the gather still holds the frame's last pixels while the next frame's
+-    // rows arrive and must wait for it.
+-    if (backpressure != 0) begin
++    // rows arrive and must wait for it. An output hold of the script pauses the pattern.
++    if (hold_start > 0) begin
++      tready_next = 1'b0;
++      hold_left = hold_start;
++      hold_start = 0;
++    end else if (hold_left > 0) begin
++      hold_left--;
++      if (hold_left == 0) begin
++        tready_next = 1'b1;
++      end
++    end else if (backpressure != 0) begin
+       if (hold_request) begin
+         hold_request = 1'b0;
+         tready_next = 1'b0;
+@@ -817,6 +895,27 @@ module sdl_tb;
          $display("FIGURE measure_to_ns %0.1f", measure_to_ns);
        end
      end
@@ -721,6 +1032,13 @@ index 575b55f..2f90f70 100644
 +          first_error = $sformatf("%0.4f pixel per cycle inside output lines, under +min_rate=%0.2f",
 +                                  real'(meas_pixels) / real'(meas_cycles), min_rate);
 +        end
++      end
++    end
++    if (hold_next != hold_count) begin
++      errors++;
++      if (errors == 1) begin
++        first_error = $sformatf("output hold %0d of %0d never started (exp word %0d)", hold_next + 1, hold_count,
++                                hold_word[hold_next]);
 +      end
 +    end
      if (gap_expected >= 0) begin

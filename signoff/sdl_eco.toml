@@ -70,8 +70,8 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement; scan_out is tied low until then"
 
 # The same bench with the ECO's checks bound into the arbiter, writer,
-# decoder and FIFO, on the ECO cases and the four base cases that the
-# bench list leaves out
+# decoder, FIFO and coordinate generator, on the ECO cases and the four
+# base cases that the bench list leaves out
 [[extra_bench]]
 top = "sdl_tb"
 files = ["build/eco/src/tb/sdl_tb.sv", "build/eco/src/tb/eco_checks.sv"]
@@ -80,6 +80,7 @@ plusargs = [
   "+case=eco_det_reset +backpressure=1 +seed=4 +det_reset_whole +case_dir=build/eco/src/tests/cases",
   "+case=eco_peak +gap=176 +ready_held +min_rate=1 +case_dir=build/eco/src/tests/cases",
   "+case=eco_short_row +gap=176 +ready_held +case_dir=build/eco/src/tests/cases",
+  "+case=eco_clear_wait +case_dir=build/eco/src/tests/cases",
   "+case=edge_y +case_dir=build/eco/src/tests/cases",
   "+case=spread +case_dir=build/eco/src/tests/cases",
   "+case=offsets +case_dir=build/eco/src/tests/cases",

@@ -104,9 +104,13 @@ Open (`signoff/pending`):
 
 Known weaknesses of the tests:
 
-- Review finding E-2 shows only in the checks bound into the arbiter and
-  writer; no port-level stimulus was found that tells the fix apart
-  (`doc/design_review.rst`, `runs/eco_bench.rst`).
+- Review findings E-1 and E-2 each have a case that fails at the ports
+  without the fix, but both cases rest on the present RTL's cycle timing.
+  They count the events they need, so a change that moves them fails rather
+  than passing untested (`runs/eco_bench.rst`).
+- The checks bound into the ECO's arbiter, writer and coordinate generator
+  run on the RTL only; the netlists run twelve of the seventeen ECO cases at
+  the ports.
 
 ## Using it
 
