@@ -169,6 +169,16 @@ that decided something has a record beside this file.
      - 0
      - 2,326,339 / 2,326,499
      - ``release.rst``
+   * - ``release-1.1``
+     - ``8cff7ac``
+     - clean checkout, both revisions, release bars, PASS
+     - +0.851 / +0.727 (slack)
+     - 0
+     - +0.094 / +0.077
+     - 0
+     - 0
+     - 2,326,339 / 2,326,499
+     - ``release.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at

@@ -1,12 +1,121 @@
-Release 1.0: clean-checkout sign-off of both revisions
-======================================================
+Releases: clean-checkout sign-off of both revisions
+===================================================
 
-Commit ``0cc44f6`` was cloned into an empty folder, with an empty home
+Each release commit was cloned into an empty folder, with an empty home
 folder and no build results, and ``make signoff SIGNOFF_FLAGS=--release``
 was run there. It rebuilt both revisions from the sources to GDS (the base
 through every flow stage, then the ECO stage on that base), ran the whole
 sign-off of each with the release bars, and then the project's own checks
-on both routed designs. It took 105 minutes.
+on both routed designs.
+
+Release 1.1
+-----------
+
+Commit ``8cff7ac`` changes only the testbench side since release 1.0: the
+archive check during the initial reset starts at the second clock edge
+(``random_start.rst``), and the ECO bench gains ``eco_clear_wait``, which
+shows review finding E-2 at the ports (``eco_bench.rst``). The RTL, the
+constraints and the flow are those of release 1.0, and both layouts came out
+equal to the recorded ones. The run took 99 minutes.
+
+==============================  ==================================================
+step                            result
+==============================  ==================================================
+base, sign-off ``--release``    ``SIGNOFF PASS sdl-base: 29 passed``
+ECO, sign-off ``--release``     ``SIGNOFF PASS sdl-eco: 30 passed``
+record                          every figure equal to ``runs/signoff.csv`` (21 and
+                                22 figures)
+own checks                      22 passed, 2 open, 0 failed; ``eco-bench`` ran all
+                                seventeen ECO cases with the bound checks
+open                            ``clocks`` and ``eco-clocks``: 2.946 ns of insertion
+                                and 0.290 ns of skew, in ``signoff/pending``
+==============================  ==================================================
+
+In the working checkout, at commits ``bacd8d4`` (base) and ``8cff7ac``
+(ECO), the whole sign-off without the release bars also ended SIGNOFF PASS
+on both, with the lock check passing and, for the ECO, the extra bench with
+``eco_clear_wait`` run under coverage and mutants.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 24 s
+   PASS  structure    6 of 6 items passed, 30 s
+   PASS  crossings    6 of 6 items passed, 85 s
+   PASS  coverage     3 of 3 items passed, 108 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  antenna      1 of 1 items passed, 136 s
+   PASS  grid         7 of 7 items passed, 148 s
+   PASS  parasitics   3 of 3 items passed, 156 s
+   PASS  electrical   19 of 19 items passed, 159 s
+   PASS  slack        42 of 42 items passed, 164 s
+   PASS  macros       11 of 11 items passed, 186 s
+   PASS  corners      12 of 12 items passed, 195 s
+   PASS  mutants      2 of 2 items passed, 243 s
+   PASS  gatesim      24 of 24 items passed, 243 s
+   PASS  constrained  19 of 19 items passed, 266 s
+   PASS  clocks       16 of 16 items passed, 267 s
+   PASS  exceptions   3 of 3 items passed, 267 s
+   PASS  sdc          23 of 23 items passed, 268 s
+   PASS  power        4 of 4 items passed, 323 s
+   PASS  placement    4 of 4 items passed, 363 s
+   PASS  rtl          6 of 6 items passed, 376 s
+   PASS  routing      6 of 6 items passed, 432 s
+   PASS  ir           2 of 2 items passed, 448 s
+   PASS  lvs          11 of 11 items passed, 1196 s
+   PASS  drc          3 of 3 items passed, 2566 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sdl-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 28 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  crossings    6 of 6 items passed, 123 s
+   PASS  grid         7 of 7 items passed, 150 s
+   PASS  parasitics   3 of 3 items passed, 166 s
+   PASS  electrical   19 of 19 items passed, 168 s
+   PASS  coverage     3 of 3 items passed, 174 s
+   PASS  slack        42 of 42 items passed, 177 s
+   PASS  antenna      1 of 1 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  macros       11 of 11 items passed, 231 s
+   PASS  corners      12 of 12 items passed, 238 s
+   PASS  mutants      2 of 2 items passed, 252 s
+   PASS  constrained  19 of 19 items passed, 271 s
+   PASS  exceptions   3 of 3 items passed, 271 s
+   PASS  clocks       16 of 16 items passed, 272 s
+   PASS  sdc          23 of 23 items passed, 280 s
+   PASS  gatesim      24 of 24 items passed, 287 s
+   PASS  frozen       7 of 7 items passed, 352 s
+   PASS  power        4 of 4 items passed, 383 s
+   PASS  placement    4 of 4 items passed, 479 s
+   PASS  ir           2 of 2 items passed, 486 s
+   PASS  rtl          6 of 6 items passed, 494 s
+   PASS  routing      6 of 6 items passed, 583 s
+   PASS  lvs          11 of 11 items passed, 1376 s
+   PASS  drc          3 of 3 items passed, 2836 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sdl-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff checks: 22 passed, 2 open, 0 failed
+   open: clocks eco-clocks
+
+Release 1.0
+-----------
+
+Commit ``0cc44f6``. The run took 105 minutes.
 
 ==============================  ==================================================
 step                            result
@@ -28,8 +137,7 @@ checkout (``runs/signoff_closed.rst``, ``runs/signoff_eco.rst``). The clock
 check read the same figures as before: 2.946 ns of insertion and 0.290 ns of
 skew on the base, and the ECO count 21 cells.
 
-Lines from the report
----------------------
+Lines from the report of release 1.0:
 
 .. code-block:: text
 

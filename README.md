@@ -28,7 +28,7 @@ Figures come from the layouts of commits `1449b64` (base) and `7297c12`
 (ECO stage on that base); later commits changed neither layout. Each row
 names the run (see `runs/`): `signoff-base-final` and `signoff-eco` are the
 whole sign-off runs, recorded in `runs/signoff.csv` and reproduced from a
-clean checkout at release 1.0 (`runs/release.rst`). Every figure that passes
+clean checkout at releases 1.0 and 1.1 (`runs/release.rst`). Every figure that passes
 through an SRAM rests on the macros' typical-only Liberty and is an
 estimate, and so are power and IR drop.
 
@@ -61,12 +61,14 @@ the locked ceiling at twice that (`runs/trial_synthesis.rst`).
 ## Status
 
 RTL freeze: commit `8293a0e`; the ECO's RTL change is `eco/rtl.patch`.
-Release 1.0 is commit `0cc44f6`. From a clean checkout of it,
+The current release is 1.1, commit `8cff7ac`. From a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions, ended
 SIGNOFF PASS on each with the release bars, reproduced every figure of
 `runs/signoff.csv`, and the own checks gave 22 passed, 2 open (the clock
 targets) and 0 failed (`runs/release.rst`). The README's figures are those
-of that run.
+of that run. Release 1.1 differs from release 1.0 (`0cc44f6`) in the
+testbench, its cases and their entry in the ECO configuration, with the
+same RTL, constraints, flow and layouts.
 
 Closed:
 
