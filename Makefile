@@ -18,6 +18,7 @@ all: synth
 
 include tools/*.mk
 include eco.mk
+include g100.mk
 
 # Run-time macro views
 # The SRAMs' Liberty limits address and mask slew to 0.04 ns, which no cell
@@ -36,7 +37,8 @@ $(MACRO_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 # Synthesis at ss with the functional constraints
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) design.json constraints/func.sdc constraints/common.sdc tools/synth.tcl $(MACRO_VIEWS)
+$(NETLIST): $(RTL) design.json constraints/func.sdc constraints/func_mode.sdc constraints/common.sdc tools/synth.tcl \
+    $(MACRO_VIEWS)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_FLAGS) tools/synth.tcl out=$(SYNTH_DIR) sdc=constraints/func.sdc \
 	  macros=$(MACRO_DIR) phases=$(PHASES) threads=$(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \

@@ -63,8 +63,8 @@ set_output_delay {*}$core -min 0.0 [get_ports arc_out*]
 # The two clocks are asynchronous. Every crossing passes a synchronizer or is
 # read only under a synchronized pointer, so we bound each path to one core
 # period, which keeps the Gray bits and the FIFO words within one capture
-# cycle of each other, and drop the hold checks.
-set crossing 11.111
+# cycle of each other, and drop the hold checks. Each grade's mode files set
+# the bound, one core period of that grade, as $crossing.
 
 # Gray write pointer into the core domain
 set_max_delay $crossing -ignore_clock_latency -from [get_clocks det_clk] -to [get_pins {u_in_fifo.u_wr_sync.stage1_q*/D}]

@@ -258,8 +258,55 @@ foreach port [get_ports *] {
     error "pins: [get_full_name $port] has no edge"
   }
 }
-place_pins -hor_layers [lsort -unique [list $pins(west_layer) $pins(east_layer)]] -ver_layers $pins(south_layers) \
-  -corner_avoidance $pins(corner_keepout) -exclude top:*
+
+# A grade that drops into another's place takes every pin's shape from that
+# layout's table, so that no pin moves with its own netlist; the edge groups
+# above still hold every port to an edge
+proc place_pins_from_table {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\((\d+) a micron\)} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+    error "pins: $path does not give the database's units"
+  }
+  set placed 0
+  foreach line [split $text "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "pins: unreadable line in $path: $line"
+    }
+    lassign $line name layer_name x_low y_low x_high y_high
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "pins: $name on $layer_name in $path is not a port on a layer"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x_low $y_low $x_high $y_high
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "pins: [$bterm getName] has no shape in $path"
+    }
+  }
+  puts "pins: $placed pins placed from $path"
+}
+
+if {$pins(from_table) ne ""} {
+  place_pins_from_table $pins(from_table)
+} else {
+  place_pins -hor_layers [lsort -unique [list $pins(west_layer) $pins(east_layer)]] -ver_layers $pins(south_layers) \
+    -corner_avoidance $pins(corner_keepout) -exclude top:*
+}
 
 # Taps; rows are cut around each macro and its halo
 tapcell -distance $floorplan(tap_distance) -tapcell_master $kit(tap_cell) \

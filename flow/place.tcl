@@ -129,6 +129,11 @@ puts [format "place: %d coefficient clock groups in %d x %d boxes at (%.0f, %.0f
 # would otherwise buffer the bytes' wires to where their readers were
 global_placement -timing_driven -incremental -density $place(density) -random_seed $place(seed)
 
+# Reset tree, where the settings plan one
+if {[info exists reset_tree(levels)]} {
+  source flow/reset_tree.tcl
+}
+
 # Chains by location
 source flow/scan_stitch.tcl
 write_db $design(out)/3_2_scan.odb

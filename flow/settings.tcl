@@ -65,6 +65,8 @@ set pins(corner_keepout) 20
 # buses whose bits keep their order along the edge, so that a bit enters
 # and leaves at the same height
 set pins(ordered) {arc_in arc_out}
+# a table of pin shapes to take instead of placing the pins (empty: place them)
+set pins(from_table) {}
 
 # Routing
 set route(signal_layers) met1-met4
@@ -107,3 +109,9 @@ set scan(balance) 0.05
 set scan(band) 40
 set scan(output_gate) sky130_fd_sc_hd__and2_2
 set scan(enable_fanout) 64
+
+# A speed grade's own settings, read last so that they take precedence
+set grade_settings [setting_from_env LAYOUT_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}

@@ -69,3 +69,9 @@ set eco(path_to) {u_in_fifo.rd_bin_q* u_in_fifo.rd_gray_q*}
 # Decap cells this close to a new cell make room for it
 set eco(decap_cells) sky130_fd_sc_hd__decap_*
 set eco(decap_window) 8
+
+# A speed grade's own settings, read last so that they take precedence
+set grade_route_settings [setting_from_env ROUTE_SETTINGS ""]
+if {$grade_route_settings ne ""} {
+  source $grade_route_settings
+}
