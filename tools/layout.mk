@@ -8,9 +8,14 @@ OPENROAD ?= openroad
 CONVERT ?= convert
 SIGNOFF ?= signoff
 
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
+# A speed grade's settings file, read after flow/settings.tcl, and inputs
+# that its floorplan takes besides the common ones
+LAYOUT_SETTINGS ?=
+LAYOUT_EXTRA_INPUTS ?=
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 LAYOUT_RUN = $(LAYOUT_ENV) $(PNR) $(subst -threads $(THREADS),-threads $(LAYOUT_THREADS),$(PNR_FLAGS))
-LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl
+LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl $(LAYOUT_SETTINGS)
 
 .PHONY: floorplan place picture early-place check-floorplan check-floorplan-bad
 
@@ -18,14 +23,15 @@ floorplan: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_6_place.odb
 picture: $(LAYOUT_DIR)/place.png
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(MACRO_VIEWS)
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(MACRO_VIEWS) \
+    $(LAYOUT_EXTRA_INPUTS)
 	mkdir -p $(LAYOUT_DIR)/logs
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/1_floorplan.log flow/floorplan.tcl
 
 $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/2_pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/3_6_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(LAYOUT_DIR)/2_pdn.odb
+$(LAYOUT_DIR)/3_6_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/report_place.tcl $(LAYOUT_DIR)/2_pdn.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/3_place.log flow/place.tcl
 
 $(LAYOUT_DIR)/place.png: flow/picture.tcl $(LAYOUT_DIR)/3_6_place.odb
@@ -59,9 +65,10 @@ PYTHON_EXE ?= python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 
-ROUTE_ENV = $(LAYOUT_ENV) ROUTE_DIR=$(ROUTE_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl
+ROUTE_SETTINGS ?=
+ROUTE_ENV = $(LAYOUT_ENV) ROUTE_DIR=$(ROUTE_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl ROUTE_SETTINGS=$(ROUTE_SETTINGS)
 ROUTE_RUN = $(ROUTE_ENV) $(PNR) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR_FLAGS))
-ROUTE_COMMON = $(LAYOUT_COMMON) flow/settings_route.tcl flow/report_stage.tcl
+ROUTE_COMMON = $(LAYOUT_COMMON) flow/settings_route.tcl flow/report_stage.tcl $(ROUTE_SETTINGS)
 
 .PHONY: cts global-route route final gds route-picture check-clocks check-clocks-bad clock-breakdown
 

@@ -1,4 +1,4 @@
-# Synthesis, from the project root: tools/synth.tcl out=DIR sdc=FILE macros=DIR phases=N threads=N
+# Synthesis, from the project root: tools/synth.tcl out=DIR sdc=FILE macros=DIR phases=N threads=N [estimate=F]
 foreach word $argv {
   regexp {^([a-z]+)=(.*)$} $word -> key value
   set option($key) $value
@@ -43,8 +43,12 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sky130_fd_sc_hd__sd
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # Build each path 5% longer than the constraints' derate, so that layout
-# keeps some room for wires and repair
-set_layout_estimate -figures {derate 0.05}
+# keeps some room for wires and repair; estimate=F sets another share
+set estimate 0.05
+if {[info exists option(estimate)]} {
+  set estimate $option(estimate)
+}
+set_layout_estimate -figures [list derate $estimate]
 
 synthesize -stages $option(out)/stages
 
