@@ -36,10 +36,13 @@ In the working checkout, at commits ``bacd8d4`` (base) and ``8cff7ac``
 on both, with the lock check passing and, for the ECO, the extra bench with
 ``eco_clear_wait`` run under coverage and mutants.
 
+In the clean clone the lock check found no locked copy of the limits beside
+the repository. It had nothing to compare, said so, and counted as not
+applicable on both revisions. Lines from the report of release 1.1:
+
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 8 s
@@ -75,7 +78,6 @@ on both, with the lock check passing and, for the ECO, the extra bench with
    SIGNOFF PASS sdl-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 11 s
    PASS  bench        16 of 16 items passed, 28 s
@@ -132,7 +134,8 @@ open                            ``clocks`` and ``eco-clocks``: the plan's clock
 The release bars leave out the ECO configuration's extra bench, so the
 checks bound into the arbiter ran only in the own checks (``eco-bench``, all
 sixteen cases). The lock check had nothing to compare in the clean folder,
-which holds only the repository; it passed in the runs in the working
+because no locked copy of the limits stands beside the clone, and it
+reported that as not applicable. It passed in the runs in the working
 checkout (``runs/signoff_closed.rst``, ``runs/signoff_eco.rst``). The clock
 check read the same figures as before: 2.946 ns of insertion and 0.290 ns of
 skew on the base, and the ECO count 21 cells.
@@ -143,7 +146,6 @@ Lines from the report of release 1.0:
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 12 s
    PASS  bench        16 of 16 items passed, 34 s
@@ -178,7 +180,6 @@ Lines from the report of release 1.0:
    SIGNOFF PASS sdl-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 11 s
    PASS  bench        16 of 16 items passed, 33 s

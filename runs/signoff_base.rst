@@ -30,6 +30,10 @@ flags were gated (``runs/xcheck_flags.rst``), failed only ``rtl`` on
 ``lin_tlast`` and ``lin_tuser``, as expected, and ``record``, for which no
 ``runs/signoff.csv`` existed yet.
 
+The sign-off command empties its output folder at every run, and the timing
+reports of this run were lost with the next one. The worst setup and hold
+paths of the final base layout are quoted in ``runs/signoff_closed.rst``.
+
 Lines from the report
 ---------------------
 

@@ -37,6 +37,66 @@ are its own extraction's mean arrival and skew; the project's check reads
 layout (``runs/clock_tree.rst``), so both plan targets stay open. The
 control survivor is mutant 91 (``runs/mutant_control.rst``).
 
+Worst paths
+-----------
+
+The paths below come from the timing reports of ``release-1.0`` (commit
+``0cc44f6``), which rebuilt this layout from a clean checkout with every
+recorded figure equal. The working-checkout run at commit ``bacd8d4`` wrote
+the same reports line for line.
+
+The worst setup path at ss_100C_1v60 in ``func`` is the vertical filter's
+multiply. A registered vertical coefficient selects the partial products,
+which go through the carry-save tree into the carry-save register. Six full
+adders in series take 6.36 ns of the 8.36 ns between the coefficient
+register's output and the endpoint.
+
+.. code-block:: text
+
+   Startpoint: u_coef_bank.cy[11]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_vfilter.save_sum[42]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+   Path Type: max
+        6   31.5149    0.1668    0.8449    3.9209 ^ u_coef_bank.cy[11]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_4)
+       12  111.6724    0.1022    0.1388    4.8481 v rebuffer10376/Y (sky130_fd_sc_hd__inv_12)
+        1    4.8639    0.1201    0.1973    5.4821 v _27963_/Y (sky130_fd_sc_hd__a22oi_2)
+        1    5.8266    0.1549    1.0451    6.8736 v _27965_/SUM (sky130_fd_sc_hd__fa_2)
+        1    3.0064    0.1335    0.9308   12.2817 v _43077_/SUM (sky130_fd_sc_hd__fa_2)
+                                          12.2818   data arrival time
+                       0.1473    0.0066   13.7905 ^ u_vfilter.save_sum[42]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                                -0.3300   13.4605   clock uncertainty
+                                 0.1268   13.5873   clock reconvergence pessimism
+                                -0.4550   13.1324   library setup time
+                                          13.1324   data required time
+                                           0.8505   slack (MET)
+
+The worst hold check at ff_n40C_1v95 in ``func`` is a removal check. The
+detector-domain reset is released from the second synchronizer stage,
+through the test-mode multiplexer of the reset synchronizer, to a flop of
+the FIFO's read-pointer synchronizer, all on ``det_clk``. The worst hold
+check between two registers has +0.100 ns.
+
+.. code-block:: text
+
+   Startpoint: u_det_rst_sync.stage2_q$_DFF_PN0_
+               (rising edge-triggered flip-flop clocked by det_clk)
+   Endpoint: u_in_fifo.u_rd_sync.q[3]$_DFF_PP0_
+             (removal check against rising-edge clock det_clk)
+   Path Group: asynchronous
+   Path Type: min
+        2    5.7120    0.0467    0.1908    0.6036 ^ u_det_rst_sync.stage2_q$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+        8   32.7835    0.1320    0.1629    0.7665 ^ _42774_/X (sky130_fd_sc_hd__mux2_2)
+                       0.1320    0.0005    0.7670 ^ u_in_fifo.u_rd_sync.q[3]$_DFF_PP0_/RESET_B (sky130_fd_sc_hd__sdfrtp_1)
+                                           0.7670   data arrival time
+                       0.0518    0.0020    0.4561 ^ u_in_fifo.u_rd_sync.q[3]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                 0.0500    0.5061   clock uncertainty
+                                -0.0432    0.4629   clock reconvergence pessimism
+                                 0.2104    0.6732   library removal time
+                                           0.6732   data required time
+                                           0.0938   slack (MET)
+
 Lines from the report
 ---------------------
 

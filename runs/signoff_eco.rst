@@ -35,6 +35,66 @@ padding state through the new grant logic into the gather
 workload run is 1% shorter (37,377 core cycles against 37,776). The bench counted the ECO's extra bench with the checks bound
 into the arbiter and writer; at a release it would not count.
 
+Worst paths
+-----------
+
+The paths below come from the timing reports of ``release-1.0`` (commit
+``0cc44f6``), which rebuilt the ECO layout from a clean checkout with every
+recorded figure equal. The working-checkout run at commit ``8cff7ac`` wrote
+the same reports line for line.
+
+The worst setup path at ss_100C_1v60 in ``func`` starts at the writer's
+padding state and passes the two new grant gates (``eco_gate_566`` with the
+gather's straddle flag, ``eco_gate_564`` with the writer's request). From
+there it runs through the gather's acceptance of a coordinate record into
+the read of the coordinate store and its count ``stored``. The base's worst
+path, the vertical multiply, is next at +0.850 ns.
+
+.. code-block:: text
+
+   Startpoint: u_line_writer.padding_q$_DFFE_PP0P_
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_coord_gen.stored[4]$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+   Path Type: max
+        1   13.5355    0.1684    0.8193    3.8920 v u_line_writer.padding_q$_DFFE_PP0P_/Q (sky130_fd_sc_hd__sdfrtp_1)
+        1    1.8500    0.1601    0.2495    5.3785 v eco_gate_566/Y (sky130_fd_sc_hd__nand4_1)
+        6  107.5876    0.2491    0.5440    6.3888 v eco_gate_564/X (sky130_fd_sc_hd__and2_4)
+        2    6.2347    0.0987    0.4936    7.6512 v _32053_/X (sky130_fd_sc_hd__and3_1)
+        1    2.1600    0.0933    0.1741   12.2941 v _42813_/X (sky130_fd_sc_hd__xor2_1)
+                                          12.2941   data arrival time
+                       0.1031    0.0018   13.8439 ^ u_coord_gen.stored[4]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                -0.3300   13.5139   clock uncertainty
+                                 0.1688   13.6827   clock reconvergence pessimism
+                                -0.6613   13.0214   library setup time
+                                          13.0214   data required time
+                                           0.7272   slack (MET)
+
+The worst hold check at ff_n40C_1v95 in ``func`` is the removal check of a
+flop that the ECO added. The core reset is released from its synchronizer,
+through the test-mode multiplexer, to the arbiter's wait counter. The base's
+worst removal check, in the detector domain, is unchanged at +0.094 ns.
+
+.. code-block:: text
+
+   Startpoint: u_core_rst_sync.stage2_q$_DFF_PN0_
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_lb_arbiter.wait_count_q[0]$_DFF_PP0_
+             (removal check against rising-edge clock core_clk)
+   Path Group: asynchronous
+   Path Type: min
+        2    6.3482    0.0503    0.1951    1.2977 ^ u_core_rst_sync.stage2_q$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+        3   21.4868    0.1457    0.1550    1.4526 ^ _23827_/X (sky130_fd_sc_hd__mux2_1)
+                       0.1457    0.0003    1.4530 ^ u_lb_arbiter.wait_count_q[0]$_DFF_PP0_/RESET_B (sky130_fd_sc_hd__sdfrtp_1)
+                                           1.4530   data arrival time
+                       0.0604    0.0014    1.2187 ^ u_lb_arbiter.wait_count_q[0]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                 0.0500    1.2687   clock uncertainty
+                                -0.1078    1.1609   clock reconvergence pessimism
+                                 0.2145    1.3755   library removal time
+                                           1.3755   data required time
+                                           0.0775   slack (MET)
+
 Lines from the report
 ---------------------
 
