@@ -92,7 +92,7 @@ $(ROUTE_DIR)/5_2_grt_repair.odb: flow/global_route.tcl $(ROUTE_DIR)/4_2_repair.o
 $(ROUTE_DIR)/5_3_route.odb: flow/route.tcl $(ROUTE_DIR)/5_2_grt_repair.odb
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log flow/route.tcl
 
-$(ROUTE_DIR)/6_final.odb: flow/finish.tcl $(ROUTE_DIR)/5_3_route.odb
+$(ROUTE_DIR)/6_final.odb: flow/finish.tcl tools/layout_hooks.tcl $(ROUTE_DIR)/5_3_route.odb
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/6_finish.log flow/finish.tcl
 
 $(ROUTE_DIR)/6_final.gds: flow/gds.py $(ROUTE_DIR)/6_final.odb

@@ -6,3 +6,14 @@ set cts(tool_options) [list -max_skew $cts(max_skew) -max_slew $cts(max_slew)]
 if {$cts(gate_copies)} {
   lappend cts(tool_options) -clone_clock_gates
 }
+
+# Routed tree trim: the installed tool evens out a routed tree, reroutes the
+# changed clock nets and extracts them again
+proc routed_clock_trim {route_args extract_args} {
+  set options {}
+  if {$::cts(trim_by_skew)} {
+    lappend options -no_timing
+  }
+  repair_clock_tree {*}$options -max_skew $::cts(trim_skew) -max_slew $::cts(max_slew) -rounds $::cts(trim_rounds) -more_rounds \
+    -route_args $route_args -extract_args $extract_args
+}
