@@ -63,13 +63,14 @@ equiv-route: $(NETLIST) build/route/6_final.odb
 	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(THREADS) \
 	  tools/equiv.sh $(SYNTH_DIR) build/route/6_final.v build/route/equiv
 
-# Both revisions from the sources to GDS, the whole sign-off run of each,
-# and the project's own checks on both routed designs; SIGNOFF_FLAGS=--release
-# applies the release bars
+# The base, the ECO and the 100 MHz grade from the sources to GDS, the whole
+# sign-off run of each, and the project's own checks on all three routed
+# designs; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: gds eco-gds
+signoff: gds eco-gds g100-gds g100-design
 	-signoff run signoff/sdl.toml -D variant=$(VARIANT) $(SIGNOFF_FLAGS)
 	-signoff run signoff/sdl_eco.toml $(SIGNOFF_FLAGS)
+	-signoff run signoff/sdl_100.toml $(SIGNOFF_FLAGS)
 	scripts/signoff_checks.sh
 
 # Integration checks, as CI runs them

@@ -24,7 +24,8 @@ G100_MAKE = $(MAKE) --no-print-directory $(G100_LAYOUT_VARS)
 
 .PHONY: g100-design g100-synth g100-equiv g100-place g100-early g100-early-place g100-equiv-place \
   g100-floorplan-check g100-pins g100-pins-check g100-pins-check-bad g100-cts g100-global-route \
-  g100-route g100-final g100-gds g100-picture g100-route-picture g100-equiv-route
+  g100-route g100-final g100-gds g100-picture g100-route-picture g100-equiv-route g100-check-clocks \
+  g100-clock-breakdown
 
 # The grade's design file: the base's, with the timing targets of the grade.
 # The bench periods stay at 11.111 and 13.888 ns, since the bench drives
@@ -116,3 +117,10 @@ g100-route-picture: g100-final
 g100-equiv-route: g100-final
 	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(G100_THREADS) \
 	  tools/equiv.sh $(G100_SYNTH_DIR) $(G100_ROUTE_DIR)/6_final.v $(G100_ROUTE_DIR)/equiv
+
+# Clock targets on the grade's final design
+g100-check-clocks: g100-final
+	$(G100_MAKE) check-clocks CLOCK_CHECK_REPORT=$(G100_ROUTE_DIR)/reports/clocks.rpt
+
+g100-clock-breakdown: g100-final
+	$(G100_MAKE) clock-breakdown

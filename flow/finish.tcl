@@ -32,6 +32,14 @@ global_route -end_incremental
 detailed_route -output_drc $design(route_dir)/reports/finish_drc.rpt \
   -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] -verbose 1
 
+# Skew trim on the routed tree, where the settings ask for one. The trim
+# is a command of the installed tool alone, so the hook file holds it.
+if {$cts(routed_trim)} {
+  source [setting_from_env LAYOUT_HOOKS ""]
+  routed_clock_trim [list -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1]] \
+    [list -ext_model_file $kit(platform)/rcx_patterns.rules]
+}
+
 # Antennas that the detailed routes brought
 set antenna_count [check_antennas -report_file $design(route_dir)/reports/antenna_final.rpt]
 if {$antenna_count > 0} {

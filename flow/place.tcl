@@ -63,7 +63,7 @@ foreach {side port pin_name} [list west $place(archive_input) D east $place(arch
 }
 
 # First pass
-global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+global_placement -timing_driven -density $place(density) -random_seed $place(seed) {*}$place(first_pass_options)
 write_db $design(out)/3_1_gpl.odb
 write_def $design(out)/3_1_gpl.def
 

@@ -123,7 +123,7 @@ foreach step $reset_tree(levels) {
     }]] 0]
     set name reset_tree_${level}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     foreach load $group {
       set iterm [lindex $load 0]
       $iterm disconnect
@@ -144,5 +144,5 @@ foreach step $reset_tree(levels) {
 
 foreach name $tree_names {
   set_dont_touch [get_cells $name]
-  set_dont_touch [get_nets $name]
+  set_dont_touch [get_nets ${name}_net]
 }

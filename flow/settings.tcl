@@ -85,6 +85,8 @@ set pdn(macro_halo) 2.0
 # Placement
 set place(density) 0.60
 set place(seed) 1
+# further options of the first pass
+set place(first_pass_options) {}
 set place(archive_input) arc_in
 set place(archive_output) arc_out
 set place(archive_reach) 150

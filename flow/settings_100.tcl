@@ -16,3 +16,10 @@ set reset_tree(levels) {
   {4 1600 sky130_fd_sc_hd__buf_12}
   {4 4000 sky130_fd_sc_hd__buf_16}
 }
+
+# Placement
+# The first pass buffers and sizes twice, at overflows 0.3 and 0.18. The
+# early round, on rough places, took cells and taps to 457,700 um2 (45.02%
+# at global placement), over the 456,800 um2 that 45% leaves on this
+# outline. Keeping only the later round left 44.96%.
+set place(first_pass_options) {-keep_resize_below_overflow 0.18}

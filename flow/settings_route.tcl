@@ -18,6 +18,12 @@ set cts(gate_copies) 0
 # Small leaf clusters keep the leaves' delay down, which shortens the
 # insertion by about a nanosecond at ss against clusters of 64
 set cts(leaf_size) 16
+# A trim of the routed tree in the finishing stage: its skew aim and rounds
+set cts(routed_trim) 0
+set cts(trim_skew) 0.25
+set cts(trim_rounds) 2
+# rounds judged by skew alone, not by the data paths' slack
+set cts(trim_by_skew) 0
 
 # Port buffers
 set port_buffer(cell) sky130_fd_sc_hd__buf_4

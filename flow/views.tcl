@@ -254,7 +254,7 @@ switch $view {
     read_db $final_db
     read_spef $spef_file
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    read_sdc [setting_from_env VIEW_MODE_SDC constraints/$mode.sdc]
     write_sdc $views_dir/sdl_top_$mode.sdc
   }
 

@@ -200,6 +200,38 @@ def check_lef(path, top, ports, die, faults):
     return {port: pins[port][1] for port in ports if port in pins}
 
 
+def lef_pin_shapes(path, top):
+    """Each pin's direction, use and port shapes, as text without spacing.
+    Antenna figures describe the wiring inside and are left out."""
+    text = Path(path).read_text()
+    macro = re.search(rf"^MACRO {re.escape(top)}\n(.*?)^END {re.escape(top)}", text, re.M | re.S)
+    if not macro:
+        raise SystemExit(f"check_views: no MACRO {top} in {path}")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(1), re.M)
+    pins = {}
+    for name, pin in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1[ \t]*$", macro.group(1), re.M | re.S):
+        kept = [line for line in pin.splitlines() if not line.strip().startswith("ANTENNA")]
+        pins[name] = " ".join(" ".join(kept).split())
+    if not size or not pins:
+        raise SystemExit(f"check_views: can't read the size and pins of {top} in {path}")
+    return size.groups(), pins
+
+
+def check_same_pins(path, reference, top, faults):
+    """A grade that drops into another's place must have its outline and
+    every pin shape exactly."""
+    size, pins = lef_pin_shapes(path, top)
+    reference_size, reference_pins = lef_pin_shapes(reference, top)
+    if size != reference_size:
+        faults.append(f"lef: SIZE {' BY '.join(size)} differs from {' BY '.join(reference_size)} in {reference}")
+    for name in sorted(set(pins) | set(reference_pins)):
+        if name not in pins or name not in reference_pins:
+            faults.append(f"lef: pin {name} is in only one of {path} and {reference}")
+        elif pins[name] != reference_pins[name]:
+            faults.append(f"lef: pin {name} differs from {reference}")
+    print(f"check_views: {len(pins)} pins compared with {reference}")
+
+
 def lef_obstruction(path, top, layer, units):
     """Rectangles of the macro's obstruction on layer, in DEF units from the
     macro's origin."""
@@ -439,6 +471,8 @@ def main():
     parser.add_argument("--timer", required=True, help="the timer's figures behind the slow timing view")
     parser.add_argument("--constant", nargs="*", default=[], metavar="PORT",
                         help="ports that the mode's case analysis holds constant, as glob patterns")
+    parser.add_argument("--same-pins", metavar="LEF",
+                        help="abstract whose outline and pin shapes the LEF must equal")
     args = parser.parse_args()
 
     for path in [args.netlist, args.def_file, args.lef, args.sdc, *args.lib, *args.spef, args.timer]:
@@ -453,6 +487,10 @@ def main():
     used = sorted({layer for pin_layers in layers.values() for layer in pin_layers})
     print(f"check_views: {len(ports)} ports, die {die[0]} x {die[1]} um, pin layers {' '.join(used)}")
     check_met5(args.lef, args.def_file, args.top, units, outline, faults)
+    if args.same_pins:
+        if not Path(args.same_pins).is_file():
+            raise SystemExit(f"check_views: missing {args.same_pins}")
+        check_same_pins(args.lef, args.same_pins, args.top, faults)
 
     clocked = clocked_ports(args.sdc)
     delays = []

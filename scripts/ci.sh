@@ -45,6 +45,15 @@ step eco-function signoff run signoff/sdl_eco.toml --only lock,design,bench,cove
 step eco-synth make eco-synth
 step eco-equiv make eco-equiv
 
+# The 100 MHz grade: synthesis at its clock, equivalence, placement in the
+# base's outline with the base's pins, and its early sign-off
+step g100-synth make g100-synth
+step g100-equiv make g100-equiv
+step g100-place make g100-place
+step g100-floorplan make g100-floorplan-check
+step g100-equiv-place make g100-equiv-place
+step g100-early-place make g100-early-place
+
 # Own checks on the placed netlist and the RTL, each beside its bad input
 step scan-shift make scan-shift
 step scan-shift-rejects make scan-shift-bad

@@ -14,6 +14,7 @@ open_names=""
 pending_rows() {
   case $1 in
     clocks|eco-clocks) echo "clock_insertion clock_skew" ;;
+    g100-clocks) echo "g100_clock_insertion" ;;
     *) echo "" ;;
   esac
 }
@@ -57,6 +58,7 @@ sys.exit(0 if report['verdict'] == 'PASS' else 1)"
 }
 step verdict verdict sdl-base
 step eco-verdict verdict sdl-eco
+step g100-verdict verdict sdl-100
 
 routed=build/route/6_final.v
 step equiv-route make equiv-route
@@ -85,6 +87,19 @@ step eco-bench make eco-sim-all
 step eco-clocks make check-clocks CLOCK_CHECK_DB=build/eco/route/6_final.odb \
   CLOCK_CHECK_REPORT=build/eco/route/reports/clocks.rpt
 step eco-views make views-eco
+
+# The 100 MHz grade: its netlist, chains, archive stages, pins, floorplan,
+# clock targets and views
+g100_routed=build/g100/route/6_final.v
+step g100-equiv-route make g100-equiv-route
+step g100-scan-shift make scan-shift SCAN_NETLIST=$g100_routed DFT_DIR=build/g100/dft
+step g100-archive make check-archive ARCHIVE_NETLIST=$g100_routed DFT_DIR=build/g100/dft
+step g100-pins make g100-pins-check
+step g100-pins-rejects make g100-pins-check-bad
+step g100-floorplan make g100-floorplan-check
+step g100-clocks make g100-check-clocks
+step g100-views make views-g100
+step g100-views-rejects make views-g100-bad
 
 echo
 echo "signoff checks: $passed passed, $open_items open, $failed failed"
