@@ -131,3 +131,65 @@ out, ``eco_clear_wait`` loses a line in each of its four cut frames, where
 the output waits for exactly the row whose last word is deferred when the
 detector clear arrives (``runs/eco_bench.rst``). ``eco_det_reset`` shows the
 same term only in the checks bound into the arbiter and writer.
+
+Review of the 100 MHz speed grade
+---------------------------------
+
+The plan for the 100 MHz speed grade was reviewed the same way, by a
+reviewer who had no part in the change. The reviewer read the requirements,
+the plan with its new section, the earlier findings, the draft limits and
+the built project (constraints, flow, run records, the testbench and the
+routed base's timing report), and recomputed the budgets at 100 and 80 MHz.
+Nothing was run.
+
+=====  ===========================================  ========  ==============================================  =======================
+id     failing case                                 severity  fix                                             covered by
+=====  ===========================================  ========  ==============================================  =======================
+S-1    The floorplan held the pins to edge spans    serious   Every signal pin is created from a table of     grade sign-off ``frozen``
+       and ordered only the archive bus, and the              the base's routed pins                          (pins, pin_order, outline,
+       pin placer chose the rest from the netlist.            (``flow/pins_base.txt``, written by             met5),
+       A netlist synthesized again could move the             ``scripts/pins_from_def.py``) in place of the   ``make g100-pins-check``
+       stream data bits within their band, and                pin placer. The grade's sign-off configuration  and ``g100-pins-check-bad``
+       only the die area was checked, so the grade            has a ``[frozen]`` table against the base's
+       would not drop in.                                     routed DEF that keeps pins, pin order, outline
+                                                              and the met5 straps.
+S-2    The bench drives det_clk at 13.888 ns and    serious   The grade's design file keeps the bench         grade sign-off ``bench``,
+       takes the core period from the design file.            periods at 11.111 and 13.888 ns (ratio 1.25)    its ``workload`` rate at a
+       With 10.0 ns there the core gets 1,667                 and sets the timing targets to 10.0 and 12.5    ratio of 1.25
+       cycles per 1,200-cycle input row instead of            ns. The grade's limits time it at 10.0 and
+       1,500, so the rate would be signed off at a            12.5 ns.
+       ratio of 1.39, and a design that misses
+       0.80 at 1.25 could pass.
+S-3    The base reads 44.93% at global placement,   moderate  A cell-area budget: cells and taps at most      floorplan check on the
+       about 3,700 um2 of cells under 45%, and the            about 456,800 um2 at global placement on the    grade's placement
+       plan accepted a utilization miss in                    same outline. Long paths are closed by RTL      (``flow/check_floorplan.py``,
+       advance.                                               splits and placement before upsizing. A miss    ``make g100-floorplan-check``)
+                                                              goes into ``signoff/pending`` with its figure,
+                                                              and the outline does not change.
+S-4    The common constraints set the crossing      moderate  Each grade's mode files set its periods and     grade sign-off ``sdc`` and
+       bound to 11.111 ns, and every mode file and            bound (``func.sdc`` and ``shift.sdc`` at        ``constrained``, views
+       the views' SDC read them. The grade would              11.111 ns, ``func_100.sdc`` and                 check on the grade's SDC
+       bound crossings at 11.111 ns against the               ``shift_100.sdc`` at 10.0 ns), and
+       locked 10.0 ns and hand off 90 MHz clocks.             ``views_100.sdc`` reads ``func_100.sdc``. The
+                                                              common bodies carry no period.
+S-5    Two figures of the grade's plan were wrong:  minor     Corrected in the specification. The read data   grade sign-off ``slack`` at
+       the detector ports absorb 1.388 ns, not                figure rests on the typical-only model and is   the detector ports and the
+       1.111 ns, and the SRAM read data arrive                an estimate. No verdict changes.                SRAM captures
+       0.42 to 0.58 ns after the falling edge with
+       the 10% derate, not 0.4 to 0.53 ns.
+=====  ===========================================  ========  ==============================================  =======================
+
+Checked and found sound in this review, on the base layout's figures taken
+to 100 and 80 MHz: every port budget, the archive bus's middle stage, the
+SRAM half-cycle capture, the FIFO crossing at the 10.0 ns bound and the
+archive reset recovery. Register paths come out short at four endpoints
+on the base layout, which the plan leaves to synthesis at the new period,
+RTL splits and placement. Hold, removal and scan
+shift do not depend on the period, and the static drop stays far under 3%.
+
+Of the runs named in this table, only the pin-table checks have been made
+so far, on the routed base layout: ``make g100-pins-check`` finds the table
+equal to the base's 335 signal pins, and under ``make g100-pins-check-bad``
+the check finds ``det_tdata[3]`` moved by 1 um in a copy of the table. The
+grade's sign-off, its testbench rate and its floorplan check are still to be
+run.

@@ -9,29 +9,40 @@ views. The ports and their timing are in the interface specification.
 Revisions
 ---------
 
-The block is delivered in two revisions. The base revision is the design
+The block is delivered in three builds. The base revision is the design
 as frozen at netlist freeze. The ECO revision changes how the line-buffer
 arbiter treats a line write, and is a functional ECO on the base database.
-Macros, pins, power grid and clock tree are frozen, so both revisions have
+Both run at 90 MHz. The 100 MHz speed grade is the base revision built
+again for a faster clock (see 100 MHz speed grade below). The ECO freezes
+macros, pins, power grid and clock tree, and the speed grade takes the
+base's outline, macro places, power grid and pins, so all three builds have
 the same outline, the same pins at the same places and the same supply
-straps. The chip can swap one for the other without touching its floorplan.
+straps. The chip can swap one for another without touching its floorplan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - 
      - base
      - ECO
+     - 100 MHz grade
    * - a line write meets a gather read on the bank's read-write port
      - the write takes the port at once and the gather stalls
      - the write waits up to three cycles while the gather read needs the
        port, the input FIFO is held meanwhile, and the fourth cycle forces it
+     - as the base
+   * - clocks (core, detector)
+     - 90 and 72 MHz
+     - 90 and 72 MHz
+     - 100 and 80 MHz
    * - sustained rate target
      - 0.80 pixel per core cycle
      - 0.85 pixel per core cycle
+     - 0.80 pixel per core cycle
    * - output pixels
      - as the reference model
+     - the same as the base
      - the same as the base
 
 In the ECO, pad words and writes in a cycle with the detector clear are
@@ -97,7 +108,8 @@ can use the rest of the 3%.
 Clocks and timing
 -----------------
 
-``core_clk`` is 90 MHz and ``det_clk`` 72 MHz, asynchronous. Port budgets
+In the base and ECO revisions ``core_clk`` is 90 MHz and ``det_clk``
+72 MHz, asynchronous. Port budgets
 count from the mean clock arrival at the block's registers: the chip's
 clock tree must deliver each clock to the pin so that the block's insertion
 delay is absorbed, as the block's timing view states.
@@ -213,6 +225,88 @@ The check fails if a view differs from the timer
 by more than rounding, and names the uncertainty where the difference
 equals it. ``make views-check-bad`` writes a slow view with the block's
 uncertainty, and the check rejects it on both minimum periods.
+
+100 MHz speed grade
+-------------------
+
+The speed grade is the base revision's function (the base RTL as frozen,
+without the ECO) built for an 80 Mpx/s detector. It is a drop-in for the
+90 MHz base, with the same footprint, abstract and pins. Its pins are not
+placed by the flow but copied from the base's routed layout, and its
+sign-off holds pins, pin order, outline and met5 to that layout.
+
+=========================  ==================================  ==================================
+item                       90 MHz base                         100 MHz grade
+=========================  ==================================  ==================================
+outline                    die 3,413.2 x 1,564.0 um            the same
+macros                     seven SRAMs at fixed places         the same places
+power grid, met5 straps    as in Power above                   the same
+signal pins                shape, layer, position, order       the same, taken from the base
+LEF pins                   ``sdl_top.lef`` of the base         must equal the 90 MHz LEF's
+function and rate target   base RTL, 0.80 pixel per cycle      the same
+``core_clk``               90 MHz (11.111 ns)                  100 MHz (10.000 ns)
+``det_clk``                72 MHz (13.888 ns)                  80 MHz (12.500 ns)
+port budgets               as in Clocks and timing             the same in ns
+crossing and reset bound   11.111 ns                           10.0 ns
+scan shift                 20 MHz                              20 MHz
+netlist and layout         the base's                          built again at the grade's clocks
+views                      ``build/views``                     ``build/g100/views``
+=========================  ==================================  ==================================
+
+Clocks
+~~~~~~
+
+``core_clk`` is 100 MHz and ``det_clk`` 80 MHz, asynchronous, in the same
+ratio of 1.25 as at 90 MHz. Every gap and depth given in clock cycles is
+therefore unchanged, the 176-cycle minimum line gap included. Uncertainty
+(330 ps setup, 50 ps hold), derates (5%, 10% on the SRAMs) and corners are
+those of the base.
+
+The port budgets of Clocks and timing stay the same in ns, because the
+neighbours' clock-to-output and the chip's wires do not shrink with this
+block's clock. The block takes the whole cut in the period, 1.111 ns on the
+``core_clk`` ports and 1.388 ns on the ``det_clk`` ports, so the chip's side
+of every port keeps the time that it had at 90 MHz.
+
+Timing views
+~~~~~~~~~~~~
+
+The grade's hand-off set is written into ``build/g100/views`` from its
+routed database in ``build/g100/route``, with the same files as the base's
+set: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+netlist, SPEF at maximum and minimum RC, and SDC for both modes. Every
+timing file comes from the grade's own constraints. The Liberty views read
+``constraints/views_100.sdc``, which takes ``constraints/func_100.sdc`` with
+the same exclusions as the base's views (no driving cells and no clock
+uncertainty, derates kept). The SDC files come from ``func_100.sdc`` and
+``shift_100.sdc``, so they carry the 10.0 and 12.5 ns clocks and the
+10.0 ns bound, and no 90 MHz period. The grade's set is held to the same views
+check as the base's.
+
+The grade has not been signed off yet, and its views, timing figures,
+static IR drop and power will come from its own sign-off run. If the power
+figure follows the testbench's periods (11.111 and 13.888 ns, kept so that
+the bench runs at the grade's ratio), it is at 90/72 MHz activity and will
+be marked so.
+
+Using the grade
+~~~~~~~~~~~~~~~
+
+The chip keeps its floorplan, the block's place, its supply connections and
+its routes to the pins. It must change the following:
+
+- Run ``core_clk`` at 100 MHz and ``det_clk`` at 80 MHz.
+- Take the grade's GDS, netlist, Liberty, SPEF and SDC in place of the
+  90 MHz ones. The grade's LEF must have the same pins as the 90 MHz LEF,
+  so the block's abstract in the chip's floorplan does not change.
+- Keep the port budgets in ns as in Clocks and timing (detector stream 6.0
+  ns in and out, linearized stream 4.0 ns in and out, archive bus 6.1 ns in
+  and 5.0 ns out, scan ports 5.0 ns in functional mode).
+- Take the reset bound of the grade: both resets must reach every
+  register within one core period, 10 ns in place of 11.111 ns.
+
+Scan shift is unchanged: both clocks at 20 MHz with ``scan_en`` and
+``test_mode`` high.
 
 Estimates
 ---------

@@ -11,9 +11,10 @@ east toward the defect detector. A 144-bit archive bus passes through on the
 core clock with exactly two register stages.
 
 The block is implemented flat in sky130hd (sky130_fd_sc_hd) with seven
-sky130_sram_macros instances, and closes at 90 MHz at ss, 1.60 V, 100 C. The
-top module is ``sdl_top``. Port timing, handshakes, resets and every ordering
-rule that a testbench checks are in the interface specification
+sky130_sram_macros instances, and closes at 90 MHz at ss, 1.60 V, 100 C. A
+100 MHz speed grade of the base revision keeps the same function, outline
+and pins (see 100 MHz speed grade). The top module is ``sdl_top``. Port
+timing, handshakes, resets and every ordering rule that a testbench checks are in the interface specification
 (``doc/interface.rst``). This document gives the function, the arithmetic,
 the units and the physical plan.
 
@@ -619,3 +620,243 @@ are the block's supply pins. Signals and clocks route on met1 to met4.
 Clock targets, measured by the project's own script: ``core_clk`` insertion at
 most 2.5 ns at ss, register skew at most 0.25 ns, SRAM clock pins within 0.3 ns
 of the register mean. ``det_clk`` is a small local tree at the west edge.
+
+100 MHz speed grade
+-------------------
+
+The 100 MHz speed grade is the base revision built again for an 80 Mpx/s
+detector. It runs the base RTL as frozen (48 phases, without the ECO) with
+``core_clk`` at 100 MHz and ``det_clk`` at 80 MHz, in the base's outline,
+macro places, power grid and pins, so that it drops into the chip's place
+for the block unchanged. Synthesis, scan stitching, placement, clock tree
+and routing are done again at the new clock. The 90 MHz base and ECO
+revisions are built and signed off as before, and nothing of the grade
+changes them.
+
+The grade has no RTL change of its own. If closure ever needs one, for
+example a split of a long path, it is a patch applied to a copy of the
+sources as the ECO's is, with the testbench run on the patched copy and
+equivalence proved against it. Such a change must not change the rate in
+pixels per cycle, and the base RTL stays as it is.
+
+Clocks and corners
+~~~~~~~~~~~~~~~~~~
+
+=========  ==========  =========  ==================
+clock      func        shift      func at 90 MHz
+=========  ==========  =========  ==================
+core_clk   10.000 ns   50 ns      11.111 ns
+det_clk    12.500 ns   50 ns      13.888 ns
+=========  ==========  =========  ==================
+
+The ratio stays 1.25, so every cycle count of this specification holds
+unchanged: the line turnaround, the 176-cycle minimum line gap, the frame
+gap and the FIFO depths. The rate target stays 0.80 pixel per core cycle,
+which at 100 MHz is the detector's 80 Mpx/s.
+
+Uncertainty, derates and corners are the base's: 0.33 ns for setup and
+0.05 ns for hold, a 5% OCV derate on cells and nets and 10% on the SRAMs,
+whose models are typical only. Setup is timed at ss_100C_1v60, and hold
+must be met there and at ff_n40C_1v95.
+
+The SRAM read capture keeps half a core period, now 5.0 ns. On the routed
+90 MHz base the macros' read data arrive 0.42 to 0.58 ns after the falling
+edge with the 10% derate. This rests on the typical-only model and is an
+estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+The input and output delays stay the same in ns as at 90 MHz. They stand
+for the neighbours' clock-to-output and the chip's wires, which do not get
+faster with this block's clock, so the block absorbs the whole cut in the
+period. The time left inside the block on a port path is the period less the
+budget (before uncertainty and derate):
+
+=======================  ========  ========  ==============  ===============
+interface                clock     budget    left at 90 MHz  left at 100 MHz
+=======================  ========  ========  ==============  ===============
+detector stream, in      det_clk   6.0 ns    7.888 ns        6.500 ns
+``det_tready``, out      det_clk   6.0 ns    7.888 ns        6.500 ns
+``lin_tready``, in       core_clk  4.0 ns    7.111 ns        6.000 ns
+linearized stream, out   core_clk  4.0 ns    7.111 ns        6.000 ns
+archive bus, in          core_clk  6.1 ns    5.011 ns        3.900 ns
+archive bus, out         core_clk  5.0 ns    6.111 ns        5.000 ns
+=======================  ========  ========  ==============  ===============
+
+Every ``core_clk`` port therefore loses 11.111 - 10.000 = 1.111 ns and every
+``det_clk`` port 13.888 - 12.500 = 1.388 ns. The scan ports keep 5.0 ns in
+functional mode and 10 ns in shift, where the period does not change.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The Gray pointers, the FIFO words and the paths from both reset ports are
+bounded by one core period of the grade, 10.0 ns, as they are by 11.111 ns at
+90 MHz. Each bound is a ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``, and it stays the functional core period in shift
+mode as well.
+
+Because the bound follows the grade, each grade has its own mode files, and
+the bodies that they have in common carry no period:
+
+================================  =======  ==========================================
+file                              grade    sets
+================================  =======  ==========================================
+``constraints/func.sdc``          90 MHz   periods 11.111 and 13.888 ns, bound 11.111 ns
+``constraints/shift.sdc``         90 MHz   bound 11.111 ns
+``constraints/views.sdc``         90 MHz   timing views from ``func.sdc``
+``constraints/func_100.sdc``      100 MHz  periods 10.0 and 12.5 ns, bound 10.0 ns
+``constraints/shift_100.sdc``     100 MHz  bound 10.0 ns
+``constraints/views_100.sdc``     100 MHz  timing views from ``func_100.sdc``
+================================  =======  ==========================================
+
+The common bodies are ``func_mode.sdc``, ``shift_mode.sdc``,
+``views_mode.sdc`` and ``common.sdc``. Neither grade's constraints, and
+neither grade's hand-off SDC, can then carry the other grade's period.
+
+Testbench periods
+~~~~~~~~~~~~~~~~~
+
+The sign-off testbench drives ``det_clk`` at 13.888 ns and takes the core
+period from the first clock of the design file. The testbench is locked, so
+the grade's design file (``build/g100/design.json``, which ``make
+g100-design`` makes from ``design.json``) keeps the bench periods at 11.111
+and 13.888 ns and sets the timing targets to 10.0 and 12.5 ns. The bench
+then runs at the grade's ratio of 1.25, and since the cycle-level
+behaviour depends on the ratio alone, the rate that it measures in pixels
+per core cycle is the grade's.
+
+As an example, take a source row at the minimum line gap: 1,024 pixels and
+176 cycles of flyback, 1,200 ``det_clk`` cycles in all. At a ratio of 1.25
+the core has 1,500 cycles for it, and the gap was derived so that a line in
+a 0.9 y-scale band at 0.80 pixel per cycle fits into them, since it needs
+1,493 (see Rates, gaps and depths). With 10.0 ns in the design file the bench would run at
+10.0 ns against 13.888 ns, a ratio of 1.39, and the core would get
+1,200 x 13.888 / 10.0 = 1,667 cycles for the same row. That is about 11%
+more cycles per row than the grade has, so the measured rate would read
+high, and a design that falls behind at 1.25 could pass.
+
+Power is the exception. The grade's sign-off runs the workload for power
+with ``core_clk`` at 10.0 ns (``[power]`` in ``signoff/sdl_100.toml``), so the
+core side switches at the grade's clock. The locked bench still drives
+``det_clk`` at 13.888 ns, so the 208 registers of the detector side (the
+input FIFO's write half and the detector reset synchronizer) switch at
+72 MHz rather than 80 MHz, and the power figure is low by that part's share.
+
+Drop-in and pins
+~~~~~~~~~~~~~~~~
+
+The grade must fit the chip's place for the base with no change on the
+chip's side. Against the 90 MHz base's routed layout it keeps:
+
+- the outline (die 3,413.2 x 1,564.0 um, core 3,392.96 x 1,542.24 um)
+- every macro's place and orientation
+- the power grid, with the met5 straps that are the supply pins
+- every signal pin, at the same shape, layer and position.
+
+The pin placer chooses positions from the netlist it is given, so a netlist
+synthesized again can put the data bits of a stream at other places inside
+their band, although every pin stays on its edge. The grade therefore
+places no pins. ``flow/pins_base.txt`` holds the shape of every signal pin
+of the base's routed DEF (name, layer and rectangle in database units). It
+is written by ``scripts/pins_from_def.py``, committed with it, and written
+again by ``make g100-pins``. The grade's floorplan creates each pin from the
+table in place of the pin placer (``pins(from_table)`` in
+``flow/settings_100.tcl``) and stops on a port that has no shape in it.
+
+Three checks hold the rule:
+
+- ``make g100-pins-check`` compares the table with the routed base.
+- ``make g100-pins-check-bad`` moves one pin by 1 um in a copy of the table
+  and expects the comparison to fail.
+- The grade's sign-off configuration, ``signoff/sdl_100.toml``, has a
+  ``[frozen]`` table against the base's routed DEF that keeps the pins, their
+  order, the outline and the met5 straps.
+
+The table and the frozen check both read the base's routed DEF, so the base
+is routed before the grade is signed off.
+
+Utilization
+~~~~~~~~~~~
+
+The rule is the base's: 44% within one point at global placement. The
+outline does not move, so the rule is a budget on cell area. With the core
+at 3,392.96 x 1,542.24 um (5,232,759 um2) and the seven macros at
+1,897,944 um2::
+
+    cells + taps <= 0.45 x 5,232,759 - 1,897,944 = about 456,800 um2
+
+The base layout (commit ``1449b64``) reads 44.93% at global placement,
+about 3,700 um2 under that ceiling, and a faster clock tends to add area.
+Long paths are therefore closed by RTL splits and placement before cells are
+upsized. A miss is listed in ``signoff/pending`` with its figure, and the
+outline does not change.
+
+At 10.0 ns the grade's timing-driven first placement pass took cells and
+taps to 457,700 um2 (45.02%) with both of its repair rounds. The early
+round, at an overflow of 0.3, works on rough places. The grade keeps only
+the later round, at 0.18 (``place(first_pass_options)``), and reads 44.96%
+(about 454,700 um2) at global placement (``runs/g100_layout.rst``).
+
+Reset tree
+~~~~~~~~~~
+
+The core reset net drives about 713 asynchronous clear and preset pins, from
+the middle band to both archive corners. Left to repair, placement built it
+in the base as a serial chain of about twenty buffers, which lies on the
+recovery path of the archive's first stage. In the grade the net is built
+as a planned tree during placement (``flow/reset_tree.tcl``), rooted at the
+test-mode multiplexer behind the core reset synchronizer. Placement's
+buffers on the net are taken out first, then the loads are split by place,
+level by level, as ``flow/settings_100.tcl`` sets:
+
+=====  =========================================  =======================
+level  group                                      driver
+=====  =========================================  =======================
+1      at most 32 pins within 300 um              sky130_fd_sc_hd__buf_4
+2      at most 8 level-1 buffers within 800 um    sky130_fd_sc_hd__buf_8
+3      at most 4 level-2 buffers within 1,600 um  sky130_fd_sc_hd__buf_12
+4      the rest, one trunk                        sky130_fd_sc_hd__buf_16
+=====  =========================================  =======================
+
+Each group's buffer is placed at the load nearest the group's centre. The
+tree's cells and nets are kept from repair, so that it does not grow back
+into a chain. In the grade's placement, with ideal clocks, the tree in
+place of the repair chain brought the recovery arrival at the archive
+corner from 7.66 ns to 3.89 ns, and 3.70 ns on the final placement. The
+grade's sign-off reads +6.00 ns of recovery slack at ss on the archive's
+first stage, where the base's chain would have left about 1.3 ns at this
+period.
+
+Clock tree
+~~~~~~~~~~
+
+The clock targets of the Floorplan section apply to the grade unchanged:
+``core_clk`` insertion at most 2.5 ns at ss, register skew at most 0.25 ns,
+and SRAM clock pins within 0.3 ns of the register mean. At 10 ns the same
+skew takes a larger share of the cycle. The ECO does not freeze the grade's
+tree, so it can be built differently from the base's, for example with the
+coefficient clock gates driven from a level above the leaves so that each
+gated byte arrives with the other leaves.
+
+The grade keeps the tree builder's inverter tree and evens it out on the
+extracted routes in the finishing stage, with rounds judged by skew
+(``cts(routed_trim)`` in ``flow/settings_route_100.tcl``). It reads 2.550 ns
+of insertion, 0.226 ns of register skew and a register mean of 2.386 ns.
+Skew and the SRAM clock pins meet their targets. Insertion misses by
+0.05 ns, and the latest registers are coefficient bytes, 0.46 ns behind
+their gates. A scripted tree with the gates two levels higher and a tree
+with the gates' leaves lifted one stage both came out later
+(``runs/g100_layout.rst``), so the miss stays in ``signoff/pending``.
+
+Sign-off
+~~~~~~~~
+
+The grade has its own sign-off configuration (``signoff/sdl_100.toml``,
+named ``sdl-100``, with its limits in ``signoff/sdl_100.limits.toml``), which
+times ``func`` at 10.0 and 12.5 ns and ``shift`` at 50 ns with the budgets
+above. Its stages are ``make g100-synth`` to ``make g100-gds`` with their
+equivalence and early checks, and the results are under ``build/g100``. ``make
+signoff`` builds and signs off all three builds: base, ECO and the 100 MHz
+grade. The grade's hand-off views are written into ``build/g100/views``.

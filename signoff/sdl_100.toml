@@ -80,3 +80,9 @@ start = "build/route/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 layers = ["met5"]
 reason = "speed grade built as a drop-in for the 90 MHz base: same footprint, pins and power grid at the top"
+
+# Power at the grade's core clock: the workload run with core_clk at 10.0 ns.
+# The locked bench drives det_clk at 13.888 ns in every run, so the detector
+# side toggles at 72 MHz here rather than 80 MHz.
+[power]
+workload = "case=workload,gap=176 +period_ns=10.0"
