@@ -242,7 +242,7 @@ outline                    die 3,413.2 x 1,564.0 um            the same
 macros                     seven SRAMs at fixed places         the same places
 power grid, met5 straps    as in Power above                   the same
 signal pins                shape, layer, position, order       the same, taken from the base
-LEF pins                   ``sdl_top.lef`` of the base         must equal the 90 MHz LEF's
+LEF pins                   ``sdl_top.lef`` of the base         equal to the base's, pin by pin
 function and rate target   base RTL, 0.80 pixel per cycle      the same
 ``core_clk``               90 MHz (11.111 ns)                  100 MHz (10.000 ns)
 ``det_clk``                72 MHz (13.888 ns)                  80 MHz (12.500 ns)
@@ -272,8 +272,8 @@ Timing views
 ~~~~~~~~~~~~
 
 The grade's hand-off set is written into ``build/g100/views`` from its
-routed database in ``build/g100/route``, with the same files as the base's
-set: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+routed database in ``build/g100/route`` by ``make views-g100``, with the
+same files as the base's set: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
 netlist, SPEF at maximum and minimum RC, and SDC for both modes. Every
 timing file comes from the grade's own constraints. The Liberty views read
 ``constraints/views_100.sdc``, which takes ``constraints/func_100.sdc`` with
@@ -281,7 +281,10 @@ the same exclusions as the base's views (no driving cells and no clock
 uncertainty, derates kept). The SDC files come from ``func_100.sdc`` and
 ``shift_100.sdc``, so they carry the 10.0 and 12.5 ns clocks and the
 10.0 ns bound, and no 90 MHz period. The grade's set is held to the same views
-check as the base's.
+check as the base's, and in addition its LEF must equal the base's LEF in
+outline and in every pin's direction, use, layer and shapes (antenna figures
+aside, since they describe the wiring inside). ``make views-g100-bad`` moves
+one pin by 1 um in a copy and the check rejects it.
 
 The grade has not been signed off yet, and its views, timing figures,
 static IR drop and power will come from its own sign-off run. If the power
@@ -302,8 +305,6 @@ its routes to the pins. It must change the following:
 - Keep the port budgets in ns as in Clocks and timing (detector stream 6.0
   ns in and out, linearized stream 4.0 ns in and out, archive bus 6.1 ns in
   and 5.0 ns out, scan ports 5.0 ns in functional mode).
-- Take the reset bound of the grade: both resets must reach every
-  register within one core period, 10 ns in place of 11.111 ns.
 
 Scan shift is unchanged: both clocks at 20 MHz with ``scan_en`` and
 ``test_mode`` high.
