@@ -1,4 +1,23 @@
 name,figure,value
+sdl-100,bench_cycles,37776
+sdl-100,bench_line_gap_det_cycles,176
+sdl-100,bench_measure_from_ns,14775.3
+sdl-100,bench_measure_to_ns,364202
+sdl-100,bench_measured_lines,20
+sdl-100,bench_pixels_per_cycle,0.8707
+sdl-100,cell_area_um2,431469
+sdl-100,core_area_um2,5.23276e+06
+sdl-100,die_area_um2,5.33824e+06
+sdl-100,excepted_endpoints,494
+sdl-100,exceptions,13
+sdl-100,hold_slack_ns,0.047211
+sdl-100,max_delays_ns,10
+sdl-100,period_ns,10
+sdl-100,power_mw,127.966
+sdl-100,setup_slack_ns,0.867345
+sdl-100,synth_cells,28460
+sdl-100,timed_endpoints,29755
+sdl-100,wire_length_um,2.72162e+06
 sdl-base,bench_cycles,37776
 sdl-base,bench_line_gap_det_cycles,176
 sdl-base,bench_measure_from_ns,14775.3
