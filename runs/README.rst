@@ -179,6 +179,66 @@ that decided something has a record beside this file.
      - 0
      - 2,326,339 / 2,326,499
      - ``release.rst``
+   * - ``synth-g100``
+     - ``c7f8249``
+     - synthesis at 10.0 ns, 48 phases
+     - -1.23 (estimate)
+     -
+     -
+     -
+     -
+     - 2,207,031
+     - ``g100_layout.rst``
+   * - ``place-g100-first``
+     - ``c7f8249``
+     - placement, clock tree, GDS
+     - +0.48 (slack, ideal clocks)
+     - 0
+     -
+     -
+     -
+     -
+     - ``g100_layout.rst``
+   * - ``place-g100``
+     - ``49c5cb3``
+     - placement at 44.96%, early sign-off
+     - +0.371 (slack)
+     - 0
+     -
+     -
+     -
+     -
+     - ``g100_layout.rst``
+   * - ``route-g100``
+     - ``49c5cb3``
+     - GDS, trimmed clock tree, clock targets
+     - +0.779 (slack)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     -
+     - ``g100_layout.rst``
+   * - ``signoff-100``
+     - ``171af13``
+     - whole sign-off of the 100 MHz grade, PASS
+     - +0.867 (slack)
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 2,329,412
+     - ``signoff_g100.rst``
+   * - ``release-1.2``
+     - ``a91df7b``
+     - clean checkout, three designs, release bars
+     - see ``release.rst``
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at
@@ -188,3 +248,9 @@ utilization at global placement, 44.92% legalized, a 3,375 x 1,534 um core.
 Its one setup miss before the scan ports got their functional budget was an
 SCD check from ``scan_in`` at 10 ns, now 5 ns (+0.70 ns after). The early
 sign-off on its DEF passes lock, sdc, constrained, exceptions and taps.
+
+The ``-g100`` and ``-100`` rows are the 100 MHz grade (core_clk 10.0 ns);
+their slack is at that period. The grade's synthesis gives 28,467 cells
+(28,460 in sign-off's own synthesis); ``place-g100`` and ``route-g100`` are
+the layout that ``signoff-100`` signed off, rebuilt unchanged at
+``171af13``.

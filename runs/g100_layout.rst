@@ -124,11 +124,31 @@ builder had put all 13 such leaves under one branch, whose driver then took
 each. The bytes came no earlier and skew grew. The code is not kept.
 
 The final tree, trimmed, has 2.324 to 2.550 ns at the registers and a mean
-of 2.386 ns. The latest register is a coefficient byte, 0.46 ns behind its
-gate (sdlclkp_4), and the ungated registers end at about 2.42 ns. The pin
-lies 815 um below the middle band, which the root buffer's net crosses on
-met4 (0.42 ns to the first inverter). Insertion misses the target by
-0.05 ns, and stays in ``signoff/pending`` as ``g100_clock_insertion``. Skew
+of 2.386 ns (``make g100-check-clocks`` on the layout of commit
+``a91df7b``). The latest registers are the archive output registers at the
+north-east corner (``u_archive_pipe.arc_out[65]``, 2.550 ns): on their
+branch a level-4 inverter (clkinv_8) drives 1.8 mm of met3 and met4 in
+0.54 ns and the inverter below it takes 0.55 ns on that slow edge. Next
+come the output stage (2.513 ns), the fourth line buffer's registers
+(2.512 ns) and the coefficient bytes (2.499 ns, 0.46 ns behind their gates);
+163 registers are later than 2.5 ns. The pin lies 815 um below the middle
+band, which the root buffer's net crosses on met4 (0.40 ns to the first
+inverter).
+
+c. Sizing probe on the routed tree. Cells of the routed tree were swapped
+for larger ones in a copy and timed on the routed wires' extraction, not
+routed again (estimates). The north-east branch's level-4 inverter as a
+clkinv_16 took its registers 0.2 ns earlier, but its larger input loaded
+the level-3 inverter that it shares with the rest of the east half: the
+earliest register moved to 2.118 ns, the latest stayed at 2.520 ns and 326
+registers were later than 2.5 ns (skew 0.402 ns). The level-6 inverter
+alone gave 2.588 ns, and the 14 leaf drivers whose registers came after
+2.46 ns, made one size larger, 2.740 ns. Each sizing moves a subtree against
+its siblings, which is what the trim already weighs, so no sizing stage was
+added. The scratch script is not kept.
+
+Insertion misses the target by 0.05 ns, and stays in ``signoff/pending`` as
+``g100_clock_insertion``. Skew
 and the SRAM clock pins meet their targets.
 
 Output stage
@@ -145,36 +165,11 @@ which feed the output stage. Moving the output stage toward the east pins
 would lengthen those paths to buy slack on ports that have 1.5 ns, so the
 output stage stays where placement puts it.
 
-Sign-off paths
---------------
+Sign-off
+--------
 
-Worst setup path at ss, from the sign-off run ``signoff-100``, the
-coefficient multiply into the horizontal filter's carry-save sum::
-
-   Startpoint: u_coef_bank.cx[19]$_DFF_P_
-   Endpoint: u_hfilter.save_sum[15]$_DFF_P_
-                     2.5108 ^ u_coef_bank.cx[19]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_4)
-        1.0339    6.2556 v _26358_/SUM (sky130_fd_sc_hd__fa_2)
-        1.1059    7.3615 v _26359_/SUM (sky130_fd_sc_hd__fa_1)
-        1.1468    8.5083 ^ _26361_/SUM (sky130_fd_sc_hd__fa_2)
-                 10.6814   data arrival time
-                 12.2663 ^ u_hfilter.save_sum[15]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
-       -0.3300   11.9363   clock uncertainty
-       -0.4485   11.5487   library setup time
-                  0.8673   slack (MET)
-
-Worst hold path at ff, an archive input into its first register at the
-north-west corner, whose clock comes 0.12 ns after the registers' mean that
-the port delay counts from::
-
-   Startpoint: arc_in[82] (input port clocked by core_clk)
-   Endpoint: u_archive_pipe.stage1_q[82]$_DFF_PP0_
-                  0.8910 ^ u_coord_gen.step[4][21]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
-                  1.0489   data arrival time
-                  1.0121 ^ u_archive_pipe.stage1_q[82]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
-        0.0500    1.0621   clock uncertainty
-       -0.0605    1.0017   library hold time
-                  0.0472   slack (MET)
+The whole sign-off of this layout, its report lines and its worst setup and
+hold paths are in ``runs/signoff_g100.rst``.
 
 Not done
 --------
