@@ -187,9 +187,14 @@ on the base layout, which the plan leaves to synthesis at the new period,
 RTL splits and placement. Hold, removal and scan
 shift do not depend on the period, and the static drop stays far under 3%.
 
-Of the runs named in this table, only the pin-table checks have been made
-so far, on the routed base layout: ``make g100-pins-check`` finds the table
-equal to the base's 335 signal pins, and under ``make g100-pins-check-bad``
-the check finds ``det_tdata[3]`` moved by 1 um in a copy of the table. The
-grade's sign-off, its testbench rate and its floorplan check are still to be
-run.
+The runs named in this table were made on the grade's layout at commit
+``a91df7b``. ``make g100-pins-check`` finds the table equal to the base's
+335 signal pins, and under ``make g100-pins-check-bad`` the check finds
+``det_tdata[3]`` moved by 1 um in a copy of the table. The grade's whole
+sign-off (``signoff-100``, ``runs/signoff_g100.rst``) ended SIGNOFF PASS,
+with its frozen check finding no change of pins, pin order, outline or
+met5, 0.8707 pixel per cycle from the locked testbench at the grade's
+ratio, +0.867 ns of setup slack at ss and +0.047 ns of hold slack at ff.
+The floorplan check reads 44.96% at global placement (S-3). The plan's
+clock insertion target is missed by 0.050 ns and stands in
+``signoff/pending`` as ``g100_clock_insertion``.

@@ -286,11 +286,14 @@ outline and in every pin's direction, use, layer and shapes (antenna figures
 aside, since they describe the wiring inside). ``make views-g100-bad`` moves
 one pin by 1 um in a copy and the check rejects it.
 
-The grade has not been signed off yet, and its views, timing figures,
-static IR drop and power will come from its own sign-off run. If the power
-figure follows the testbench's periods (11.111 and 13.888 ns, kept so that
-the bench runs at the grade's ratio), it is at 90/72 MHz activity and will
-be marked so.
+The grade's whole sign-off (``signoff-100``, ``runs/signoff_g100.rst``)
+ended SIGNOFF PASS: +0.867 ns of setup slack at ss, +0.047 ns of hold slack
+at ff, static IR drop 0.055% (estimate), and 128 mW on the workload run at
+the typical corner (estimate). The power run drives ``core_clk`` at the
+grade's 10.0 ns but ``det_clk`` at the testbench's 13.888 ns (72 MHz), not
+at 12.5 ns, so the logic on the detector clock switches at 90% of the
+grade's rate in that figure; its dynamic power would be about 11% higher
+at 80 MHz. The SRAMs' power is what their Liberty states, so the figure is an estimate.
 
 Using the grade
 ~~~~~~~~~~~~~~~

@@ -845,10 +845,13 @@ extracted routes in the finishing stage, with rounds judged by skew
 (``cts(routed_trim)`` in ``flow/settings_route_100.tcl``). It reads 2.550 ns
 of insertion, 0.226 ns of register skew and a register mean of 2.386 ns.
 Skew and the SRAM clock pins meet their targets. Insertion misses by
-0.05 ns, and the latest registers are coefficient bytes, 0.46 ns behind
-their gates. A scripted tree with the gates two levels higher and a tree
-with the gates' leaves lifted one stage both came out later
-(``runs/g100_layout.rst``), so the miss stays in ``signoff/pending``.
+0.05 ns. The latest registers are the archive outputs at the north-east
+corner, whose branch drives 1.8 mm of wire from one inverter; the
+coefficient bytes, 0.46 ns behind their gates, end at 2.499 ns. A scripted
+tree with the gates two levels higher and a tree with the gates' leaves
+lifted one stage both came out later, and larger inverters on the late
+branch moved it against its siblings (``runs/g100_layout.rst``), so the
+miss stays in ``signoff/pending``.
 
 Sign-off
 ~~~~~~~~
