@@ -231,13 +231,13 @@ that decided something has a record beside this file.
      - ``signoff_g100.rst``
    * - ``release-1.2``
      - ``a91df7b``
-     - clean checkout, three designs, release bars
-     - see ``release.rst``
-     -
-     -
-     -
-     -
-     -
+     - clean checkout, base, ECO and 100 MHz grade, release bars, PASS
+     - +0.851 / +0.727 / +0.867 (slack)
+     - 0
+     - +0.094 / +0.077 / +0.047
+     - 0
+     - 0
+     - 2,326,339 / 2,326,499 / 2,329,412
      - ``release.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,

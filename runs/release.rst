@@ -1,12 +1,87 @@
-Releases: clean-checkout sign-off of both revisions
-===================================================
+Releases: clean-checkout sign-off
+=================================
 
 Each release commit was cloned into an empty folder, with an empty home
 folder and no build results, and ``make signoff SIGNOFF_FLAGS=--release``
-was run there. It rebuilt both revisions from the sources to GDS (the base
-through every flow stage, then the ECO stage on that base), ran the whole
-sign-off of each with the release bars, and then the project's own checks
-on both routed designs.
+was run there. It rebuilt the designs from the sources to GDS (the base
+through every flow stage, then the ECO stage on that base, and from
+release 1.2 the 100 MHz grade), ran the whole sign-off of each with the
+release bars, and then the project's own checks on every routed design.
+
+Release 1.2
+-----------
+
+Commit ``a91df7b`` adds the 100 MHz grade of the base revision: its mode
+files, settings, pin table, reset tree, routed clock trim, sign-off
+configuration and own checks, and the grade's figures in
+``runs/signoff.csv`` (run ``signoff-100``). The base's and the ECO's RTL,
+constraints and layouts are those of release 1.1; the constraint files were
+split so that each grade sets its own periods and crossing bound, and both
+90 MHz layouts came out equal to the recorded ones. The run took 72
+minutes.
+
+==============================  ==================================================
+step                            result
+==============================  ==================================================
+base, sign-off ``--release``    ``SIGNOFF PASS sdl-base: 29 passed``
+ECO, sign-off ``--release``     ``SIGNOFF PASS sdl-eco: 30 passed``
+grade, sign-off ``--release``   ``SIGNOFF PASS sdl-100: 30 passed``
+record                          every figure equal to ``runs/signoff.csv`` (21,
+                                22 and 21 items)
+own checks                      31 passed, 3 open, 0 failed; the grade's routed
+                                netlist equivalence, scan shift, archive
+                                stages, pins against the base (and the moved
+                                pin rejected), floorplan, views with the LEF
+                                pins equal to the base's (and the moved pin
+                                rejected) all pass
+open                            ``clocks`` and ``eco-clocks`` (2.946 ns of
+                                insertion and 0.290 ns of skew) and
+                                ``g100-clocks`` (2.550 ns of insertion), in
+                                ``signoff/pending``
+==============================  ==================================================
+
+As at release 1.1, the lock check had no locked copy of the limits to
+compare with in the clean clone, and counted as not applicable on all
+three. A first run of the same kind at commit ``171af13`` passed the base
+and the ECO but failed the grade's record check, because the grade's
+figures had not yet been committed to ``runs/signoff.csv``; ``a91df7b``
+commits them from the whole sign-off run ``signoff-100``
+(``runs/signoff_g100.rst``). The grade's lines from the report of release
+1.2:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 18 s
+   PASS  structure    6 of 6 items passed, 23 s
+   PASS  crossings    6 of 6 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 67 s
+   PASS  antenna      1 of 1 items passed, 72 s
+   PASS  parasitics   3 of 3 items passed, 77 s
+   PASS  electrical   19 of 19 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 79 s
+   PASS  slack        42 of 42 items passed, 81 s
+   PASS  corners      12 of 12 items passed, 107 s
+   PASS  macros       11 of 11 items passed, 121 s
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  constrained  19 of 19 items passed, 135 s
+   PASS  exceptions   3 of 3 items passed, 135 s
+   PASS  sdc          23 of 23 items passed, 139 s
+   PASS  gatesim      24 of 24 items passed, 152 s
+   PASS  frozen       4 of 4 items passed, 157 s
+   PASS  mutants      2 of 2 items passed, 163 s
+   PASS  power        4 of 4 items passed, 190 s
+   PASS  placement    4 of 4 items passed, 203 s
+   PASS  ir           2 of 2 items passed, 258 s
+   PASS  routing      6 of 6 items passed, 311 s
+   PASS  rtl          7 of 7 items passed, 348 s
+   PASS  lvs          11 of 11 items passed, 659 s
+   PASS  drc          3 of 3 items passed, 1302 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
 
 Release 1.1
 -----------

@@ -10,48 +10,63 @@ detector. A 144-bit archive bus passes through with two register stages. The
 block is built for sky130 (sky130_fd_sc_hd with seven sky130_sram_macros) at
 90 MHz at ss, 1.60 V, 100 C, in two revisions: the base, and the ECO
 revision, in which a line write may wait up to three cycles for a gather
-read before it takes its bank's read-write port.
+read before it takes its bank's read-write port. A 100 MHz speed grade of
+the base revision (core_clk 10.0 ns, det_clk 12.5 ns) is a drop-in for it:
+the same outline, SRAM places, power grid and pins, laid out anew.
 
 ![routed layout of the base revision](runs/route.png)
 
-Both revisions are routed to GDS, and each has had a whole sign-off run
-that ends **SIGNOFF PASS**, also under the release bars: the base with 29
-checks, the ECO revision with 30 (its frozen-layout check and goals
-included). The ECO revision is proved equal to the patched RTL, sustains
+![routed layout of the 100 MHz grade](runs/route_g100.png)
+
+Both revisions and the grade are routed to GDS, and each has had a whole
+sign-off run that ends **SIGNOFF PASS**, also under the release bars: the
+base with 29 checks, the ECO revision and the grade with 30 (their
+frozen-layout checks and goals included). The ECO revision is proved equal to the patched RTL, sustains
 0.992 pixel per cycle and added 21 cells to the base layout. The design is **not signed off** as a whole,
 because the project's own clock-target check still misses two of the plan's
-targets for the core clock on both revisions.
+targets for the core clock on both revisions, and the insertion target on
+the grade.
 
 ## Targets and results
 
 Figures come from the layouts of commits `1449b64` (base) and `7297c12`
-(ECO stage on that base); later commits changed neither layout. Each row
-names the run (see `runs/`): `signoff-base-final` and `signoff-eco` are the
-whole sign-off runs, recorded in `runs/signoff.csv` and reproduced from a
-clean checkout at releases 1.0 and 1.1 (`runs/release.rst`). Every figure that passes
-through an SRAM rests on the macros' typical-only Liberty and is an
-estimate, and so are power and IR drop.
+(ECO stage on that base), which later commits did not change, and of
+commit `a91df7b` (100 MHz grade). Each row names the run (see `runs/`):
+`signoff-base-final`, `signoff-eco` and `signoff-100` are the whole
+sign-off runs, recorded in `runs/signoff.csv`; release 1.2 reproduced all
+three from a clean checkout of `a91df7b` (`runs/release.rst`). Every
+figure that passes through an SRAM rests on the macros' typical-only
+Liberty and is an estimate, and so are power and IR drop. The grade's
+limits are those of the base at its own clocks: 10.0 and 12.5 ns, the
+crossings and reset inputs bounded at 10.0 ns.
 
-| target | limit | base | ECO | run |
-|---|---|---|---|---|
-| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss | +0.851 ns worst slack | +0.727 ns worst slack | sign-off `slack` |
-| hold at every corner and mode, ff included | >= 0 | +0.094 ns | +0.077 ns | sign-off `slack` |
-| uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), the specification's budgets | met | met | sign-off `sdc`, `constrained` |
-| sustained rate | >= 0.80 (base), >= 0.85 (ECO) pixel per cycle | 0.8707 | 0.992 | testbench `workload`, line gap 176 det_clk cycles |
-| ECO cell budget | at most 150 cells added or moved | | 21 added, 0 moved, 1 removed | `make eco-count`, sign-off `frozen` |
-| input FIFO at peak burst (ECO) | the specification's bound, 13 of 16 entries | | 6 entries as the write side counts | ECO testbench `eco_peak`, `workload` |
-| size | about 36,000 cells (estimate); planned 28,000, ceiling 56,000 | 27,487 cells at synthesis, 48 phases | 27,496 at synthesis | sign-off `size` |
-| utilization | 44% within one point at global placement | 44.93% at global placement, 45.48% final | 45.48% final | floorplan check, sign-off `placement` |
-| outline | about 2.2:1, long side east-west | die 3,413.2 x 1,564.0 um (5,338,245 um2) | the same | floorplan, sign-off `goals` |
-| layers | signals met1 to met4, grid met4 and met5 | met; met5 blocked in the abstract only under the straps (15.4%) | the same | sign-off `routing`, `make views-check` |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.052% (estimate) | 0.052% (estimate) | sign-off `ir` |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.946 ns (open) | 2.947 ns (open) | `make check-clocks` |
-| register skew, core_clk (plan) | <= 0.25 ns | 0.290 ns (open) | 0.291 ns (open) | `make check-clocks` |
-| SRAM clock pins (plan) | within 0.3 ns of the register mean | met (0.20 ns at most) | met | `make check-clocks` |
-| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route` |
-| review finding E-3 | the new one-cycle path meets timing | | 3.37 ns of slack at ss | `runs/eco_layout.rst` |
+| target | limit | base | ECO | 100 MHz grade | run |
+|---|---|---|---|---|---|
+| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +0.851 ns worst slack | +0.727 ns worst slack | +0.867 ns worst slack | sign-off `slack` |
+| hold at every corner and mode, ff included | >= 0 | +0.094 ns | +0.077 ns | +0.047 ns | sign-off `slack` |
+| uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), the specification's budgets | met | met | met | sign-off `sdc`, `constrained` |
+| reset recovery / removal | met at ss / ff | met | met | +6.00 ns / +0.106 ns, planned reset tree | sign-off `slack`, `runs/g100_layout.rst` |
+| sustained rate | >= 0.80 (base, grade), >= 0.85 (ECO) pixel per cycle | 0.8707 | 0.992 | 0.8707, bench at the grade's clock ratio | testbench `workload`, line gap 176 det_clk cycles |
+| ECO cell budget | at most 150 cells added or moved | | 21 added, 0 moved, 1 removed | | `make eco-count`, sign-off `frozen` |
+| input FIFO at peak burst (ECO) | the specification's bound, 13 of 16 entries | | 6 entries as the write side counts | | ECO testbench `eco_peak`, `workload` |
+| drop-in (grade) | pins, pin order, outline and met5 as in the base | | | 0 changes each; LEF pins equal to the base's | sign-off `frozen`, `make views-g100` |
+| size | about 36,000 cells (estimate); planned 28,000, ceiling 56,000 | 27,487 cells at synthesis, 48 phases | 27,496 at synthesis | 28,467 at synthesis | sign-off `size` |
+| utilization | 44% within one point at global placement | 44.93% at global placement, 45.48% final | 45.48% final | 44.96% at global placement, 45.53% final | floorplan check, sign-off `placement` |
+| outline | about 2.2:1, long side east-west | die 3,413.2 x 1,564.0 um (5,338,245 um2) | the same | the same | floorplan, sign-off `goals`, `frozen` |
+| layers | signals met1 to met4, grid met4 and met5 | met; met5 blocked in the abstract only under the straps (15.4%) | the same | the same | sign-off `routing`, `make views-check` |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.052% (estimate) | 0.052% (estimate) | 0.055% (estimate) | sign-off `ir` |
+| power, workload at tt | (no limit) | 119.32 mW (estimate) | 119.09 mW (estimate) | 127.97 mW (estimate; det_clk at 72 MHz in that run) | sign-off `power` |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
+| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.946 ns (open) | 2.947 ns (open) | 2.550 ns (open) | `make check-clocks`, `make g100-check-clocks` |
+| register skew, core_clk (plan) | <= 0.25 ns | 0.290 ns (open) | 0.291 ns (open) | 0.226 ns | `make check-clocks`, `make g100-check-clocks` |
+| SRAM clock pins (plan) | within 0.3 ns of the register mean | met (0.20 ns at most) | met | met (0.112 ns at most) | `make check-clocks`, `make g100-check-clocks` |
+| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, placed, routed) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route`, `make g100-equiv-route` |
+| review finding E-3 | the new one-cycle path meets timing | | 3.37 ns of slack at ss | | `runs/eco_layout.rst` |
+
+The grade's power run drives det_clk at the testbench's 13.888 ns, not at
+12.5 ns, so its detector-side activity is that of 72 MHz
+(`doc/integration.rst`).
 
 The requirement's size of about 36,000 cells is out of reach inside the
 allowed 16 to 48 coefficient phases. The phase count is 48, the nearest,
@@ -60,15 +75,16 @@ the locked ceiling at twice that (`runs/trial_synthesis.rst`).
 
 ## Status
 
-RTL freeze: commit `8293a0e`; the ECO's RTL change is `eco/rtl.patch`.
-The current release is 1.1, commit `8cff7ac`. From a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions, ended
-SIGNOFF PASS on each with the release bars, reproduced every figure of
-`runs/signoff.csv`, and the own checks gave 22 passed, 2 open (the clock
-targets) and 0 failed (`runs/release.rst`). The README's figures are those
-of that run. Release 1.1 differs from release 1.0 (`0cc44f6`) in the
-testbench, its cases and their entry in the ECO configuration, with the
-same RTL, constraints, flow and layouts.
+RTL freeze: commit `8293a0e`; the ECO's RTL change is `eco/rtl.patch`;
+the grade uses the base RTL unchanged. The current release is 1.2, commit
+`a91df7b`. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the base, the ECO revision and the grade,
+ended SIGNOFF PASS on each with the release bars, reproduced every figure
+of `runs/signoff.csv`, and ran the own checks on all three
+(`runs/release.rst`). The README's figures are those of that run. Release
+1.2 adds the grade to release 1.1 (`8cff7ac`); the 90 MHz revisions' RTL,
+constraints, scripts and layouts are those of release 1.1, and they came
+out with the same figures.
 
 Closed:
 
@@ -90,6 +106,12 @@ Closed:
   both revisions passes, after the archive check during the initial reset
   was moved past the first clock edge, where the simulator had not yet
   applied a reset that was low from time zero (`runs/random_start.rst`).
+- The 100 MHz grade of the base: its own mode files and timing views,
+  pins taken from the base's routed layout, synthesis at 10.0 ns without
+  an RTL change, placement within the utilization budget, a planned reset
+  tree, a trimmed clock tree, and hand-off views whose LEF equals the
+  base's pin by pin (`runs/g100_layout.rst`, `runs/signoff_g100.rst`,
+  `doc/integration.rst`).
 - The project's own checks on both revisions: floorplan and scan targets,
   scan shift through every chain, the four-state run, the archive stages,
   the ECO cell count, equivalence of both routed netlists and the views,
@@ -103,6 +125,12 @@ Open (`signoff/pending`):
   `runs/clock_tree.rst`: a buffer tree needs seven stages of 0.4 to 0.5 ns on
   this outline, the inverter tree brought insertion from 3.65 to 2.95 ns,
   and the clock gates add about 0.48 ns to the coefficient bytes.
+- `g100_clock_insertion`: on the grade, core_clk insertion 2.550 ns against
+  2.5 ns; skew (0.226 ns) and the SRAM clock pins meet their targets. The
+  latest registers are the archive outputs at the north-east corner. The
+  tree builder's tree with a routed trim, a scripted inverter tree, leaves
+  lifted by one stage and a sizing probe are recorded in
+  `runs/g100_layout.rst`.
 
 Known weaknesses of the tests:
 
@@ -113,6 +141,12 @@ Known weaknesses of the tests:
 - The checks bound into the ECO's arbiter, writer and coordinate generator
   run on the RTL only; the netlists run twelve of the seventeen ECO cases at
   the ports.
+- The grade's testbench runs at 11.111 and 13.888 ns, the grade's clock
+  ratio but not its periods, since the bench is shared with the base; the
+  rate in pixels per cycle depends only on the ratio, but the power figure
+  carries the bench's det_clk period.
+- The grade's hold margin at ff is 0.047 ns on the archive inputs, half the
+  base's; no hold repair runs after the routed clock trim.
 
 ## Using it
 
@@ -124,10 +158,12 @@ PDK at `$PDK_ROOT` and the flow scripts' platform at `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: cases against the model, sign-off's lock, design, bench, coverage and mutants, synthesis, equivalence, layout through placement, the floorplan check, early sign-off and the own checks |
-| `make signoff` | both revisions from the sources to GDS, the whole sign-off run of each and the own checks on both (about two and a half hours) |
+| `make ci` | the test command: cases against the model, sign-off's lock, design, bench, coverage and mutants, synthesis, equivalence, layout through placement, the floorplan check, early sign-off and the own checks, for the base and, through global placement, the 100 MHz grade |
+| `make signoff` | the base, the ECO revision and the 100 MHz grade from the sources to GDS, the whole sign-off run of each and the own checks on all three (about 70 minutes) |
 | `make synth`, `make place`, `make gds`, `make views` | single stages of the base (`PHASES=16`, `32` or `48` for synthesis) |
 | `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-gds`, `make views-eco` | the ECO revision: the patched copy of the sources, its synthesis, the ECO stage on the routed base database, its GDS and views |
+| `make g100-synth`, `make g100-place`, `make g100-gds`, `make views-g100` | the 100 MHz grade: synthesis at 10.0 ns, layout in the base's frame, GDS and views (results under `build/g100`) |
+| `make g100-check-clocks`, `make g100-pins-check`, `make g100-equiv-route` | the grade's clock targets, its pins against the base's routed layout, and its routed netlist's equivalence |
 | `make sim CASE=workload`, `make eco-sim CASE=eco_peak` | one testbench run on either revision |
 | `make clock-breakdown`, `make check-clocks` | the core clock tree stage by stage, and the plan's clock targets |
 | `python3 model/gen_cases.py` | regenerates the cases in `tests/cases/` |
@@ -140,4 +176,5 @@ starts from.
 Documents: `doc/plan.rst` (specification, with the ECO revision beside the
 base), `doc/interface.rst` (ports, resets and ordering), `doc/design_review.rst`
 (review findings and the runs that cover them), `doc/integration.rst`
-(hand-off views of both revisions), and `runs/` (the run table and records).
+(hand-off views of both revisions and the grade, and what the chip changes
+to use the grade), and `runs/` (the run table and records).
