@@ -82,9 +82,11 @@ SIGNOFF_FLAGS=--release` rebuilt the base, the ECO revision and the grade,
 ended SIGNOFF PASS on each with the release bars, reproduced every figure
 of `runs/signoff.csv`, and ran the own checks on all three
 (`runs/release.rst`). The README's figures are those of that run. Release
-1.2 adds the grade to release 1.1 (`8cff7ac`); the 90 MHz revisions' RTL,
-constraints, scripts and layouts are those of release 1.1, and they came
-out with the same figures.
+1.2 adds the grade to release 1.1 (`8cff7ac`). The 90 MHz revisions' RTL
+is that of release 1.1; their constraint files were split so that each
+grade sets its own periods and crossing bound, and the flow scripts took
+the grade's settings, and both 90 MHz layouts came out with the same
+figures.
 
 Closed:
 
