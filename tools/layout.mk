@@ -9,9 +9,9 @@ CONVERT ?= convert
 SIGNOFF ?= signoff
 
 # A speed grade's settings file, read after flow/settings.tcl, and inputs
-# that its floorplan takes besides the common ones
+# that the floorplan takes besides the common ones (the pin table)
 LAYOUT_SETTINGS ?=
-LAYOUT_EXTRA_INPUTS ?=
+LAYOUT_EXTRA_INPUTS ?= flow/pins_base.txt
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
   LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 LAYOUT_RUN = $(LAYOUT_ENV) $(PNR) $(subst -threads $(THREADS),-threads $(LAYOUT_THREADS),$(PNR_FLAGS))
@@ -83,7 +83,7 @@ $(ROUTE_DIR)/3_6_place.odb: $(LAYOUT_DIR)/3_6_place.odb
 	mkdir -p $(ROUTE_DIR)/logs $(ROUTE_DIR)/reports
 	cp $< $@
 
-$(ROUTE_DIR)/4_2_repair.odb: flow/cts.tcl tools/layout_hooks.tcl $(ROUTE_COMMON) $(LAYOUT_SDC) $(ROUTE_DIR)/3_6_place.odb
+$(ROUTE_DIR)/4_2_repair.odb: flow/cts.tcl flow/trunk_repeaters.tcl tools/layout_hooks.tcl $(ROUTE_COMMON) $(LAYOUT_SDC) $(ROUTE_DIR)/3_6_place.odb
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/4_cts.log flow/cts.tcl
 
 $(ROUTE_DIR)/5_2_grt_repair.odb: flow/global_route.tcl $(ROUTE_DIR)/4_2_repair.odb
