@@ -56,6 +56,9 @@ if {$hooks ne ""} {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_size $cts(leaf_size) {*}$cts(tool_options)
+if {$cts(trunk_repeater_length) > 0} {
+  source flow/trunk_repeaters.tcl
+}
 write_db $design(route_dir)/4_1_cts.odb
 write_def $design(route_dir)/4_1_cts.def
 

@@ -80,15 +80,23 @@ proc eco_gate {name master_name} {
   new_inst $name $master_name
 }
 
+# The reset tree's nets are held from repair, and a new register joins one
+# all the same, so the hold is lifted for the connection alone
 proc eco_connect {inst_name pin net_name} {
   set iterm [[find_inst $inst_name] findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set ::eco_nets [$old getName] 1
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
   set net [find_net $net_name]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $held
   dict set ::eco_nets [$net getName] 1
 }
 

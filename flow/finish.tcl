@@ -40,6 +40,25 @@ if {$cts(routed_trim)} {
     [list -ext_model_file $kit(platform)/rcx_patterns.rules]
 }
 
+# Hold on the routes after the trim
+if {$repair(routed_hold)} {
+  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+  write_spef $design(route_dir)/5_4_trim.spef
+  read_spef $design(route_dir)/5_4_trim.spef
+  report_worst_slack -min -digits 3
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $repair(routed_hold_margin)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $design(route_dir)/reports/finish_drc.rpt \
+    -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] -verbose 1
+  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+  write_spef $design(route_dir)/5_5_hold.spef
+  read_spef $design(route_dir)/5_5_hold.spef
+  report_worst_slack -min -digits 3
+  report_worst_slack -max -digits 3
+}
+
 # Antennas that the detailed routes brought
 set antenna_count [check_antennas -report_file $design(route_dir)/reports/antenna_final.rpt]
 if {$antenna_count > 0} {

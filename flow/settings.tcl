@@ -65,8 +65,10 @@ set pins(corner_keepout) 20
 # buses whose bits keep their order along the edge, so that a bit enters
 # and leaves at the same height
 set pins(ordered) {arc_in arc_out}
-# a table of pin shapes to take instead of placing the pins (empty: place them)
-set pins(from_table) {}
+# Every pin at its shape, layer and order in the first release's routed
+# layout, so that the chip's wiring to the block stays as it is (empty:
+# place the pins)
+set pins(from_table) flow/pins_base.txt
 
 # Routing
 set route(signal_layers) met1-met4
@@ -85,8 +87,11 @@ set pdn(macro_halo) 2.0
 # Placement
 set place(density) 0.60
 set place(seed) 1
-# further options of the first pass
-set place(first_pass_options) {}
+# The first pass buffers and sizes twice, at overflows 0.3 and 0.18. The
+# early round, on rough places, took cells and taps to 457,700 um2 (45.02%
+# at global placement), over the 456,800 um2 that 45% leaves on this
+# outline. Keeping only the later round left 44.96%.
+set place(first_pass_options) {-keep_resize_below_overflow 0.18}
 set place(archive_input) arc_in
 set place(archive_output) arc_out
 set place(archive_reach) 150
@@ -98,6 +103,18 @@ set place(clock_group_gates) {u_coef_bank.phase*.u_gate.u_cell}
 set place(clock_group_columns) 24
 set place(clock_group_width) 36
 set place(clock_group_rows) 8
+
+# Reset tree
+# The core reset reaches about 700 clear and preset pins, from the middle
+# band to the archive corners. Each level groups loads by place, at most so
+# many within a square of the span (um), behind one buffer.
+set reset_tree(source) {u_core_rst_sync.stage2_q$_DFF_PN0_}
+set reset_tree(levels) {
+  {32 300 sky130_fd_sc_hd__buf_4}
+  {8 800 sky130_fd_sc_hd__buf_8}
+  {4 1600 sky130_fd_sc_hd__buf_12}
+  {4 4000 sky130_fd_sc_hd__buf_16}
+}
 
 # Scan
 set scan(enable) scan_en

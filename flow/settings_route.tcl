@@ -18,12 +18,22 @@ set cts(gate_copies) 0
 # Small leaf clusters keep the leaves' delay down, which shortens the
 # insertion by about a nanosecond at ss against clusters of 64
 set cts(leaf_size) 16
-# A trim of the routed tree in the finishing stage: its skew aim and rounds
-set cts(routed_trim) 0
-set cts(trim_skew) 0.25
-set cts(trim_rounds) 2
-# rounds judged by skew alone, not by the data paths' slack
-set cts(trim_by_skew) 0
+# A repeater on each tree segment that reaches farther than this (um) from
+# its driver (0: none). At 1000 um it took 3 ps off the base's insertion
+# and added 40 ps of skew, and on the 100 MHz grade both grew, so it is off.
+set cts(trunk_repeater_length) 0
+set cts(trunk_repeater_cell) sky130_fd_sc_hd__clkbuf_16
+# Routed tree trim
+# The tree builder's own estimate of core_clk skew was about 0.13 ns, and
+# routing added about as much again, so the routed tree read 0.29 to
+# 0.33 ns against the 0.25 ns target. Trimmed on the extracted routes, with
+# rounds judged by skew, the 100 MHz grade read 0.226 ns; rounds judged by
+# the data paths' slack stopped at 0.253 ns. The aim sits under the target
+# by what the later finishing steps were seen to add.
+set cts(routed_trim) 1
+set cts(trim_skew) 0.2
+set cts(trim_rounds) 4
+set cts(trim_by_skew) 1
 
 # Port buffers
 set port_buffer(cell) sky130_fd_sc_hd__buf_4
@@ -39,6 +49,10 @@ set repair(cap_margin) 20
 set repair(max_wire_length) 800
 set repair(setup_margin) 0.1
 set repair(hold_margin) 0.1
+# Hold once more after the routed trim, which moves leaf arrivals after the
+# tree stage's repair (the 100 MHz grade was left at +0.047 ns at ff)
+set repair(routed_hold) 1
+set repair(routed_hold_margin) 0.1
 
 # Global routing
 # Every overflow sits in the north channel, where the archive bus and the

@@ -72,6 +72,9 @@ step clocks make check-clocks
 step clocks-rejects make check-clocks-bad
 step floorplan make check-floorplan
 step floorplan-rejects make check-floorplan-bad
+# the pins of the routed base against the committed pin table
+step pins make g100-pins-check
+step pins-rejects make g100-pins-check-bad
 step views make views views-check
 step views-rejects make views-check-bad
 
@@ -88,14 +91,12 @@ step eco-clocks make check-clocks CLOCK_CHECK_DB=build/eco/route/6_final.odb \
   CLOCK_CHECK_REPORT=build/eco/route/reports/clocks.rpt
 step eco-views make views-eco
 
-# The 100 MHz grade: its netlist, chains, archive stages, pins, floorplan,
-# clock targets and views
+# The 100 MHz grade: its netlist, chains, archive stages, floorplan, clock
+# targets and views, whose pins are compared with the base's
 g100_routed=build/g100/route/6_final.v
 step g100-equiv-route make g100-equiv-route
 step g100-scan-shift make scan-shift SCAN_NETLIST=$g100_routed DFT_DIR=build/g100/dft
 step g100-archive make check-archive ARCHIVE_NETLIST=$g100_routed DFT_DIR=build/g100/dft
-step g100-pins make g100-pins-check
-step g100-pins-rejects make g100-pins-check-bad
 step g100-floorplan make g100-floorplan-check
 step g100-clocks make g100-check-clocks
 step g100-views make views-g100
