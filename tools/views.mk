@@ -106,12 +106,12 @@ views-check-bad: $(VIEWS_FILES) $(VIEWS_TIMER)
 	fi
 
 # The ECO revision's views come from its own routed database, with the same
-# constraints
+# constraints, and its abstract must equal the base's outline and pins
 VIEWS_ECO_ROUTE ?= build/eco/route
 VIEWS_ECO_DIR ?= build/eco/views
 views-eco:
 	$(MAKE) views-check VIEWS_DB=$(VIEWS_ECO_ROUTE)/6_final.odb VIEWS_DEF=$(VIEWS_ECO_ROUTE)/6_final.def \
-	  VIEWS_GDS=$(VIEWS_ECO_ROUTE)/6_final.gds VIEWS_DIR=$(VIEWS_ECO_DIR)
+	  VIEWS_GDS=$(VIEWS_ECO_ROUTE)/6_final.gds VIEWS_DIR=$(VIEWS_ECO_DIR) VIEWS_SAME_PINS=$(VIEWS_DIR)/sdl_top.lef
 
 # The 100 MHz grade's views come from its own routed database and
 # constraints, and its abstract must equal the 90 MHz base's outline and
