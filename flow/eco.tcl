@@ -169,40 +169,53 @@ while {[llength $unplaced] > 0} {
 # Repair of the new logic
 # Base cells and untouched nets are held, so that repair sizes only the new
 # cells and buffers only the nets that the patch changed.
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $base_names [$inst getName]] || [$inst isDoNotTouch]} {
-    continue
+proc hold_base {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::base_names [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
-  $inst setDoNotTouch 1
-  lappend held $inst
-}
-foreach net [$block getNets] {
-  if {[dict exists $eco_nets [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} {
-    continue
+  foreach net [$::block getNets] {
+    if {[dict exists $::eco_nets [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
   }
-  $net setDoNotTouch 1
-  lappend held $net
+  return $held
 }
+
+proc release_base {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+set held [hold_base]
 estimate_parasitics -placement
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin) \
   -max_wire_length $repair(max_wire_length)
 repair_timing -setup -setup_margin $repair(setup_margin)
-foreach object $held {
-  $object setDoNotTouch 0
-}
-set eco_new {}
-foreach inst [$block getInsts] {
-  if {![dict exists $base_names [$inst getName]]} {
-    lappend eco_new $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set eco_nets [$net getName] 1
+release_base $held
+# Every cell that the base lacks, and its nets
+proc collect_new {} {
+  set ::eco_new {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::base_names [$inst getName]]} {
+      lappend ::eco_new $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set ::eco_nets [$net getName] 1
+        }
       }
     }
   }
 }
+collect_new
 puts "eco: [llength $eco_new] cells added after repair"
 
 # Room for them
@@ -239,6 +252,19 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+detailed_placement
+
+# Slew of the new logic once it is legal
+# Where the rows near a new cell are full, legalization moves it further
+# than the repair above allowed for (150 um on one layout), so the patch's
+# nets are repaired once more with the base held, and legalized again.
+set held [hold_base]
+estimate_parasitics -placement
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin) \
+  -max_wire_length $repair(max_wire_length)
+release_base $held
+collect_new
+puts "eco: [llength $eco_new] cells added after the second repair"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
