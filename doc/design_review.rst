@@ -198,3 +198,39 @@ ratio, +0.867 ns of setup slack at ss and +0.047 ns of hold slack at ff.
 The floorplan check reads 44.96% at global placement (S-3). The plan's
 clock insertion target is missed by 0.050 ns and stands in
 ``signoff/pending`` as ``g100_clock_insertion``.
+
+Review of the clock and reset rework
+------------------------------------
+
+The rework lays the 90 MHz base out again with the grade's placement
+recipe, reset tree, routed trim and a hold repair after the trim, makes a
+new attempt at the core clock's insertion, applies the ECO to the new base
+and lays the grade out again with the shared scripts. The review read the
+plan's new section and the built project and worked the stage delays from
+the ss Liberty and the kit's RC figures.
+
+=====  ===========================================  ========  ==============================================  =======================
+id     failing case                                 severity  fix                                             covered by
+=====  ===========================================  ========  ==============================================  =======================
+R-1    A wider or spaced rule on the grade's late   serious   The attempt starts from the clock breakdown of  ``make check-clocks`` and
+       trunk buys a few hundredths of a ns: the               the new base's routed tree and aims at its own  ``make clock-breakdown``
+       clkinv_8 that drives its 1.8 mm spends                 latest branch, judged by the clock check on     before and after each
+       0.54 ns charging about 0.32 pF, of which               the routed and extracted layout. Split gate     attempt
+       the wire's RC is about 0.05 ns. On the                 leaves, lifted gate leaves and trunk            (``runs/clock_tree.rst``)
+       released base the latest registers are the             repeaters were each tried; none gained, and
+       coefficient bytes, not the archive corners.            no trunk rule was tried.
+R-2    Moving the clkbuf_16 root 478 um up to the   serious   The root stays beside the pin. The port's wire  clock breakdown's port and
+       band hands the south crossing to the chip's            and the root take 0.045 to 0.048 ns and 0.353   root stages on the base
+       buf_4: about 0.1 ns more insertion and                 to 0.355 ns on the base and the grade.          and the grade
+       twice the port's load.
+R-3    The grade shares the tree and finishing      serious   The grade takes the hold repair after its trim  grade's whole sign-off and
+       scripts, so a change to them relays it                 and keeps the tree builder's tree, since the    ``make g100-check-clocks``
+       out on the next build, and its records and             trunk repeater made it worse; each new step is  on its new layout
+       README column would no longer describe it.            a setting in both grades' settings files. Its
+       Kept out, its hold stays at +0.047 ns.                 sign-off, records, column and views are redone.
+R-4    The ECO's frozen exceptions name             moderate  The exceptions name the cells that the patch    ECO sign-off ``frozen``
+       ``_32650_``, removed from release 1.1's                removes from the new base, from its patch       on the new base
+       base; on a new base with other buffering               report (``remap14534``, the gate whose
+       another cell is removed, and the frozen                function the patch replaces, and
+       check fails on it.                                     ``rebuffer3881``, a buffer left without loads).
+=====  ===========================================  ========  ==============================================  =======================

@@ -57,6 +57,36 @@ gap uses at most 13 of the 16 entries as the write side counts them; the
 ECO testbench's peak-burst run measured 6. The acquisition team's approval
 of that figure decides which revision the chip uses.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 lays out all three builds again: the base with a planned
+reset tree, a routed trim of the clock tree and a hold repair after it,
+the ECO on that base, and the grade with the same finishing. The function,
+the constraints, the outline, the SRAM places, the power grid and every
+pin stay as in release 1.1, and the LEF of each build has the pins of
+release 1.1's base LEF, pin by pin. The chip's floorplan and its routes to
+the block do not change.
+
+The chip must take the new netlist, GDS, SPEF and Liberty of each build as
+one set, since they describe the new layouts. The timing views differ from
+release 1.1's mainly in the core clock's insertion, which the chip's tree
+balances against:
+
+====================================  ==============  ==============  ==============
+``core_clk`` at ss_100C_1v60          release 1.1     release 1.3     100 MHz grade
+====================================  ==============  ==============  ==============
+mean arrival at the registers         2.876 ns        2.400 ns        2.405 ns
+latest register                       2.946 ns        2.499 ns        2.550 ns
+register skew                         0.290 ns        0.178 ns        0.226 ns
+====================================  ==============  ==============  ==============
+
+The ECO revision's tree is the base's (2.499 ns, 0.176 ns). At ff the
+base's mean arrival is 0.955 ns. A chip that balanced its clock to
+release 1.1's views must deliver ``core_clk`` about 0.48 ns later to the
+block's pin at ss, or its paths into and out of the block lose that much
+hold or setup margin. ``det_clk`` reaches its registers after 1.13 ns at ss.
+
 Outline and pins
 ----------------
 
@@ -145,7 +175,8 @@ Views
 ``make views`` writes the base revision's hand-off set into
 ``build/views/`` from the routed database in ``build/route/``, and checks
 it. ``make views-eco`` does the same for the ECO revision, from
-``build/eco/route/`` into ``build/eco/views/``, with the same constraints.
+``build/eco/route/`` into ``build/eco/views/``, with the same constraints,
+and its check also holds the ECO's LEF to the base's outline and pins.
 Each set holds these files:
 
 ==========================  ==================================================
@@ -196,11 +227,11 @@ treat every arc alike:
 
 - Setup and hold arcs at the inputs and the clock pins' minimum period carry
   the derates.
-- Clock uncertainty reaches only the minimum period (10.353 ns for
-  ``core_clk`` with it, 10.023 ns without), never the port arcs.
+- Clock uncertainty reaches only the minimum period (9.989 ns for
+  ``core_clk`` with it, 9.659 ns without), never the port arcs.
 - Clock-to-output arcs are written without derates, and the chip's own
   cell-delay derate applies to them as to any cell. A 5% late derate at the
-  chip turns the 5.407 ns of ``lin_tvalid`` into 5.677 ns.
+  chip turns the 5.635 ns of ``lin_tvalid`` into 5.917 ns.
 
 The chip must therefore derate the block's delay arcs like its own cells,
 and must not add a check derate to the block's setup and hold arcs.
@@ -208,16 +239,16 @@ and must not add a check derate to the block's setup and hold arcs.
 ``make views-check`` shows this on the routed design. A timer session reads
 the same constraints at the slow corner, with no slew at the ports and no
 load, which is the first entry of each table. Its figures are compared with
-the slow view. On the base revision (layout of commit ``1449b64``):
+the slow view. On the base revision of release 1.3:
 
 =================================  =======  ================  ===================
 arc                                view     timer, derated    timer, not derated
 =================================  =======  ================  ===================
-``det_tvalid`` setup (det_clk)     2.942    2.942             2.738
-``det_tvalid`` hold (det_clk)      -0.074   -0.074            -0.172
-``lin_tvalid`` clock-to-output     5.407    (not read)        5.401
-``core_clk`` minimum period        10.023   10.020            9.530
-``det_clk`` minimum period         5.264    5.260             5.050
+``det_tvalid`` setup (det_clk)     2.586    2.586             2.392
+``det_tvalid`` hold (det_clk)      0.104    0.104             0.008
+``lin_tvalid`` clock-to-output     5.635    (not read)        5.625
+``core_clk`` minimum period        9.659    9.660             9.110
+``det_clk`` minimum period         4.837    4.840             4.630
 =================================  =======  ================  ===================
 
 All figures are in ns.

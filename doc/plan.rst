@@ -621,6 +621,15 @@ Clock targets, measured by the project's own script: ``core_clk`` insertion at
 most 2.5 ns at ss, register skew at most 0.25 ns, SRAM clock pins within 0.3 ns
 of the register mean. ``det_clk`` is a small local tree at the west edge.
 
+Every build places with a first pass that keeps only its later repair
+round, builds the core reset as a planned tree before the clock tree
+(Reset tree, below), and builds the clock tree of inverters with the tree
+builder. The finishing stage evens the routed tree out on the extracted
+wires, with rounds judged by skew, and then repairs hold once more on the
+routes, since the trim moves the leaves' arrivals after the tree stage's
+hold repair. The base reads 2.499 ns of insertion and 0.178 ns of skew
+(``runs/clock_tree.rst``).
+
 100 MHz speed grade
 -------------------
 
@@ -805,11 +814,12 @@ Reset tree
 The core reset net drives about 713 asynchronous clear and preset pins, from
 the middle band to both archive corners. Left to repair, placement built it
 in the base as a serial chain of about twenty buffers, which lies on the
-recovery path of the archive's first stage. In the grade the net is built
-as a planned tree during placement (``flow/reset_tree.tcl``), rooted at the
-test-mode multiplexer behind the core reset synchronizer. Placement's
-buffers on the net are taken out first, then the loads are split by place,
-level by level, as ``flow/settings_100.tcl`` sets:
+recovery path of the archive's first stage. In the grade, and in every
+build since release 1.3, the net is built as a planned tree during
+placement (``flow/reset_tree.tcl``), rooted at the test-mode multiplexer
+behind the core reset synchronizer. Placement's buffers on the net are
+taken out first, then the loads are split by place, level by level, as
+``flow/settings.tcl`` sets:
 
 =====  =========================================  =======================
 level  group                                      driver
@@ -850,8 +860,11 @@ corner, whose branch drives 1.8 mm of wire from one inverter; the
 coefficient bytes, 0.46 ns behind their gates, end at 2.499 ns. A scripted
 tree with the gates two levels higher and a tree with the gates' leaves
 lifted one stage both came out later, and larger inverters on the late
-branch moved it against its siblings (``runs/g100_layout.rst``), so the
-miss stays in ``signoff/pending``.
+branch moved it against its siblings (``runs/g100_layout.rst``). A
+repeater on each tree segment longer than 1 mm made the north-east branch
+later and its siblings earlier (``runs/clock_tree.rst``), so the miss stays
+in ``signoff/pending``. Since release 1.3 a hold repair follows the trim,
+and the grade's hold at ff is +0.102 ns.
 
 Sign-off
 ~~~~~~~~

@@ -239,6 +239,66 @@ that decided something has a record beside this file.
      - 0
      - 2,326,339 / 2,326,499 / 2,329,412
      - ``release.rst``
+   * - ``route-1.3``
+     - ``5adc4ab``
+     - GDS, base with the grade's recipe, trim and hold repair, clock targets met
+     - +1.180 (slack)
+     - 0
+     - +0.130
+     - 0
+     - 0
+     -
+     - ``clock_tree.rst``
+   * - ``route-1.3-a``, ``-b``, ``-c``
+     - (working tree)
+     - GDS, three tree attempts on the base, clock targets missed or no gain
+     - +0.854 / +1.102 / +1.071 (slack)
+     - 0
+     - +0.110 / +0.109 / +0.119
+     - 0 (two earlier variants overflowed 2 and 1 tracks)
+     - 0
+     -
+     - ``clock_tree.rst``
+   * - ``signoff-base-1.3``
+     - ``5adc4ab``
+     - whole sign-off of the reworked base, PASS
+     - +1.192 (slack)
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 2,317,820
+     - ``signoff_rework.rst``
+   * - ``signoff-eco-1.3-first``
+     - ``5adc4ab``
+     - whole sign-off of the ECO on the reworked base, FAIL (electrical: 4 pins over the slew limit)
+     - +1.192 (slack)
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 2,317,983
+     - ``signoff_rework.rst``
+   * - ``signoff-eco-1.3``
+     - ``5d1267f``
+     - whole sign-off of the ECO with a second slew repair, PASS
+     - +0.742 (slack)
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 2,318,013
+     - ``signoff_rework.rst``
+   * - ``signoff-100-1.3``
+     - ``5adc4ab``
+     - whole sign-off of the reworked 100 MHz grade, PASS
+     - +0.867 (slack)
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 2,329,743
+     - ``signoff_rework.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at
@@ -254,3 +314,8 @@ their slack is at that period. The grade's synthesis gives 28,467 cells
 (28,460 in sign-off's own synthesis); ``place-g100`` and ``route-g100`` are
 the layout that ``signoff-100`` signed off, rebuilt unchanged at
 ``171af13``.
+
+The ``-1.3`` rows are the layouts of release 1.3: the base laid out again
+with the grade's placement recipe, reset tree, routed trim and hold repair,
+the ECO on that base, and the grade with the same finishing. Attempts a to
+c on the base's tree are described in ``clock_tree.rst``.

@@ -125,3 +125,89 @@ clkinv_1) moved 86 leaves, but 60 stayed early within the slew aim, and
 their lighter inputs sped up the leaves beside them (earliest 2.621 to
 2.589 ns). Both targets stay in ``signoff/pending`` with the final
 placement's figures, which the whole sign-off run reads.
+
+Rework with the grade's methods
+-------------------------------
+
+The base was laid out again with the methods that took the 100 MHz grade
+to 2.550 / 0.226 ns: a first placement with only the later repair round,
+the reset tree built before the clock tree, the routed trim judged by
+skew, and a hold repair on the routes after the trim. The RTL, netlist,
+outline, macros, grid and pins are as released. Figures are from ``make
+check-clocks`` on the routed and extracted layout, the flow's own slack
+at ss (setup) and ff (hold) from the finishing stage.
+
+==========================================================  =========  =====  ======  ======
+tree                                                        insertion  skew   setup   hold
+==========================================================  =========  =====  ======  ======
+release 1.1, final placement, untrimmed                     2.946      0.290
+grade's recipe, trim by skew, hold after trim (kept)        2.499      0.178  +1.180  +0.130
+a. gates' leaves split into leaves of 8 (clkinv_4)          2.630      0.332  +0.854  +0.110
+b. gates' leaves lifted one level (clkbuf_16)               2.547      0.173  +1.102  +0.109
+b. as above, clkbuf_8                                       2.772      0.407  +0.931  +0.138
+c. trunk repeater beyond 1000 um (clkbuf_16)                2.496      0.218  +1.071  +0.119
+==========================================================  =========  =====  ======  ======
+
+The kept tree's latest registers are coefficient bytes, as on the released
+base, and its earliest a coordinate register (2.321 ns). Its latest path,
+from ``make clock-breakdown``::
+
+   core_clk                   port          0.000  825 um met4 to the root
+   clkbuf_0_core_clk          clkbuf_16     0.401
+   clkbuf_1_0_0_core_clk      clkinv_8      0.647
+   clkbuf_2_1_0_core_clk      clkinv_16     0.824  561 um met3, east
+   clkbuf_3_1_0_core_clk      clkinv_8      0.976
+   clkbuf_4_2_0_core_clk      clkinv_16     1.219  893 um, fanout 3
+   clkbuf_5_4__f_core_clk     clkinv_16     1.570  fanout 5
+   clkbuf_leaf_4_core_clk     clkinv_16     1.951  32 gates, 870 um
+   coefficient gate           sdlclkp_4     2.497  8 registers
+   register                                 2.499
+
+The ungated registers end at 2.468 ns (line writer) and 2.464 ns (archive
+and bank 0), so the bytes set insertion by about 0.03 ns. The tree builder
+hangs the 192 gates on eight leaves of 5 to 37 gates, 1.3 levels above the
+registers' leaves, and the gate itself takes 0.50 ns on the slow edge that
+a 37-gate leaf gives it. No segment of this tree below the root reaches
+1 mm, so the attempts aimed at that branch.
+
+a. Split gate leaves. After the tree builder, each leaf of more than eight
+gates became leaves of eight, on the same parent net and at the centre of
+their gates. Grouped down the array's columns, the new leaf nets took two
+vertical tracks more than the coefficient array had (overflow at global
+route); grouped along its rows they routed. The parent inverter then drove
+19 loads (0.458 ns against 0.340), each clkinv_4 leaf took 0.451 ns, and
+the whole tree came later after the trim. The code is not kept.
+
+b. Lifted gate leaves. A leaf that drives only gates became a buffer on
+its parent's input net, which keeps the polarity and takes out one stage.
+Only three of the eight leaves drive gates alone, the lifted branches came
+early, and the trim, which evens a tree without shortening it, moved the
+rest later (mean 2.447 ns against 2.398). The code is not kept.
+
+c. Trunk repeater. A tree net whose farthest load lies more than 1000 um
+from its driver gets a clkbuf_16 half way to its far loads (those beyond
+500 um), which then drive them (``flow/trunk_repeaters.tcl``,
+``cts(trunk_repeater_length)``). On the base only one net qualified
+(1,031 um), off the latest branch: insertion fell by 3 ps and skew rose by
+40 ps. A first version that put every load behind the repeater left one
+track of overflow at global route. On the grade (below) the repeater made
+its branch early and the trim could not even it. The setting stays at 0 on
+both builds.
+
+The root clkbuf_16 stays beside the pin. The port and root stages are
+0.045 ns of wire and 0.355 ns of cell, as on release 1.1 and the grade.
+
+The base and the ECO revision meet both targets with the kept tree, the
+ECO at 2.499 / 0.177 ns. The margin on insertion is 1 ps, so a change that
+moves the tree by more needs its own clock check.
+
+The 100 MHz grade with the same scripts keeps its tree (2.550 / 0.226 ns;
+its latest registers are the archive outputs at the north-east corner,
+behind a clkinv_8 that drives 1.8 mm). Attempt c on it, with one repeater
+on that segment (1,352 um to its farthest load) and one on a west segment
+(1,133 um), read 2.733 / 0.668 ns. Half way to the centre of its three far
+loads, the north-east repeater stood only 254 um from its driver and still
+drove 1.6 mm (0.557 ns), so the corner came later (2.733 ns), while the
+registers left on the lighter driver came earlier (2.065 ns) than the trim
+could make up. With every load behind both repeaters it read
+2.787 / 0.465 ns, the west branch then last.

@@ -5,55 +5,55 @@ sdl-100,bench_measure_from_ns,14775.3
 sdl-100,bench_measure_to_ns,364202
 sdl-100,bench_measured_lines,20
 sdl-100,bench_pixels_per_cycle,0.8707
-sdl-100,cell_area_um2,431469
+sdl-100,cell_area_um2,431799
 sdl-100,core_area_um2,5.23276e+06
 sdl-100,die_area_um2,5.33824e+06
 sdl-100,excepted_endpoints,494
 sdl-100,exceptions,13
-sdl-100,hold_slack_ns,0.047211
+sdl-100,hold_slack_ns,0.101509
 sdl-100,max_delays_ns,10
 sdl-100,period_ns,10
-sdl-100,power_mw,127.966
+sdl-100,power_mw,128.036
 sdl-100,setup_slack_ns,0.867345
 sdl-100,synth_cells,28460
 sdl-100,timed_endpoints,29755
-sdl-100,wire_length_um,2.72162e+06
+sdl-100,wire_length_um,2.72388e+06
 sdl-base,bench_cycles,37776
 sdl-base,bench_line_gap_det_cycles,176
 sdl-base,bench_measure_from_ns,14775.3
 sdl-base,bench_measure_to_ns,364202
 sdl-base,bench_measured_lines,20
 sdl-base,bench_pixels_per_cycle,0.8707
-sdl-base,cell_area_um2,428395
+sdl-base,cell_area_um2,419876
 sdl-base,core_area_um2,5.23276e+06
 sdl-base,die_area_um2,5.33824e+06
 sdl-base,excepted_endpoints,492
 sdl-base,exceptions,13
-sdl-base,hold_slack_ns,0.093804
+sdl-base,hold_slack_ns,0.12526
 sdl-base,max_delays_ns,11.111
 sdl-base,period_ns,11.111
-sdl-base,power_mw,119.317
-sdl-base,setup_slack_ns,0.850545
+sdl-base,power_mw,118.917
+sdl-base,setup_slack_ns,1.19189
 sdl-base,synth_cells,27487
 sdl-base,timed_endpoints,29754
-sdl-base,wire_length_um,2.73875e+06
+sdl-base,wire_length_um,2.73352e+06
 sdl-eco,bench_cycles,37377
 sdl-eco,bench_line_gap_det_cycles,176
 sdl-eco,bench_measure_from_ns,14775.3
 sdl-eco,bench_measure_to_ns,359768
 sdl-eco,bench_measured_lines,20
 sdl-eco,bench_pixels_per_cycle,0.992
-sdl-eco,cell_area_um2,428555
+sdl-eco,cell_area_um2,420072
 sdl-eco,core_area_um2,5.23276e+06
 sdl-eco,die_area_um2,5.33824e+06
-sdl-eco,eco_cells,21
+sdl-eco,eco_cells,31
 sdl-eco,excepted_endpoints,492
 sdl-eco,exceptions,13
-sdl-eco,hold_slack_ns,0.077481
+sdl-eco,hold_slack_ns,0.125614
 sdl-eco,max_delays_ns,11.111
 sdl-eco,period_ns,11.111
-sdl-eco,power_mw,119.087
-sdl-eco,setup_slack_ns,0.72722
+sdl-eco,power_mw,118.705
+sdl-eco,setup_slack_ns,0.742167
 sdl-eco,synth_cells,27496
 sdl-eco,timed_endpoints,29764
-sdl-eco,wire_length_um,2.74127e+06
+sdl-eco,wire_length_um,2.73779e+06
