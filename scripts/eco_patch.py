@@ -17,6 +17,7 @@ DENSITIES = np.resize(np.array([0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97]), WO
 # The equivalence check holds scan_en low and leaves test_mode free, and so
 # does the simulation
 HELD_LOW = ("scan_en",)
+SCAN_PINS = ("SCD", "SCE")
 
 
 # Liberty functions as numpy expressions
@@ -582,7 +583,10 @@ def search(rect, log, rounds=200, evaluations=4000):
         # Effect of each move
         candidates = []
         for _, base_net, eco_net in kept:
-            loads = [load for load in rect.base.loads.get(base_net, ()) if load[0] != "PORT"]
+            # Scan pins stay where they are: with scan_en held low a move of
+            # them looks free, but it would cut the chain
+            loads = [load for load in rect.base.loads.get(base_net, ())
+                     if load[0] != "PORT" and load[1] not in SCAN_PINS]
             value = rect.eco_sim.net(eco_net)
             _, errors = rect.resimulate({load: value for load in loads})
             delta, broken = rect.judge(errors)

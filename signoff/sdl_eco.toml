@@ -93,8 +93,8 @@ plusargs = [
 start = "build/route/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5"]
-except = ["u_lb_arbiter.wait_count_q*", "remap14534", "rebuffer3881"]
-reason = "functional ECO after netlist freeze: the arbiter's two wait-count flops join an existing clock leaf, and two cells of the base are removed, the gate whose function the patch replaces and a buffer of the line writer's write request left without loads (the patch report of the ECO stage); the specification allows at most 150 cells added or moved"
+except = ["u_lb_arbiter.wait_count_q*", "remap14534"]
+reason = "functional ECO after netlist freeze: the arbiter's two wait-count flops join an existing clock leaf, and one gate of the base whose function the patch replaces is removed (the patch report of the ECO stage); the specification allows at most 150 cells added or moved"
 
 # Rate after the ECO, from the workload run
 [[goal]]
