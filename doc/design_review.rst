@@ -226,11 +226,14 @@ R-2    Moving the clkbuf_16 root 478 um up to the   serious   The root stays bes
 R-3    The grade shares the tree and finishing      serious   The grade takes the hold repair after its trim  grade's whole sign-off and
        scripts, so a change to them relays it                 and keeps the tree builder's tree, since the    ``make g100-check-clocks``
        out on the next build, and its records and             trunk repeater made it worse; each new step is  on its new layout
-       README column would no longer describe it.            a setting in both grades' settings files. Its
-       Kept out, its hold stays at +0.047 ns.                 sign-off, records, column and views are redone.
-R-4    The ECO's frozen exceptions name             moderate  The exceptions name the cells that the patch    ECO sign-off ``frozen``
-       ``_32650_``, removed from release 1.1's                removes from the new base, from its patch       on the new base
-       base; on a new base with other buffering               report (``remap14534``, the gate whose
-       another cell is removed, and the frozen                function the patch replaces, and
-       check fails on it.                                     ``rebuffer3881``, a buffer left without loads).
+       README column would no longer describe it.             a setting in both grades' settings files. Its
+       Kept out, its hold stays at +0.047 ns.                 sign-off, records, column and views are
+                                                              redone.
+R-4    The ECO's frozen exceptions name             moderate  The exceptions name the cell that the patch     ECO sign-off ``frozen``
+       ``_32650_``, removed from release 1.1's                removes from the new base, from its patch       on the new base, and
+       base; on a new base with other buffering               report (``remap14534``, the gate whose          ``make eco-scan-shift``
+       another cell is removed, and the frozen                function the patch replaces). A buffer that
+       check fails on it.                                     also fed a scan input was first removed too,
+                                                              which cut a chain; the patch generator now
+                                                              leaves scan pins on their nets.
 =====  ===========================================  ========  ==============================================  =======================

@@ -279,9 +279,9 @@ that decided something has a record beside this file.
      - 0
      - 2,317,983
      - ``signoff_rework.rst``
-   * - ``signoff-eco-1.3``
+   * - ``signoff-eco-1.3-second``
      - ``5d1267f``
-     - whole sign-off of the ECO with a second slew repair, PASS
+     - whole sign-off of the ECO with a second slew repair, PASS (its chains cut, found later)
      - +0.742 (slack)
      - 0
      - +0.126
@@ -298,6 +298,26 @@ that decided something has a record beside this file.
      - 0
      - 0
      - 2,329,743
+     - ``signoff_rework.rst``
+   * - ``release-1.3-first``
+     - ``e376d5f``
+     - clean checkout, three sign-off runs PASS, own checks FAIL (ECO scan shift: chain 3 cut)
+     - +1.192 / +0.742 / +0.867 (slack)
+     - 0
+     - +0.125 / +0.126 / +0.102
+     - 0
+     - 0
+     -
+     - ``signoff_rework.rst``, ``release.rst``
+   * - ``signoff-eco-1.3``
+     - ``4e32c2e``
+     - whole sign-off of the ECO, scan pins left on their nets, PASS
+     - +0.720 (slack)
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 2,318,013
      - ``signoff_rework.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,

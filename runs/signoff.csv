@@ -43,17 +43,17 @@ sdl-eco,bench_measure_from_ns,14775.3
 sdl-eco,bench_measure_to_ns,359768
 sdl-eco,bench_measured_lines,20
 sdl-eco,bench_pixels_per_cycle,0.992
-sdl-eco,cell_area_um2,420072
+sdl-eco,cell_area_um2,420073
 sdl-eco,core_area_um2,5.23276e+06
 sdl-eco,die_area_um2,5.33824e+06
-sdl-eco,eco_cells,31
+sdl-eco,eco_cells,30
 sdl-eco,excepted_endpoints,492
 sdl-eco,exceptions,13
-sdl-eco,hold_slack_ns,0.125614
+sdl-eco,hold_slack_ns,0.125521
 sdl-eco,max_delays_ns,11.111
 sdl-eco,period_ns,11.111
-sdl-eco,power_mw,118.705
-sdl-eco,setup_slack_ns,0.742167
+sdl-eco,power_mw,118.706
+sdl-eco,setup_slack_ns,0.719789
 sdl-eco,synth_cells,27496
 sdl-eco,timed_endpoints,29764
-sdl-eco,wire_length_um,2.73779e+06
+sdl-eco,wire_length_um,2.73781e+06

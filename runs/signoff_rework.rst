@@ -159,70 +159,84 @@ ECO revision (``signoff-eco-1.3``)
 
 The ECO stage ran on the new base with the same patch (``eco/``). The
 patch generator, on the new base's netlist, adds the same two registers
-and 15 gates and removes two cells, where release 1.1's base lost one:
+and 15 gates and removes one gate, as on release 1.1's base:
 
 =====================  ==============  ===============================================
 item                   release 1.1     rework
 =====================  ==============  ===============================================
 added (patch)          17              17
-added after repair     21              31
-removed                1 (_32650_)     2 (remap14534, and3b_1; rebuffer3881, buf_4)
+added after repair     21              30
+removed                1 (_32650_)     1 (remap14534, and3b_1)
 moved                  0               0
-added and moved        21              31 (limit 150, ``make eco-count``)
+added and moved        21              30 (limit 150, ``make eco-count``)
 =====================  ==============  ===============================================
 
-``remap14534`` is the gate whose function the patch replaces and
-``rebuffer3881`` a buffer of the line writer's write request left without
-loads. Both now stand in the ECO configuration's frozen exceptions. The
-patch report of the ECO stage (``make eco-patch``, written by
-``scripts/eco_patch.py`` into ``build/eco/route/reports/patch.txt``)::
+``remap14534`` is the gate whose function the patch replaces, and it now
+stands in the ECO configuration's frozen exceptions in place of
+``_32650_``. The patch report of the ECO stage (``make eco-patch``, written
+by ``scripts/eco_patch.py`` into ``build/eco/route/reports/patch.txt``)::
 
    registers added 2
    gates added 15
-   cells removed 2
-   removed rebuffer3881 sky130_fd_sc_hd__buf_4
+   cells removed 1
    removed remap14534 sky130_fd_sc_hd__and3b_1
 
-First run (``signoff-eco-1.3-first``, layout of commit ``5adc4ab``). The
-ECO stage first stopped on the reset tree: a new wait-count register joins
-a reset-tree net, which placement holds from repair (ODB-0373). The stage
-now lifts the hold for that one connection. The whole sign-off then failed
-one check::
+Three runs failed on the way, each on a fault of the ECO stage or its
+patch, and each fix is a change to the stage's scripts:
 
-   FAIL  electrical   17 of 19 items passed, 87 s
-         fail slew/func/ss_100C_1v60: 4 pins over; worst eco_gate_570/B 1.147 ns (at most 0.75), eco_gate_572/Y 1.147 ns (at most 0.75)
-   SIGNOFF FAIL sdl-eco (not signed off): 29 passed; failed: electrical
+1. The ECO stage stopped on the reset tree: a new wait-count register
+   joins a reset-tree net, which placement holds from repair (ODB-0373).
+   The stage now lifts the hold for that one connection.
+2. ``signoff-eco-1.3-first`` (layout of ``5adc4ab``) failed one check::
 
-The rows beside two new gates were full, and legalization moved
-``eco_gate_570`` and ``eco_gate_567`` 150 um away from where the repair had
-sized their nets, so a nor2_1 drove the long wire. The ECO stage now
-repairs the patch's nets once more after legalization, with the base held
-as before, and legalizes again (commit ``5d1267f``). That added five
-buffers, 31 cells in all.
+      FAIL  electrical   17 of 19 items passed, 87 s
+            fail slew/func/ss_100C_1v60: 4 pins over; worst eco_gate_570/B 1.147 ns (at most 0.75), eco_gate_572/Y 1.147 ns (at most 0.75)
 
-Second run (``signoff-eco-1.3``, layout of commit ``5d1267f``), 21 minutes::
+   The rows beside two new gates were full, and legalization moved
+   ``eco_gate_570`` and ``eco_gate_567`` 150 um from where the repair had
+   sized their nets, so a nor2_1 drove the long wire. The stage now
+   repairs the patch's nets once more after legalization, with the base
+   held, and legalizes again (``5d1267f``). A second whole run on that
+   layout passed (setup +0.742 ns, hold +0.126 ns).
+3. The first release run (``release-1.3-first``, clean checkout of
+   ``e376d5f``) passed all three sign-off runs and failed one own check,
+   the scan shift through the ECO's chains::
 
-   PASS  slack        42 of 42 items passed, 105 s
-   PASS  clocks       16 of 16 items passed, 164 s
+      scan_chains: FAIL: RuntimeError: chain 3: 0 scan loads after u_line_writer.wr_req$_DFF_PP0_
+
+   On the new base the write request reached its readers and the next
+   register's scan input through one buffer (``rebuffer3881``). The patch
+   generator moved every load of that buffer's net onto the new gate that
+   qualifies the request, the scan input too, since with ``scan_en`` held
+   low a scan pin looks free to its simulation, and then removed the
+   buffer. Equivalence and sign-off, which hold ``scan_en`` low, could not
+   see it. The generator now leaves scan pins on their nets (``4e32c2e``),
+   the buffer stays, and one gate is removed, as above.
+
+Final run (``signoff-eco-1.3``, layout of commit ``4e32c2e``), 24 minutes::
+
+   PASS  slack        42 of 42 items passed, 121 s
+   PASS  clocks       16 of 16 items passed, 178 s
    PASS  frozen       7 of 7 items passed, 199 s
-   PASS  power        4 of 4 items passed, 220 s
-   PASS  lvs          11 of 11 items passed, 683 s
-   PASS  drc          3 of 3 items passed, 1251 s
+   PASS  power        4 of 4 items passed, 209 s
+   PASS  lvs          11 of 11 items passed, 720 s
+   PASS  drc          3 of 3 items passed, 1343 s
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sdl-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The frozen check finds no change of pins, pin order, outline, clock tree,
 placement or met5 beyond the listed names, and every listed name matches a
-change.
+change. ``make eco-scan-shift`` passes on all eight chains, and ``make
+eco-equiv-route`` proves the routed netlist equal to the patched RTL.
 
 ==========================================  ==================  ==================
 figure                                      release 1.1         rework
 ==========================================  ==================  ==================
-setup slack, worst of modes and corners     +0.727 ns           +0.742 ns
+setup slack, worst of modes and corners     +0.727 ns           +0.720 ns
 hold slack, worst of modes and corners      +0.077 ns           +0.126 ns
-recovery at ss / removal at ff, worst                           +6.632 / +0.145 ns
+recovery at ss / removal at ff, worst                           +6.633 / +0.145 ns
 core_clk insertion / skew (clock check)     2.947 / 0.291 ns    2.499 / 0.176 ns
-review finding E-3, the flow's slack at ss  3.37 ns             4.32 ns
+review finding E-3, the flow's slack at ss  3.37 ns             4.38 ns
 rate, workload (goal: at least 0.85)        0.992               0.992
 power, workload (estimate)                  119.09 mW           118.71 mW
 static IR drop (estimate)                   0.052%              0.052%
@@ -233,19 +247,19 @@ their slew buffers into the coordinate generator::
 
    Startpoint: u_det_clear_sync.q$_DFF_PP0_
    Endpoint: u_coord_gen.stored[4]$_DFF_PP0_
-                     2.4735 ^ u_det_clear_sync.q$_DFF_PP0_/CLK (sdfrtp_1)
-        0.6352    5.2483 ^ load_slew17913/X (buf_2)
-        0.3173    5.5655 v eco_gate_560/Y (nand4_1)
-        0.4566    6.0221 v load_slew17906/X (buf_2)
-        0.4803    6.5024 v eco_gate_558/X (and2_4)
-                 11.8297   data arrival time
-                 13.4363 ^ u_coord_gen.stored[4]$_DFF_PP0_/CLK (sdfrtp_1)
-       -0.3300   13.1063   clock uncertainty
-       -0.6612   12.5718   library setup time
-                  0.7422   slack (MET)
+                     2.4736 ^ u_det_clear_sync.q$_DFF_PP0_/CLK (sdfrtp_1)
+        0.6361    5.2506 ^ load_slew17913/X (buf_2)
+        0.2937    5.5443 v eco_gate_560/Y (nand4_1)
+        0.4447    5.9890 v load_slew17906/X (buf_2)
+        0.5168    6.5058 v eco_gate_558/X (and2_4)
+                 11.8514   data arrival time
+                 13.4356 ^ u_coord_gen.stored[4]$_DFF_PP0_/CLK (sdfrtp_1)
+       -0.3300   13.1056   clock uncertainty
+       -0.6612   12.5712   library setup time
+                  0.7198   slack (MET)
 
 Worst hold path at ff, as on the base: ``arc_in[51]`` into
 ``u_archive_pipe.stage1_q[51]`` behind ``buf12667`` (dlygate4sd1_1),
-+0.1256 ns.
++0.1255 ns.
 
 The layout picture is ``runs/route_eco_1_3.png``.

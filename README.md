@@ -22,7 +22,7 @@ Both revisions and the grade are routed to GDS, and each has had a whole
 sign-off run that ends **SIGNOFF PASS**: the base with 29 checks, the ECO
 revision and the grade with 30 (their frozen-layout checks and goals
 included). The ECO revision is proved equal to the patched RTL, sustains
-0.992 pixel per cycle and added 31 cells to the base layout. The base and
+0.992 pixel per cycle and added 30 cells to the base layout. The base and
 the ECO revision meet every target, the plan's clock targets included.
 The design is **not signed off** as a whole, because the 100 MHz grade
 misses the plan's clock insertion target by 0.050 ns.
@@ -30,7 +30,7 @@ misses the plan's clock insertion target by 0.050 ns.
 ## Targets and results
 
 Figures come from the layouts of release 1.3 (commit `5adc4ab` for the
-base and the grade, `5d1267f` for the ECO stage on that base). Each row
+base and the grade, `4e32c2e` for the ECO stage on that base). Each row
 names the run (see `runs/`): `signoff-base-1.3`, `signoff-eco-1.3` and
 `signoff-100-1.3` are the whole sign-off runs, recorded in
 `runs/signoff.csv` and `runs/signoff_rework.rst`; release 1.3 reproduced
@@ -43,12 +43,12 @@ clocks: 10.0 and 12.5 ns, the crossings and reset inputs bounded at
 
 | target | limit | base | ECO | 100 MHz grade | run |
 |---|---|---|---|---|---|
-| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +1.192 ns worst slack | +0.742 ns worst slack | +0.867 ns worst slack | sign-off `slack` |
+| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +1.192 ns worst slack | +0.720 ns worst slack | +0.867 ns worst slack | sign-off `slack` |
 | hold at every corner and mode, ff included | >= 0, and +0.05 ns after the clock trim (plan) | +0.125 ns | +0.126 ns | +0.102 ns | sign-off `slack` |
 | uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), the specification's budgets | met | met | met | sign-off `sdc`, `constrained` |
 | reset recovery / removal | met at ss / ff | +6.64 ns / +0.145 ns | +6.63 ns / +0.145 ns | +6.00 ns / +0.155 ns | sign-off `slack`, `runs/signoff_rework.rst` |
 | sustained rate | >= 0.80 (base, grade), >= 0.85 (ECO) pixel per cycle | 0.8707 | 0.992 | 0.8707, bench at the grade's clock ratio | testbench `workload`, line gap 176 det_clk cycles |
-| ECO cell budget | at most 150 cells added or moved | | 31 added, 0 moved, 2 removed | | `make eco-count`, sign-off `frozen` |
+| ECO cell budget | at most 150 cells added or moved | | 30 added, 0 moved, 1 removed | | `make eco-count`, sign-off `frozen` |
 | input FIFO at peak burst (ECO) | the specification's bound, 13 of 16 entries | | 6 entries as the write side counts | | ECO testbench `eco_peak`, `workload` |
 | pins | every pin as in release 1.1's routed layout | equal to the pin table; LEF pins equal to the DEF's | 0 changes against the base; LEF pins equal to the base's | 0 changes against the base; LEF pins equal to the base's | `make g100-pins-check`, sign-off `frozen`, `make views-eco`, `make views-g100` |
 | size | about 36,000 cells (estimate); planned 28,000, ceiling 56,000 | 27,487 cells at synthesis, 48 phases | 27,496 at synthesis | 28,467 at synthesis | sign-off `size` |
@@ -63,7 +63,7 @@ clocks: 10.0 and 12.5 ns, the crossings and reset inputs bounded at
 | SRAM clock pins (plan) | within 0.3 ns of the register mean | met (0.084 ns at most) | met (0.081 ns at most) | met (0.111 ns at most) | `make check-clocks`, `make g100-check-clocks` |
 | function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, placed, routed) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route`, `make g100-equiv-route` |
-| review finding E-3 | the new one-cycle path meets timing | | 4.32 ns of slack at ss (the flow's) | | `build/eco/route/reports/eco_path.rpt`, `runs/signoff_rework.rst` |
+| review finding E-3 | the new one-cycle path meets timing | | 4.38 ns of slack at ss (the flow's) | | `build/eco/route/reports/eco_path.rpt`, `runs/signoff_rework.rst` |
 
 The grade's power run drives det_clk at the testbench's 13.888 ns, not at
 12.5 ns, so its detector-side activity is that of 72 MHz
