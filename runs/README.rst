@@ -319,6 +319,16 @@ that decided something has a record beside this file.
      - 0
      - 2,318,013
      - ``signoff_rework.rst``
+   * - ``release-1.3``
+     - ``cf331a0``
+     - clean checkout, base, ECO and 100 MHz grade, release bars, PASS; own checks 33 passed, 1 open
+     - +1.192 / +0.720 / +0.867 (slack)
+     - 0
+     - +0.125 / +0.126 / +0.102
+     - 0
+     - 0
+     - 2,317,820 / 2,318,013 / 2,329,743
+     - ``release.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at

@@ -8,6 +8,45 @@ through every flow stage, then the ECO stage on that base, and from
 release 1.2 the 100 MHz grade), ran the whole sign-off of each with the
 release bars, and then the project's own checks on every routed design.
 
+Release 1.3
+-----------
+
+Commit ``cf331a0`` lays all three builds out again: the base with the
+grade's placement recipe, reset tree, routed trim and a hold repair after
+it, the ECO stage on that base, and the grade with the same finishing
+(``runs/signoff_rework.rst``). RTL, constraints, outline, macros, grid and
+pins are those of release 1.1. The run took 75 minutes.
+
+==============================  ==================================================
+step                            result
+==============================  ==================================================
+base, sign-off ``--release``    ``SIGNOFF PASS sdl-base: 29 passed``
+ECO, sign-off ``--release``     ``SIGNOFF PASS sdl-eco: 30 passed``
+grade, sign-off ``--release``   ``SIGNOFF PASS sdl-100: 30 passed``
+record                          every figure equal to ``runs/signoff.csv`` (21,
+                                22 and 21 items)
+own checks                      33 passed, 1 open, 0 failed; the base's clock
+                                targets (``clocks``) and the ECO's
+                                (``eco-clocks``) now pass, as do the base's pins
+                                against the committed table and the ECO's scan
+                                shift
+open                            ``g100-clocks`` (2.550 ns of insertion), in
+                                ``signoff/pending``
+==============================  ==================================================
+
+As at the earlier releases, the lock check had no locked copy of the
+limits to compare with in the clean clone, and counted as not applicable
+on all three.
+
+A first run of the same kind at commit ``e376d5f`` (``release-1.3-first``)
+passed the three sign-off runs with every record figure equal, and failed
+one own check, ``eco-scan-shift``: chain 3 ended after
+``u_line_writer.wr_req``, because the ECO's patch generator had moved the
+next register's scan input onto a new gate with the functional loads of
+the same buffered net. The generator now leaves scan pins on their nets
+(``4e32c2e``), and the ECO's figures were recorded again from the whole
+sign-off run ``signoff-eco-1.3`` before this run.
+
 Release 1.2
 -----------
 

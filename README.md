@@ -77,9 +77,9 @@ the locked ceiling at twice that (`runs/trial_synthesis.rst`).
 ## Status
 
 RTL freeze: commit `8293a0e`; the ECO's RTL change is `eco/rtl.patch`;
-the grade uses the base RTL unchanged. The current release is 1.3, whose
-commit `runs/release.rst` names. From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release`
-rebuilt the base, the ECO revision and the grade, ended SIGNOFF PASS on
+the grade uses the base RTL unchanged. The current release is 1.3, commit
+`cf331a0`. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the base, the ECO revision and the grade, ended SIGNOFF PASS on
 each with the release bars, reproduced every figure of `runs/signoff.csv`,
 and ran the own checks on all three (`runs/release.rst`). The README's
 figures are those of that run. Release 1.3 lays all three builds out again
@@ -92,7 +92,8 @@ within the plan's targets, and the grade takes the hold repair. Release
 Closed:
 
 - Specification with the ECO revision, interface, review tables (first
-  review, second reading, review of the ECO change) and integration notes
+  review, second reading, reviews of the ECO change, the 100 MHz grade and
+  the clock and reset rework) and integration notes
   (`doc/`).
 - RTL, reference model, generated cases and the self-checking testbench for
   both revisions, with checks bound into the arbiter and writer for the ECO;
@@ -118,11 +119,11 @@ Closed:
   pins taken from the base's routed layout, synthesis at 10.0 ns without
   an RTL change, placement within the utilization budget, a planned reset
   tree, a trimmed clock tree, and hand-off views whose LEF equals the
-  base's pin by pin (`runs/g100_layout.rst`, `runs/signoff_g100.rst`,
+  base's pin by pin (`runs/g100_layout.rst`, `runs/signoff_rework.rst`,
   `doc/integration.rst`).
-- The project's own checks on both revisions: floorplan and scan targets,
+- The project's own checks on all three builds: floorplan and scan targets,
   scan shift through every chain, the four-state run, the archive stages,
-  the ECO cell count, equivalence of both routed netlists and the views,
+  the ECO cell count, equivalence of the routed netlists, the pins and the views,
   each seen to fail on a bad input (`scripts/signoff_checks.sh`).
 
 Open (`signoff/pending`):
