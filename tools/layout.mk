@@ -17,7 +17,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SD
 LAYOUT_RUN = $(LAYOUT_ENV) $(PNR) $(subst -threads $(THREADS),-threads $(LAYOUT_THREADS),$(PNR_FLAGS))
 LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl $(LAYOUT_SETTINGS)
 
-.PHONY: floorplan place picture early-place check-floorplan check-floorplan-bad
+.PHONY: floorplan place picture early-place check-floorplan check-floorplan-bad check-floorplan-spares-bad
 
 floorplan: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_6_place.odb
@@ -31,7 +31,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT
 $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/2_pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/3_6_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/report_place.tcl $(LAYOUT_DIR)/2_pdn.odb
+$(LAYOUT_DIR)/3_6_place.odb: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/report_place.tcl $(LAYOUT_DIR)/2_pdn.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/3_place.log flow/place.tcl
 
 $(LAYOUT_DIR)/place.png: flow/picture.tcl $(LAYOUT_DIR)/3_6_place.odb
@@ -43,8 +43,24 @@ $(LAYOUT_DIR)/place.png: flow/picture.tcl $(LAYOUT_DIR)/3_6_place.odb
 early-place: $(LAYOUT_DIR)/3_6_place.odb
 	$(SIGNOFF) run signoff/sdl.toml --early $(LAYOUT_DIR)/3_6_place.def --out $(LAYOUT_DIR)/early -D variant=$(VARIANT)
 
+# The base's run also writes the spare list beside the check
+SPARE_LIST ?= flow/spare_list.csv
 check-floorplan: $(LAYOUT_DIR)/3_6_place.odb
-	python3 flow/check_floorplan.py --gpl-def $(LAYOUT_DIR)/3_4_gpl.def --def $(LAYOUT_DIR)/3_6_place.def
+	python3 flow/check_floorplan.py --gpl-def $(LAYOUT_DIR)/3_4_gpl.def --def $(LAYOUT_DIR)/3_6_place.def \
+	  --scan-def $(LAYOUT_DIR)/3_2_scan.def --spare-list $(SPARE_LIST)
+
+# The check must reject a copy of the placed base with one spare group more
+# than the rule places, by its findings (exit 1)
+check-floorplan-spares-bad: $(LAYOUT_DIR)/3_6_place.odb scripts/floorplan_bad_spares.py
+	python3 scripts/floorplan_bad_spares.py $(LAYOUT_DIR)/3_4_gpl.def $(LAYOUT_DIR)/spares_bad_gpl.def \
+	  $(LAYOUT_DIR)/3_6_place.def $(LAYOUT_DIR)/spares_bad_place.def
+	python3 flow/check_floorplan.py --gpl-def $(LAYOUT_DIR)/spares_bad_gpl.def --def $(LAYOUT_DIR)/spares_bad_place.def \
+	  --scan-def $(LAYOUT_DIR)/3_2_scan.def; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check-floorplan-spares-bad: the check rejected one spare group too many"; \
+	else \
+	  echo "check-floorplan-spares-bad: the check ended with $$status, not 1"; false; \
+	fi
 
 # The check must reject a hand-made floorplan that breaks its rules, and
 # must do so by its findings (exit 1), not by failing to run

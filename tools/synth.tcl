@@ -1,4 +1,4 @@
-# Synthesis, from the project root: tools/synth.tcl out=DIR sdc=FILE macros=DIR phases=N threads=N [estimate=F]
+# Synthesis, from the project root: tools/synth.tcl out=DIR sdc=FILE macros=DIR phases=N threads=N [estimate=F] [effort=E]
 foreach word $argv {
   regexp {^([a-z]+)=(.*)$} $word -> key value
   set option($key) $value
@@ -50,7 +50,12 @@ if {[info exists option(estimate)]} {
 }
 set_layout_estimate -figures [list derate $estimate]
 
-synthesize -stages $option(out)/stages
+# effort=E builds at another effort (low, medium, high, max)
+set effort medium
+if {[info exists option(effort)]} {
+  set effort $option(effort)
+}
+synthesize -effort $effort -stages $option(out)/stages
 
 report_results > $option(out)/results.txt
 report_cell_usage > $option(out)/cells.txt
