@@ -53,7 +53,7 @@ eco-synth: $(ECO_SYNTH_DIR)/sdl_top.v
 $(ECO_SYNTH_DIR)/sdl_top.v: $(ECO_DIR)/design.json tools/synth.tcl $(MACRO_VIEWS)
 	mkdir -p $(ECO_SYNTH_DIR)
 	cd $(ECO_SRC) && $(SYNTH) $(SYNTH_FLAGS) $(CURDIR)/tools/synth.tcl out=$(CURDIR)/$(ECO_SYNTH_DIR) \
-	  sdc=constraints/func.sdc macros=$(CURDIR)/$(MACRO_DIR) phases=$(PHASES) threads=$(ECO_THREADS) \
+	  sdc=constraints/func.sdc macros=$(CURDIR)/$(MACRO_DIR) phases=$(PHASES) threads=$(ECO_THREADS) effort=$(SYNTH_EFFORT) \
 	  > $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(ECO_SYNTH_DIR)/results.txt

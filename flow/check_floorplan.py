@@ -13,9 +13,9 @@ from collections import defaultdict
 def read_settings(path):
     script = (
         f"source {{{path}}}\n"
-        "foreach group {design kit floorplan pins route pdn place scan} {\n"
+        "foreach group {design kit floorplan pins route pdn place scan spares} {\n"
         "  foreach key [lsort [array names $group]] {\n"
-        "    puts \"$group\\t$key\\t[set ${group}($key)]\"\n"
+        "    puts \"$group\\t$key\\t[string map {\\n { }} [set ${group}($key)]]\"\n"
         "  }\n"
         "}\n"
     )
@@ -88,6 +88,10 @@ def read_def(path):
             elif word == "HALO":
                 component["halo"] = tuple(int(value) for value in words[i + 1:i + 5])
         design["components"][words[1]] = component
+    design["regions"] = {}
+    for words in statements(section("REGIONS")):
+        if words[0] == "-" and len(words) >= 10:
+            design["regions"][words[1]] = tuple(int(words[i]) for i in (3, 4, 7, 8))
     for words in statements(section("PINS")):
         if words[0] != "-":
             continue
@@ -162,6 +166,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="legalized placement")
     parser.add_argument("--gpl-def", required=True, help="global placement")
+    parser.add_argument("--scan-def", help="placement as the spare cells were placed (after stitching)")
+    parser.add_argument("--spare-list", help="CSV of the spare cells to write")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/sdl.limits.toml")
     args = parser.parse_args()
@@ -559,8 +565,182 @@ def main():
         check.item(f"{port} stage", bool(distances) and worst[0] <= reach,
                    f"{len(distances)} registers, the farthest {worst[0]:.1f} um from its pin ({worst[1]}) against {reach} um")
 
+    # Spare cells
+    spares = settings.get("spares", {})
+    if spares.get("place", "0") == "1":
+        check_spares(check, settings, cells, placed, gpl, args, components, centre, chains, clock_of, used)
+
     print(f"{'FAIL' if check.failed else 'PASS'}: {check.failed} of the floorplan and scan items failed")
     return 1 if check.failed else 0
+
+
+def lattice_nearest(x, y, spacing, x0, y0):
+    """Nearest point (Manhattan) of the lattice whose points lie at (x0 + i s, y0 + j s) with i + j even."""
+    column = math.floor((x - x0) / spacing)
+    row = math.floor((y - y0) / spacing)
+    best = None
+    for i in range(column - 1, column + 3):
+        for j in range(row - 1, row + 3):
+            if (i + j) % 2:
+                continue
+            distance = abs(x0 + i * spacing - x) + abs(y0 + j * spacing - y)
+            if best is None or distance < best[0]:
+                best = (distance, i, j)
+    return best[1], best[2]
+
+
+def check_spares(check, settings, cells, placed, gpl, args, components, centre, chains, clock_of, used):
+    spares = settings["spares"]
+    floorplan = settings["floorplan"]
+    dbu = placed["dbu"]
+    words = spares["group"].split()
+    mix = {words[i].replace("sky130_fd_sc_hd__", ""): int(words[i + 1]) for i in range(0, len(words), 2)}
+    mix[spares["tie"].replace("sky130_fd_sc_hd__", "")] = 1
+
+    # Groups and their kinds
+    groups = defaultdict(list)
+    for name, component in components.items():
+        match = re.match(r"(spare_\d+)_", name)
+        if match:
+            groups[match.group(1)].append(name)
+    wrong_mix = []
+    for group, members in sorted(groups.items()):
+        kinds = defaultdict(int)
+        for name in members:
+            kinds[components[name]["master"].replace("sky130_fd_sc_hd__", "")] += 1
+        if dict(kinds) != mix:
+            wrong_mix.append(group)
+    check.item("spare kinds", bool(groups) and not wrong_mix,
+               f"{len(groups)} groups of {sum(mix.values())} cells, {len(wrong_mix)} with another mix {wrong_mix[:3]}")
+    spare_area = sum(cells[components[name]["master"]]["size"][0] * cells[components[name]["master"]]["size"][1]
+                     for members in groups.values() for name in members)
+    gpl_spares = sum(1 for name in gpl["components"] if name.startswith("spare_"))
+    macro_area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1] for c in gpl["components"].values()
+                     if cells.get(c["master"], {}).get("class", "").startswith("BLOCK"))
+    check.item("spare area", gpl_spares == sum(len(m) for m in groups.values()),
+               f"{spare_area:.0f} um2, {100 * spare_area / (used - macro_area):.2f}% of the standard cells and taps; "
+               f"{gpl_spares} spare cells counted at global placement")
+
+    # Group places by the rule, from the registers as they stood when the
+    # groups were placed
+    group_centre = {}
+    for group, members in groups.items():
+        points = [centre(name) for name in members]
+        group_centre[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    if args.scan_def:
+        scan_design = read_def(args.scan_def)
+        rows = scan_design["rows"]
+        row_height = round(cells[rows[0][0]]["size"][1] * dbu)
+        core_x0 = min(r[1] for r in rows)
+        core_x1 = max(r[1] + r[3] for r in rows)
+        core_y0 = min(r[2] for r in rows)
+        core_y1 = max(r[2] + r[4] * row_height for r in rows)
+        middle = (core_y0 + core_y1) // 2
+        halo = round(float(floorplan["halo"]) * dbu)
+        band_low, band_high = core_y0, core_y1
+        for component in scan_design["components"].values():
+            if not cells.get(component["master"], {}).get("class", "").startswith("BLOCK"):
+                continue
+            height = round(cells[component["master"]]["size"][1] * dbu)
+            low = component["placed"][1]
+            if (2 * low + height) // 2 < middle:
+                band_low = max(band_low, low + height + halo)
+            else:
+                band_high = min(band_high, low - halo)
+        control_patterns = [glob_regex(p) for p in spares["control_registers"].split()]
+        datapath_patterns = [glob_regex(p) for p in spares["datapath_registers"].split()]
+        dense_step = round(float(spares["control_spacing"]) * dbu)
+        coarse_step = round(float(spares["datapath_spacing"]) * dbu)
+        dense = set()
+        for name, component in scan_design["components"].items():
+            if "SCD" not in cells.get(component["master"], {}).get("pins", {}):
+                continue
+            plain = name.replace("\\", "")
+            if not any(p.match(plain) for p in control_patterns) or any(p.match(plain) for p in datapath_patterns):
+                continue
+            width, height = (round(v * dbu) for v in cells[component["master"]]["size"])
+            x = (2 * component["placed"][0] + width) // 2
+            y = (2 * component["placed"][1] + height) // 2
+            i, j = lattice_nearest(x, y, dense_step, core_x0, band_low)
+            dense.add((core_x0 + i * dense_step, band_low + j * dense_step))
+        expected = set(dense)
+        j = 0
+        while band_low + j * coarse_step <= band_high:
+            i = j % 2
+            while core_x0 + i * coarse_step <= core_x1:
+                x, y = core_x0 + i * coarse_step, band_low + j * coarse_step
+                if all(abs(a - x) + abs(b - y) > coarse_step // 2 for a, b in dense):
+                    expected.add((x, y))
+                i += 2
+            j += 1
+
+        # Each group's box, pulled into the band and the core as placed
+        box_width = round(float(spares["box_width"]) * dbu)
+        box_height = int(spares["box_rows"]) * row_height
+        wanted_boxes = set()
+        for x, y in expected:
+            low_x = min(max(x - box_width // 2, core_x0), core_x1 - box_width)
+            low_y = core_y0 + ((max(y - box_height // 2, band_low) - core_y0 + row_height - 1) // row_height) * row_height
+            if low_y + box_height > band_high:
+                low_y = core_y0 + ((band_high - box_height - core_y0) // row_height) * row_height
+            wanted_boxes.add((low_x, low_y, low_x + box_width, low_y + box_height))
+        regions = {name: box for name, box in placed["regions"].items() if re.fullmatch(r"spare_\d+", name)}
+        boxes = set(regions.values())
+        off_rule = sorted(name for name, box in regions.items() if box not in wanted_boxes)
+        empty = [name for name in regions if name not in groups]
+        check.item("spare rule", not off_rule and boxes == wanted_boxes and len(boxes) == len(regions) and not empty
+                   and set(groups) <= set(regions),
+                   f"{len(regions)} groups against {len(wanted_boxes)} places of the rule ({len(dense)} dense at "
+                   f"{dense_step / dbu:g} um, {len(wanted_boxes) - len(dense)} coarse at {coarse_step / dbu:g} um); "
+                   f"{len(off_rule)} off the rule {off_rule[:3]}, {len(wanted_boxes - boxes)} places without a group")
+        outside = []
+        for group, members in groups.items():
+            box = regions.get(group)
+            for name in members:
+                x, y = components[name]["placed"]
+                width, height = (round(v * dbu) for v in cells[components[name]["master"]]["size"])
+                if box is None or not (box[0] <= x and x + width <= box[2] and box[1] <= y and y + height <= box[3]):
+                    outside.append(name)
+        check.item("spares in their boxes", not outside,
+                   f"{len(outside)} spare cells outside their group's box {outside[:3]}; band {band_low / dbu:.1f} to {band_high / dbu:.1f} um")
+
+    # Reach of each control register to its nearest group
+    reach = float(spares["control_reach"])
+    control_patterns = [glob_regex(p) for p in spares["control_registers"].split()]
+    datapath_patterns = [glob_regex(p) for p in spares["datapath_registers"].split()]
+    far = []
+    count = 0
+    for name, component in components.items():
+        if "SCD" not in cells.get(component["master"], {}).get("pins", {}) or name.startswith("spare_"):
+            continue
+        plain = name.replace("\\", "")
+        if not any(p.match(plain) for p in control_patterns) or any(p.match(plain) for p in datapath_patterns):
+            continue
+        count += 1
+        x, y = centre(name)
+        distance = min((abs(gx - x) + abs(gy - y) for gx, gy in group_centre.values()), default=math.inf)
+        far.append((distance, plain))
+    far.sort(reverse=True)
+    beyond = [f for f in far if f[0] > reach]
+    check.item("spare reach", count > 0 and not beyond,
+               f"{count} control registers, the farthest {far[0][0] if far else math.inf:.1f} um from a group "
+               f"({far[0][1] if far else '-'}), {len(beyond)} beyond {reach:g} um")
+
+    # Spare list for the chip
+    if args.spare_list:
+        chain_of = {inst: chain for chain, order in chains.items() for inst in order}
+        with open(args.spare_list, "w") as handle:
+            handle.write("# Spare cells of the base layout: written by flow/check_floorplan.py from the placed design\n")
+            handle.write("instance,kind,group,x_um,y_um,clock,chain\n")
+            for group in sorted(groups):
+                for name in sorted(groups[group]):
+                    component = components[name]
+                    x, y = component["placed"][0] / dbu, component["placed"][1] / dbu
+                    kind = component["master"].replace("sky130_fd_sc_hd__", "")
+                    clock = clock_of(name) or "" if "SCD" in cells[component["master"]]["pins"] else ""
+                    chain = chain_of.get(name, "")
+                    handle.write(f"{name},{kind},{group},{x:.2f},{y:.2f},{clock},{chain}\n")
+        print(f"spare list: {args.spare_list}")
 
 
 if __name__ == "__main__":

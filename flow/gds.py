@@ -76,7 +76,10 @@ def main():
 
     if len(layout.top_cells()) != 1:
         sys.exit(f"gds: {len(layout.top_cells())} top cells after the merge")
-    layout.write(args.out)
+    # No time stamps, so that an unchanged layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out}, {len(used)} cells merged, {copied} pin shapes drawn")
 
 

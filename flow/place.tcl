@@ -129,6 +129,11 @@ puts [format "place: %d coefficient clock groups in %d x %d boxes at (%.0f, %.0f
 # would otherwise buffer the bytes' wires to where their readers were
 global_placement -timing_driven -incremental -density $place(density) -random_seed $place(seed)
 
+# Spare cells, where the settings plan them
+if {$spares(place)} {
+  source flow/spares.tcl
+}
+
 # Reset tree, where the settings plan one
 if {[info exists reset_tree(levels)]} {
   source flow/reset_tree.tcl
@@ -217,6 +222,14 @@ write_def $design(out)/3_5_repair.def
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spare cells stay where the rule put them through the later stages, so
+# that the spare list holds for the routed layout
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Buffers from repair and the scan gates join the supplies too
 global_connect

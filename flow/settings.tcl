@@ -90,8 +90,11 @@ set place(seed) 1
 # The first pass buffers and sizes twice, at overflows 0.3 and 0.18. The
 # early round, on rough places, took cells and taps to 457,700 um2 (45.02%
 # at global placement), over the 456,800 um2 that 45% leaves on this
-# outline. Keeping only the later round left 44.96%.
-set place(first_pass_options) {-keep_resize_below_overflow 0.18}
+# outline. Keeping only the later round left 44.94%, and keeping neither
+# leaves the limits of slew and load to the repair that follows, which
+# takes less area. That and the synthesis effort make the room for the
+# spare cells.
+set place(first_pass_options) {-keep_resize_below_overflow 0.1}
 set place(archive_input) arc_in
 set place(archive_output) arc_out
 set place(archive_reach) 150
@@ -103,6 +106,45 @@ set place(clock_group_gates) {u_coef_bank.phase*.u_gate.u_cell}
 set place(clock_group_columns) 24
 set place(clock_group_width) 36
 set place(clock_group_rows) 8
+
+# Spare cells
+# A group holds the patch's kinds, the drivers, delay cell and diode that a
+# change without new cells repairs with, and a tie cell for their inputs
+# (about 112 um2). Every register of the control units has a group within
+# 120 um of wire, and the dense lattice is drawn a little closer for the
+# moves after it is placed. The coordinate generator's arithmetic units,
+# point store and step table are datapath, as is all else in the band,
+# which the coarse lattice covers. The outer channels get none.
+set spares(place) 1
+set spares(group) {
+  sky130_fd_sc_hd__sdfrtp_1 1
+  sky130_fd_sc_hd__and2_1 1
+  sky130_fd_sc_hd__nand2_1 2
+  sky130_fd_sc_hd__nand3_1 1
+  sky130_fd_sc_hd__nand4_1 1
+  sky130_fd_sc_hd__nor2_1 2
+  sky130_fd_sc_hd__a21oi_1 1
+  sky130_fd_sc_hd__o21ai_1 1
+  sky130_fd_sc_hd__inv_1 2
+  sky130_fd_sc_hd__buf_4 2
+  sky130_fd_sc_hd__dlygate4sd3_1 1
+  sky130_fd_sc_hd__diode_2 1
+}
+set spares(tie) sky130_fd_sc_hd__conb_1
+set spares(control_registers) {
+  u_in_fifo.rd_* u_in_fifo.wr_gray_core_q* u_in_fifo.u_wr_sync.*
+  u_pkt_decoder.* u_line_writer.* u_lb_arbiter.*
+  u_gather.issue_* u_gather.credits* u_gather.line_issued*
+  u_coord_gen.*
+}
+set spares(datapath_registers) {
+  u_coord_gen.u_* u_coord_gen.store* u_coord_gen.node* u_coord_gen.step*
+}
+set spares(control_reach) 120
+set spares(control_spacing) 105
+set spares(datapath_spacing) 400
+set spares(box_width) 24
+set spares(box_rows) 3
 
 # Reset tree
 # The core reset reaches about 700 clear and preset pins, from the middle
