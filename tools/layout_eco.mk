@@ -9,7 +9,7 @@ ECO_SYNTH_DIR ?= build/eco/synth
 ECO_ROUTE_RUN = $(LAYOUT_ENV) ROUTE_DIR=$(ECO_ROUTE_DIR) BASE_ROUTE=$(BASE_ROUTE) LAYOUT_HOOKS=tools/layout_hooks.tcl \
   $(PNR) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR_FLAGS))
 
-.PHONY: eco-patch eco-layout eco-gds eco-picture eco-count eco-count-bad eco-equiv-route eco-scan-shift
+.PHONY: eco-patch eco-layout eco-gds eco-picture eco-count eco-count-bad eco-equiv-route eco-scan-shift eco-masks eco-masks-bad
 
 eco-patch: $(ECO_ROUTE_DIR)/patch.tcl
 eco-layout: $(ECO_ROUTE_DIR)/6_final.odb
@@ -26,11 +26,31 @@ $(ECO_ROUTE_DIR)/patch.tcl: scripts/eco_patch.py scripts/netlist.py $(BASE_ROUTE
 	  2> $(ECO_ROUTE_DIR)/logs/patch.log || { tail -20 $(ECO_ROUTE_DIR)/logs/patch.log; exit 1; }
 	tail -3 $(ECO_ROUTE_DIR)/logs/patch.log
 
+# The metal-only form maps the patch onto the base's spare cells and
+# changes wiring alone; ECO_FORM=placement adds the patch's cells beside the
+# routed base instead
+ECO_FORM ?= metal
+
+$(ECO_ROUTE_DIR)/patch_metal.tcl: scripts/eco_spares.py $(ECO_ROUTE_DIR)/patch.tcl
+	python3 scripts/eco_spares.py --patch $(ECO_ROUTE_DIR)/patch.tcl --base-def $(BASE_ROUTE)/6_final.def \
+	  --output $@ --report $(ECO_ROUTE_DIR)/reports/spares.txt
+
+ifeq ($(ECO_FORM),metal)
+$(ECO_ROUTE_DIR)/6_final.odb: flow/eco_metal.tcl flow/eco_route.tcl flow/eco_final.tcl scripts/eco_splice.py \
+    tools/layout_hooks.tcl $(ROUTE_COMMON) $(LAYOUT_SDC) $(ECO_ROUTE_DIR)/patch_metal.tcl
+	@test -f $(BASE_ROUTE)/6_final.odb -a -f $(BASE_ROUTE)/6_final.def \
+	  || { echo "eco-layout: no routed base in $(BASE_ROUTE)"; exit 1; }
+	cp $(BASE_ROUTE)/6_final.odb $(ECO_ROUTE_DIR)/6_0_base.odb
+	$(ECO_ROUTE_RUN) -log $(ECO_ROUTE_DIR)/logs/eco_metal.log flow/eco_metal.tcl
+	$(ECO_ROUTE_RUN) -log $(ECO_ROUTE_DIR)/logs/eco_route.log flow/eco_route.tcl
+	$(ECO_ROUTE_RUN) -log $(ECO_ROUTE_DIR)/logs/eco_final.log flow/eco_final.tcl
+else
 $(ECO_ROUTE_DIR)/6_final.odb: flow/eco.tcl $(ROUTE_COMMON) $(LAYOUT_SDC) $(ECO_ROUTE_DIR)/patch.tcl
 	@test -f $(BASE_ROUTE)/6_final.odb -a -f $(BASE_ROUTE)/6_final.spef \
 	  || { echo "eco-layout: no routed base in $(BASE_ROUTE)"; exit 1; }
 	cp $(BASE_ROUTE)/6_final.odb $(ECO_ROUTE_DIR)/6_0_base.odb
 	$(ECO_ROUTE_RUN) -log $(ECO_ROUTE_DIR)/logs/eco.log flow/eco.tcl
+endif
 
 $(ECO_ROUTE_DIR)/6_final.gds: flow/gds.py $(ECO_ROUTE_DIR)/6_final.odb
 	$(PYTHON_EXE) flow/gds.py --def $(ECO_ROUTE_DIR)/6_final.def --top sdl_top --out $@ \
@@ -71,3 +91,20 @@ eco-equiv-route: $(ECO_SYNTH_DIR)/sdl_top.v $(ECO_ROUTE_DIR)/6_final.odb
 # Scan shift through every chain of the routed ECO netlist
 eco-scan-shift: $(ECO_ROUTE_DIR)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_ROUTE_DIR)/6_final.v DFT_DIR=$(ECO_DFT_DIR)
+
+# Masks that the ECO revision changes, from both GDS files layer by layer;
+# only met1 to met3 and their cuts may change, and no cell
+ECO_MASKS_ALLOWED ?= mcon met1 via met2 via2 met3
+eco-masks: $(ECO_ROUTE_DIR)/6_final.gds scripts/gds_masks.py
+	python3 scripts/gds_masks.py --base $(BASE_ROUTE)/6_final.gds --eco $(ECO_ROUTE_DIR)/6_final.gds \
+	  --allowed $(ECO_MASKS_ALLOWED) --report $(ECO_ROUTE_DIR)/reports/masks.txt
+
+# With met1 alone allowed, the same comparison must fail by its findings
+eco-masks-bad: $(ECO_ROUTE_DIR)/6_final.gds scripts/gds_masks.py
+	python3 scripts/gds_masks.py --base $(BASE_ROUTE)/6_final.gds --eco $(ECO_ROUTE_DIR)/6_final.gds \
+	  --allowed met1 --report $(ECO_DFT_DIR)/masks_bad.txt > /dev/null; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "eco-masks-bad: the comparison rejected changes beyond met1"; \
+	else \
+	  echo "eco-masks-bad: the comparison ended with $$status, not 1"; false; \
+	fi

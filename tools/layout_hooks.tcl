@@ -17,3 +17,20 @@ proc routed_clock_trim {route_args extract_args} {
   repair_clock_tree {*}$options -max_skew $::cts(trim_skew) -max_slew $::cts(max_slew) -rounds $::cts(trim_rounds) -more_rounds \
     -route_args $route_args -extract_args $extract_args
 }
+
+# Metal-only ECO: routing that cures antennas with metal bridges alone
+proc eco_detailed_route {args} {
+  detailed_route -bridge_antennas {*}$args
+}
+
+# Metal-only ECO: jumpers on the detailed routes, then the route again
+# Without -spare_given the next route may move wires read from the DEF.
+proc eco_antenna_jumpers {args} {
+  repair_antennas $::antenna(diode) -jumper_only -spare_given -ratio_margin $::antenna(ratio_margin)
+  detailed_route -bridge_antennas {*}$args
+}
+
+# Metal-only ECO: opens, dead ends and rings by metal alone
+proc eco_wiring_faults {} {
+  return [check_wiring]
+}
