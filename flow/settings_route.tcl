@@ -5,7 +5,11 @@ set design(route_dir) [setting_from_env ROUTE_DIR build/route]
 # Inverters in the tree: an inverter stage cost 0.13 to 0.32 ns at ss where
 # a buffer stage cost 0.4 to 0.5 ns, and took insertion from 3.49 to 2.72 ns
 set cts(buffers) {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
+# An inverter at the root, beside the core_clk pin: with a buffer there the
+# tree builder evened the inverter count below it with a second buffer,
+# about 0.3 ns more insertion on the base with spare cells (2.593 ns
+# against 2.917)
+set cts(root_buffer) sky130_fd_sc_hd__clkinv_16
 # A tighter skew limit made the tree pad every branch, a nanosecond more
 # insertion for no less skew once routed. The slew aim at ss keeps clock
 # pins under 150 ps at the typical corner, where 0.22 ns read 150.2 ps.
@@ -81,11 +85,16 @@ set fill(cells) {
 # The ECO starts from a copy of the routed base, named by BASE_ROUTE
 set eco(base_route) [setting_from_env BASE_ROUTE build/route]
 set eco(patch) $design(route_dir)/patch.tcl
+set eco(metal_patch) $design(route_dir)/patch_metal.tcl
 set eco(antenna_rounds) 3
 # The new one-cycle path runs from the issue register through the deferral
 # decision and the writer's pop to the input FIFO's read pointer
 set eco(path_from) {u_gather.issue_valid* u_gather.issue_straddle*}
 set eco(path_to) {u_in_fifo.rd_bin_q* u_in_fifo.rd_gray_q*}
+# The grant-and-hold path starts at the detector clear, the writer's
+# request and the issue register, and ends at the grant, the issue hold,
+# the issue enable and the coordinate FIFO's pop
+set eco(grant_from) {u_det_clear_sync.q* u_line_writer.wr_req* u_gather.issue_valid* u_gather.issue_straddle*}
 # Decap cells this close to a new cell make room for it
 set eco(decap_cells) sky130_fd_sc_hd__decap_*
 set eco(decap_window) 8
