@@ -72,6 +72,7 @@ step clocks make check-clocks
 step clocks-rejects make check-clocks-bad
 step floorplan make check-floorplan
 step floorplan-rejects make check-floorplan-bad
+step floorplan-spares-rejects make check-floorplan-spares-bad
 # the pins of the routed base against the committed pin table
 step pins make g100-pins-check
 step pins-rejects make g100-pins-check-bad
@@ -83,6 +84,8 @@ eco_routed=build/eco/route/6_final.v
 step eco-equiv-route make eco-equiv-route
 step eco-count make eco-count
 step eco-count-rejects make eco-count-bad
+step eco-masks make eco-masks
+step eco-masks-rejects make eco-masks-bad
 step eco-scan-shift make eco-scan-shift
 step eco-archive make check-archive ARCHIVE_NETLIST=$eco_routed DFT_DIR=build/eco/dft
 step eco-xcheck make xcheck SIM_DESIGN_FILE=build/eco/design.json DFT_DIR=build/eco/dft

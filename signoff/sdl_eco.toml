@@ -87,14 +87,14 @@ plusargs = [
   "+case=yscale_frames +case_dir=build/eco/src/tests/cases",
 ]
 
-# The ECO starts from the signed-off base layout: macros, pins, outline, the
-# supply straps on met5 and the clock tree stay as they are
+# The ECO is a change of wiring alone on the signed-off base layout: every
+# cell of the base, fill included, stays in its place, and the patch takes
+# spare cells of the base. Wires and vias change on met1 to met3 only.
 [frozen]
 start = "build/route/6_final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["met5"]
-except = ["u_lb_arbiter.wait_count_q*", "remap14534"]
-reason = "functional ECO after netlist freeze: the arbiter's two wait-count flops join an existing clock leaf, and one gate of the base whose function the patch replaces is removed (the patch report of the ECO stage); the specification allows at most 150 cells added or moved"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met4", "via3", "met5", "via4"]
+reason = "functional ECO after netlist freeze, made by wiring alone: the patch is mapped onto the base's spare cells, the new registers are spare flops already on clock leaves and scan chains, and the replaced base gates stay in place with their outputs open; the specification allows at most 150 cells added or moved"
 
 # Rate after the ECO, from the workload run
 [[goal]]
