@@ -118,11 +118,14 @@ $(ROUTE_DIR)/6_final.gds: flow/gds.py $(ROUTE_DIR)/6_final.odb
 	    $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lef) \
 	  --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(SRAM_GDS_DIR)/$(m).gds)
 
-$(ROUTE_DIR)/route.png: flow/picture.tcl $(ROUTE_DIR)/6_final.odb
+$(ROUTE_DIR)/route.png: flow/picture.tcl scripts/picture_boxes.py $(ROUTE_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_DEF=$(ROUTE_DIR)/6_final.def LAYOUT_PICTURE=$(ROUTE_DIR)/route_full.png \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1 \
 	  || (tail -20 $(ROUTE_DIR)/logs/picture.log; false)
-	$(CONVERT) $(ROUTE_DIR)/route_full.png -resize 1000x -colors 64 $@
+	boxes=$$(python3 scripts/picture_boxes.py --def $(ROUTE_DIR)/6_final.def \
+	  --width $$($(CONVERT) $(ROUTE_DIR)/route_full.png -format %w info:) --height $$($(CONVERT) $(ROUTE_DIR)/route_full.png -format %h info:) \
+	  2> /dev/null); \
+	eval $(CONVERT) $(ROUTE_DIR)/route_full.png -fill none -stroke cyan -strokewidth 10 $$boxes -resize 1000x -colors 64 $@
 
 # Clock targets on the final design; CLOCK_INSERTION_MAX, CLOCK_SKEW_MAX and
 # CLOCK_SRAM_OFFSET_MAX tighten them, CLOCK_CHECK_DB names another stage

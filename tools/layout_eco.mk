@@ -59,11 +59,14 @@ $(ECO_ROUTE_DIR)/6_final.gds: flow/gds.py $(ECO_ROUTE_DIR)/6_final.odb
 	    $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lef) \
 	  --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(SRAM_GDS_DIR)/$(m).gds)
 
-$(ECO_ROUTE_DIR)/route.png: flow/picture.tcl $(ECO_ROUTE_DIR)/6_final.odb
+$(ECO_ROUTE_DIR)/route.png: flow/picture.tcl scripts/picture_boxes.py $(ECO_ROUTE_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_DEF=$(ECO_ROUTE_DIR)/6_final.def LAYOUT_PICTURE=$(ECO_ROUTE_DIR)/route_full.png \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_ROUTE_DIR)/logs/picture.log 2>&1 \
 	  || (tail -20 $(ECO_ROUTE_DIR)/logs/picture.log; false)
-	$(CONVERT) $(ECO_ROUTE_DIR)/route_full.png -resize 1000x -colors 64 $@
+	boxes=$$(python3 scripts/picture_boxes.py --def $(ECO_ROUTE_DIR)/6_final.def \
+	  --width $$($(CONVERT) $(ECO_ROUTE_DIR)/route_full.png -format %w info:) --height $$($(CONVERT) $(ECO_ROUTE_DIR)/route_full.png -format %h info:) \
+	  2> /dev/null); \
+	eval $(CONVERT) $(ECO_ROUTE_DIR)/route_full.png -fill none -stroke cyan -strokewidth 10 $$boxes -resize 1000x -colors 64 $@
 
 # Cells added, removed and moved against the base
 eco-count: $(ECO_ROUTE_DIR)/6_final.odb scripts/eco_count.py
