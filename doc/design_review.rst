@@ -237,3 +237,43 @@ R-4    The ECO's frozen exceptions name             moderate  The exceptions nam
                                                               which cut a chain; the patch generator now
                                                               leaves scan pins on their nets.
 =====  ===========================================  ========  ==============================================  =======================
+
+Review of the spare cells and the metal-only ECO revision
+---------------------------------------------------------
+
+The change gives the 90 MHz base a planned set of spare cells and lays the
+ECO revision again as a change of wiring alone on it. The review read the
+plan's new section, the earlier findings and the built project, and worked
+areas, wire loads, slews and antenna ratios from the kit's ss Liberty, RC
+figures and technology LEF.
+
+=====  ===========================================  ========  ==============================================  =======================
+id     failing case                                 severity  fix                                             covered by
+=====  ===========================================  ========  ==============================================  =======================
+M-1    A group within 250 um of every row point     serious   Area recovered first (synthesis at the highest  floorplan check on the
+       needs 32 groups of 160 um2 (5,125 um2);                effort, a first placement pass without repair   spare base (44.95%, spare
+       at 44.94% the base has 3,100 um2 under the             rounds); groups follow the control units (27    rule, 109.6 um farthest
+       45% rule, so the floorplan check fails.                dense at 105 um), the datapath gets 6 at        control register), and
+                                                              400 um, the outer channels none; spares are     ``make
+                                                              counted at global placement.                    check-floorplan-spares-bad``
+M-2    Drive-1 spares 250 um away fail slew at ss,  serious   Dense lattice of 105 um; groups carry two       ECO sign-off
+       and one group's two buf_4 cannot supply the            buf_4, a delay cell and a diode; a spare that   ``electrical`` and
+       repair of the placement form (13 buffers).             drives more than three loads or 100 um of wire  ``slack`` at ss
+                                                              hands them to a buf_4 of its group (10 in the
+                                                              ECO).
+M-3    The ECO's worst path is grant and hold       moderate  That path is reported at ss beside E-3's on     ``build/eco/route/reports/eco_path.rpt``,
+       (+0.720 ns), and a drive-1 stage loses 4 to            the routed ECO, and read in its sign-off.       ECO sign-off ``slack``
+       5 ps per um, so 150 um of extra wire takes                                                             (``runs/spares.rst``)
+       the slack.
+M-4    Rerouting whole changed nets removes their   moderate  Changed nets keep their base wiring, are cut    ECO sign-off ``frozen``
+       met4 and via3 shapes, and the frozen layer             on met1 to met3 only and gain met1 to met3      (met4, via3, met5, via4)
+       check fails.                                           branches; every other net and the cut pieces    and ``make eco-masks``
+                                                              that hold met4 are held as special wiring in
+                                                              a scratch session, met4 is blocked near the
+                                                              changed nets, and the stage compares met4 to
+                                                              met5 with the base.
+M-5    With met4 held, antennas have no repair:     moderate  The router cures antenna violations with        ECO sign-off ``antenna``
+       a met2 leg on a gate alone breaks the                  metal bridges on met1 to met3 alone, and the
+       ratio after 70 to 140 um.                              stage checks the changed nets' antennas
+                                                              before the splice; each group has a diode_2.
+=====  ===========================================  ========  ==============================================  =======================

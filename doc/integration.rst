@@ -57,6 +57,56 @@ gap uses at most 13 of the 16 entries as the write side counts them; the
 ECO testbench's peak-burst run measured 6. The acquisition team's approval
 of that figure decides which revision the chip uses.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 gives the 90 MHz base a planned set of spare cells and lays
+the ECO revision on it as a change of wiring alone. The base and the ECO
+revision now share every base layer: the same cells in the same places,
+fill included, and the same li1, met4, via3, met5 and via4. The choice
+between them can therefore be made at the metal masks. The comparison of
+the two GDS files (``make eco-masks``) finds these masks changed:
+
+=====  ========================================================
+mask   change in the ECO revision
+=====  ========================================================
+mcon   110 contacts added or removed at cell pins
+met1   wires and via pads
+via    216 vias
+met2   wires and via pads
+via2   158 vias
+met3   wires and via pads
+=====  ========================================================
+
+Every other layer, li1 included, is the same as the base's. The 100 MHz
+grade keeps release 1.3's layout and files.
+
+The spare list for the chip is ``flow/spare_list.csv`` (instance, kind,
+group, place in um, clock and scan chain of each spare flop). It lists the
+base's 33 groups: in each, one scan flop with asynchronous reset, one
+and2, nand3, nand4, a21oi and o21ai, two nand2, nor2, inv and buf_4, a
+delay cell, a diode and a tie cell, inputs tied low, outputs open. The ECO
+revision uses 33 of these 561 cells; the rest stay spare in it
+(``runs/spares.rst``).
+
+The base's netlist is new (synthesized at a higher effort), and its
+layout too, so the chip must take its netlist, GDS, SPEF and Liberty as
+one set. Pins, outline, SRAM places and power grid are unchanged. The
+timing views differ from release 1.3's in the core clock's insertion,
+which the chip's tree balances against:
+
+====================================  ==============  ==============
+``core_clk`` at ss_100C_1v60          release 1.3     release 1.4
+====================================  ==============  ==============
+mean arrival at the registers         2.400 ns        2.466 ns
+latest register                       2.499 ns        2.593 ns
+register skew                         0.178 ns        0.238 ns
+====================================  ==============  ==============
+
+The ECO revision's tree is the base's. A chip balanced to release 1.3's
+base views must deliver ``core_clk`` about 0.07 ns later to the block's
+pin at ss.
+
 Changes in release 1.3
 ----------------------
 

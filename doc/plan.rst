@@ -621,14 +621,109 @@ Clock targets, measured by the project's own script: ``core_clk`` insertion at
 most 2.5 ns at ss, register skew at most 0.25 ns, SRAM clock pins within 0.3 ns
 of the register mean. ``det_clk`` is a small local tree at the west edge.
 
-Every build places with a first pass that keeps only its later repair
-round, builds the core reset as a planned tree before the clock tree
+Every build builds the core reset as a planned tree before the clock tree
 (Reset tree, below), and builds the clock tree of inverters with the tree
 builder. The finishing stage evens the routed tree out on the extracted
 wires, with rounds judged by skew, and then repairs hold once more on the
 routes, since the trim moves the leaves' arrivals after the tree stage's
-hold repair. The base reads 2.499 ns of insertion and 0.178 ns of skew
-(``runs/clock_tree.rst``).
+hold repair. Since the spare cells came in, the base's tree is rooted at a
+clkinv_16 beside the pin: with release 1.3's buffer root the tree builder
+evened the inverter count below it with a second buffer. The base reads
+2.593 ns of insertion and 0.238 ns of skew, which misses the insertion
+target (``runs/clock_tree.rst``, ``signoff/pending``).
+
+Spare cells
+-----------
+
+The base carries spare cells, so that a late change such as the ECO
+revision can be made in the metal layers alone, with every base layer
+shared. A group holds one cell of each kind that a small patch of control
+logic needs, the drivers that a change without new cells repairs with, and
+a tie cell for the inputs (``spares(group)`` in ``flow/settings.tcl``):
+
+==========================  =====  ===================================
+cell                        count  use
+==========================  =====  ===================================
+sdfrtp_1                    1      register with asynchronous reset
+and2_1, nand3_1, nand4_1    1      gates
+nand2_1, nor2_1, inv_1      2      gates
+a21oi_1, o21ai_1            1      gates
+buf_4                       2      driver for loads beyond the group
+dlygate4sd3_1               1      hold repair
+diode_2                     1      antenna repair
+conb_1                      1      ties the group's inputs
+==========================  =====  ===================================
+
+A group is about 112 um2. Groups stand on two lattices over the middle
+band, none in the outer channels. On a lattice of spacing s the points lie
+2s apart in rows s apart, every other row shifted by s, so that every place
+in the band lies within s of a point by Manhattan distance. The dense
+lattice (105 um) takes the point nearest each register of the control
+units: the read side of the input FIFO, the packet decoder, the line
+writer, the arbiter, the gather's issue registers and the coordinate
+generator's control registers (its arithmetic units, point store and step
+table are datapath). The coarse lattice (400 um) covers the rest of the
+band, away from the dense points. The rule is set so that every control
+register has a group within 120 um of wire after the legalizer has moved
+the registers, since a base register that gains a branch to a spare keeps
+its own driver.
+
+Groups are placed after the first global placement, each in a 24 um by
+three-row box, and legalized with the design; they are then held in place
+through the later stages. Gates and the tie cell are kept from repair, with
+their inputs tied low and their outputs open. The flop takes the clock
+port of the nearest register that a port clocks, ties its data low and its
+reset high, and the scan stitcher puts it in the nearest chain of its
+domain. The base holds 33 groups (27 dense, 6 coarse), 561 cells and
+3,716 um2, 0.82% of the standard cells and taps. The spare list (instance,
+kind, group, place, clock, chain) is ``flow/spare_list.csv``, written by the
+floorplan check.
+
+Room for the spares. Release 1.3's base read 44.94% at global placement,
+about 3,100 um2 under the 45% that the utilization rule allows. The base
+now synthesizes at the highest effort, which gave back about 1,000 um2 at
+global placement, and its first placement pass keeps neither of its repair
+rounds, which leaves the limits of slew and load to the repair that
+follows and gave back about 1,900 um2 more. With the spares the base reads
+44.95% at global placement. Placement's setup at ss, with ideal clocks,
+went from +0.535 to +0.609 ns.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The ECO revision is laid on the routed base by wiring alone. Every cell of
+the base, fill included, keeps its place, and met4, via3, met5 and via4 do
+not change. The steps are scripted on the base database:
+
+1. The patch is found as before, by comparing the routed base netlist with
+   the synthesized ECO netlist (``scripts/eco_patch.py``).
+2. It is mapped onto spare cells (``scripts/eco_spares.py``). A patch gate
+   whose kind the groups lack becomes a small net of their kinds (an
+   ``o21a`` is an ``o21ai`` and an inverter, an ``or3b`` a ``nor2`` and a
+   ``nand2``). Each cell takes a free spare of its kind, first the nearest
+   to the pins that it joins, then moves and swaps that shorten the patch's
+   wiring. A spare that drives more than three loads or more than 100 um
+   of wire, registers included, hands its loads to a buf_4 of its group. A
+   new register's reset joins the core reset tree's nearest leaf net, and
+   its output net is the scan chain net that the spare flop already drives.
+   A base gate that the patch replaces stays, its output opened and its
+   inputs tied to the nearest group's tie net.
+3. The connections change on the base database (``flow/eco_metal.tcl``).
+4. The changed nets are routed (``flow/eco_route.tcl``,
+   ``scripts/eco_splice.py``). Wiring that led only to pins that left a net
+   is cut on met1 to met3. Every other net is held as special wiring in a
+   scratch session read from the DEF, together with cut pieces that hold
+   met4, and met4 is blocked near the changed nets. The changed nets keep
+   their base wiring and gain branches on met1 to met3, which are spliced
+   into the base DEF. The stage fails if met4 to met5 or any unchanged net
+   differs from the base, or if the router leaves a rule violation, an open
+   or an antenna violation on a changed net.
+5. The spliced DEF is read back for the views and timing
+   (``flow/eco_final.tcl``), and ``make eco-masks`` compares the two GDS
+   files layer by layer.
+
+The ECO's sign-off configuration freezes the base layers, the clock tree,
+the pins and the outline, and the met4 to met5 layers, with no exception.
 
 100 MHz speed grade
 -------------------

@@ -211,3 +211,54 @@ drove 1.6 mm (0.557 ns), so the corner came later (2.733 ns), while the
 registers left on the lighter driver came earlier (2.065 ns) than the trim
 could make up. With every load behind both repeaters it read
 2.787 / 0.465 ns, the west branch then last.
+
+Base with spare cells
+---------------------
+
+The base with spare cells (33 groups, one flop each) has a new netlist,
+synthesized at the highest effort, and a first placement pass that keeps
+no repair round. Its tree, built with release 1.3's recipe, read 2.917 ns
+of insertion and 0.174 ns of skew, and the tree builder's own estimate
+moved between 2.70 and 3.01 ns with small changes of the placement:
+
+====================================================================  =========  =====
+tree on the spare base (final placement unless said)                  insertion  skew
+====================================================================  =========  =====
+release 1.3's recipe, clkbuf_16 root, leaves of 16                    2.917      0.174
+the same on an earlier spare placement (110 um lattice, 1 buf_4)      2.942      0.211
+the same on that placement with two buf_4 per group                   3.268      0.296
+leaves of 20, clkbuf_16 root                                          2.927      0.233
+leaves of 24, clkbuf_16 root, on the earlier placement                3.020      0.338
+clkinv_16 root, leaves of 16 (kept)                                   2.593      0.238
+clkinv_16 root, leaves of 20                                          2.751      0.158
+====================================================================  =========  =====
+
+Without spare cells, the new netlist and placement recipe alone gave a
+tree estimate of 2.57 to 2.77 ns and 2.818 ns routed, so the spares add
+about 0.1 ns and the new placement about 0.3 ns against release 1.3's
+2.499 ns. With the buffer root, the tree builder's level below the root
+was a second clkbuf_16 (0.49 ns on the latest path), which evens the
+count of inverters below it. An inverter root takes that stage out:
+
+.. code-block:: text
+
+   core_clk                   port          0.000
+   clkbuf_0_core_clk          clkinv_16     0.401  819 um met4 to the centre
+   clkbuf_1_0_0_core_clk      clkinv_8      0.794
+   clkbuf_2_0_0_core_clk      clkinv_16     1.156
+   clkbuf_3_2_0_core_clk      clkinv_16     1.485  fanout 5
+   clkbuf_4_7__f_core_clk     clkinv_8      1.722
+   clkbuf_leaf_0_core_clk     clkinv_16     2.018  39 gates, 963 um
+   coefficient gate           sdlclkp_4     2.592  8 registers
+   register                                 2.593
+
+The latest registers are again coefficient bytes, behind a gate that takes
+0.50 ns on the slow edge from a 39-gate leaf. The ungated registers end
+within 0.03 ns of them (archive outputs 2.572 ns), since the routed trim
+evens the tree towards its latest branch; the earliest register is at
+2.355 ns and the mean at about 2.47 ns. The base and the ECO revision
+(whose tree the ECO does not change) miss the insertion target by
+0.093 ns, and the miss stands in ``signoff/pending`` as
+``clock_insertion``. Skew and the SRAM clock pins meet their targets.
+The 100 MHz grade keeps its buffer root (``flow/settings_route_100.tcl``)
+and its release 1.3 layout.

@@ -13,7 +13,7 @@ open_names=""
 # A failed step whose misses all stand in signoff/pending is open, not failed
 pending_rows() {
   case $1 in
-    clocks|eco-clocks) echo "clock_insertion clock_skew" ;;
+    clocks|eco-clocks) echo "clock_insertion" ;;
     g100-clocks) echo "g100_clock_insertion" ;;
     *) echo "" ;;
   esac
