@@ -90,7 +90,8 @@ g100-picture: g100-place
 	$(G100_MAKE) picture
 
 g100-floorplan-check: g100-place
-	python3 flow/check_floorplan.py --gpl-def $(G100_LAYOUT_DIR)/3_4_gpl.def --def $(G100_LAYOUT_DIR)/3_6_place.def
+	LAYOUT_SETTINGS=flow/settings_100.tcl python3 flow/check_floorplan.py --gpl-def $(G100_LAYOUT_DIR)/3_4_gpl.def \
+	  --def $(G100_LAYOUT_DIR)/3_6_place.def
 
 g100-equiv-place: g100-place
 	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(G100_THREADS) \
