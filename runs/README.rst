@@ -329,6 +329,56 @@ that decided something has a record beside this file.
      - 0
      - 2,317,820 / 2,318,013 / 2,329,743
      - ``release.rst``
+   * - ``place-1.4-area``
+     - (working tree)
+     - placement, area recovery steps for the spares (synthesis effort, repair rounds, placer options)
+     - +0.298 to +0.609 (placement, ideal clocks)
+     - 0
+     -
+     -
+     -
+     - 44.837% to 44.982% at global placement
+     - ``spares.rst``
+   * - ``route-1.4-a`` to ``-g``
+     - (working tree)
+     - GDS, spare base, seven clock tree variants (placement, root cell, leaf size), insertion 2.593 to 3.268 ns
+     - +0.80 to +0.87 (slack)
+     - 0
+     - +0.10 to +0.14
+     - 0
+     - 0
+     -
+     - ``clock_tree.rst``
+   * - ``eco-1.4-1`` to ``-5``
+     - (working tree)
+     - metal-only ECO on the spare base: held layers moved, scratch-only violations, setup -1.382 and -0.004
+     - -1.382 / -0.004 (flow)
+     -
+     -
+     - 0
+     - 0 to 79
+     -
+     - ``spares.rst``
+   * - ``signoff-base-1.4``
+     - ``e5c64cd``
+     - whole sign-off of the base with spare cells, PASS
+     - +0.864 (slack)
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 2,328,706
+     - ``spares.rst``
+   * - ``signoff-eco-1.4``
+     - ``03f9618``
+     - whole sign-off of the metal-only ECO, PASS (0 cells added or moved, 64 nets rerouted)
+     - +0.693 (slack)
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 2,328,706
+     - ``spares.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at
@@ -349,3 +399,6 @@ The ``-1.3`` rows are the layouts of release 1.3: the base laid out again
 with the grade's placement recipe, reset tree, routed trim and hold repair,
 the ECO on that base, and the grade with the same finishing. Attempts a to
 c on the base's tree are described in ``clock_tree.rst``.
+
+The ``-1.4`` rows are the base with spare cells and the ECO revision laid
+on it by wiring alone; the grade keeps release 1.3's layout.

@@ -24,36 +24,36 @@ sdl-base,bench_measure_from_ns,14775.3
 sdl-base,bench_measure_to_ns,364202
 sdl-base,bench_measured_lines,20
 sdl-base,bench_pixels_per_cycle,0.8707
-sdl-base,cell_area_um2,419876
+sdl-base,cell_area_um2,430763
 sdl-base,core_area_um2,5.23276e+06
 sdl-base,die_area_um2,5.33824e+06
 sdl-base,excepted_endpoints,492
 sdl-base,exceptions,13
-sdl-base,hold_slack_ns,0.12526
+sdl-base,hold_slack_ns,0.129121
 sdl-base,max_delays_ns,11.111
 sdl-base,period_ns,11.111
-sdl-base,power_mw,118.917
-sdl-base,setup_slack_ns,1.19189
-sdl-base,synth_cells,27487
-sdl-base,timed_endpoints,29754
-sdl-base,wire_length_um,2.73352e+06
+sdl-base,power_mw,119.73
+sdl-base,setup_slack_ns,0.863692
+sdl-base,synth_cells,26772
+sdl-base,timed_endpoints,29820
+sdl-base,wire_length_um,2.67752e+06
 sdl-eco,bench_cycles,37377
 sdl-eco,bench_line_gap_det_cycles,176
 sdl-eco,bench_measure_from_ns,14775.3
 sdl-eco,bench_measure_to_ns,359768
 sdl-eco,bench_measured_lines,20
 sdl-eco,bench_pixels_per_cycle,0.992
-sdl-eco,cell_area_um2,420073
+sdl-eco,cell_area_um2,430763
 sdl-eco,core_area_um2,5.23276e+06
 sdl-eco,die_area_um2,5.33824e+06
-sdl-eco,eco_cells,30
+sdl-eco,eco_cells,0
 sdl-eco,excepted_endpoints,492
 sdl-eco,exceptions,13
-sdl-eco,hold_slack_ns,0.125521
+sdl-eco,hold_slack_ns,0.128905
 sdl-eco,max_delays_ns,11.111
 sdl-eco,period_ns,11.111
-sdl-eco,power_mw,118.706
-sdl-eco,setup_slack_ns,0.719789
-sdl-eco,synth_cells,27496
-sdl-eco,timed_endpoints,29764
-sdl-eco,wire_length_um,2.73781e+06
+sdl-eco,power_mw,119.474
+sdl-eco,setup_slack_ns,0.692769
+sdl-eco,synth_cells,26887
+sdl-eco,timed_endpoints,29826
+sdl-eco,wire_length_um,2.68261e+06
