@@ -36,6 +36,7 @@ step equiv make equiv
 step place make place
 step floorplan make check-floorplan
 step floorplan-rejects make check-floorplan-bad
+step floorplan-spares-rejects make check-floorplan-spares-bad
 step equiv-place make equiv-place
 step early-place make early-place
 
