@@ -379,6 +379,16 @@ that decided something has a record beside this file.
      - 0
      - 2,328,706
      - ``spares.rst``
+   * - ``release-1.4``
+     - ``87c3fe3``
+     - clean checkout, base, metal-only ECO and 100 MHz grade, release bars, PASS; own checks 34 passed, 3 open
+     - +0.864 / +0.693 / +0.867 (slack)
+     - 0
+     - +0.129 / +0.129 / +0.102
+     - 0
+     - 0
+     - 2,328,706 / 2,328,706 / 2,329,743
+     - ``release.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at

@@ -8,6 +8,41 @@ through every flow stage, then the ECO stage on that base, and from
 release 1.2 the 100 MHz grade), ran the whole sign-off of each with the
 release bars, and then the project's own checks on every routed design.
 
+Release 1.4
+-----------
+
+Commit ``87c3fe3`` gives the 90 MHz base 33 groups of spare cells, with
+room made by synthesis at the highest effort and a first placement pass
+that keeps no repair round, roots the base's clock tree at an inverter,
+and lays the ECO revision on the new base as a change of wiring alone
+(``runs/spares.rst``). The 100 MHz grade keeps release 1.3's layout. RTL,
+constraints, outline, macros, grid and pins are those of release 1.1. The
+run took 75 minutes.
+
+==============================  ==================================================
+step                            result
+==============================  ==================================================
+base, sign-off ``--release``    ``SIGNOFF PASS sdl-base: 29 passed``
+ECO, sign-off ``--release``     ``SIGNOFF PASS sdl-eco: 30 passed``, frozen with
+                                no cell added, moved, resized or removed
+grade, sign-off ``--release``   ``SIGNOFF PASS sdl-100: 30 passed``
+record                          every figure equal to ``runs/signoff.csv`` (21,
+                                22 and 21 items)
+own checks                      34 passed, 3 open, 0 failed; new are the spare
+                                rule's reject and the ECO's mask comparison and
+                                its reject
+open                            ``clocks`` and ``eco-clocks`` (2.593 and
+                                2.595 ns of insertion) and ``g100-clocks``
+                                (2.550 ns), in ``signoff/pending``
+==============================  ==================================================
+
+The clean clone's routed DEF files are the same as those of the runs
+recorded before it (base ``fe649d48``, ECO ``3f56bcdc``, grade
+``47c0ccc3`` and its GDS ``474e2be0``, MD5), and the floorplan check wrote
+the same spare list as the committed one. As at the earlier releases, the
+lock check had no locked copy of the limits to compare with in the clean
+clone, and counted as not applicable on all three.
+
 Release 1.3
 -----------
 

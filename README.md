@@ -29,7 +29,7 @@ insertion misses the plan's 2.5 ns target on the base and the ECO revision
 ## Targets and results
 
 Figures come from the layouts of release 1.4 (commit `e5c64cd` for the
-base, `03f9618` for the ECO stage) and, for the grade, of release 1.3 (commit
+base, `03f9618` for the ECO stage, both at release commit `87c3fe3`) and, for the grade, of release 1.3 (commit
 `5adc4ab`), which release 1.4 rebuilds byte for byte. Each row names the
 run (see `runs/`): `signoff-base-1.4`, `signoff-eco-1.4` and
 `signoff-100-1.3` are the whole sign-off runs, recorded in
@@ -79,7 +79,13 @@ the locked ceiling at twice that (`runs/trial_synthesis.rst`).
 ## Status
 
 RTL freeze: commit `8293a0e`; the ECO's RTL change is `eco/rtl.patch`;
-the grade uses the base RTL unchanged. The last recorded release is 1.3, commit `cf331a0` (`runs/release.rst`); the layouts here are the candidates for release 1.4. Release 1.4 gives
+the grade uses the base RTL unchanged. The current release is 1.4, commit
+`87c3fe3`. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the base, the ECO revision and the grade,
+ended SIGNOFF PASS on each with the release bars, reproduced every figure
+of `runs/signoff.csv`, and ran the own checks on all three: 34 passed,
+3 open (the clock insertion rows) and none failed (`runs/release.rst`).
+The README's figures are those of that run. Release 1.4 gives
 the base spare cells, with room made by synthesis at the highest effort and
 a first placement pass that keeps no repair round, roots its clock tree at
 an inverter, and lays the ECO revision on it by wiring alone; the grade
