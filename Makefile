@@ -19,6 +19,7 @@ all: synth
 include tools/*.mk
 include eco.mk
 include g100.mk
+include compact.mk
 
 # Run-time macro views
 # The SRAMs' Liberty limits address and mask slew to 0.04 ns, which no cell
@@ -66,14 +67,16 @@ equiv-route: $(NETLIST) build/route/6_final.odb
 	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(THREADS) \
 	  tools/equiv.sh $(SYNTH_DIR) build/route/6_final.v build/route/equiv
 
-# The base, the ECO and the 100 MHz grade from the sources to GDS, the whole
-# sign-off run of each, and the project's own checks on all three routed
-# designs; SIGNOFF_FLAGS=--release applies the release bars
+# The base, the ECO, the 100 MHz grade and the compact derivative from the
+# sources to GDS, the whole sign-off run of each, and the project's own
+# checks on all four routed designs; SIGNOFF_FLAGS=--release applies the
+# release bars
 SIGNOFF_FLAGS ?=
-signoff: gds eco-gds g100-gds g100-design
+signoff: gds eco-gds g100-gds g100-design compact-gds
 	-signoff run signoff/sdl.toml -D variant=$(VARIANT) $(SIGNOFF_FLAGS)
 	-signoff run signoff/sdl_eco.toml $(SIGNOFF_FLAGS)
 	-signoff run signoff/sdl_100.toml $(SIGNOFF_FLAGS)
+	-signoff run signoff/sdl_compact.toml $(SIGNOFF_FLAGS)
 	scripts/signoff_checks.sh
 
 # Integration checks, as CI runs them

@@ -77,6 +77,9 @@ def read_def(path):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
         return match.group(1) if match else ""
 
+    design["blockages"] = [tuple(int(value) for value in box) for box in re.findall(
+        r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("BLOCKAGES"))]
+
     for words in statements(section("COMPONENTS")):
         if words[0] != "-":
             continue
@@ -148,6 +151,22 @@ def read_def(path):
     return design
 
 
+def read_pin_table(path):
+    """Pin shapes of a table: name layer x_low y_low x_high y_high in database units."""
+    table = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise SystemExit(f"check_floorplan: unreadable line in {path}: {line.strip()}")
+            table[fields[0]] = (fields[1], *(int(v) for v in fields[2:]))
+    if not table:
+        raise SystemExit(f"check_floorplan: no pins in {path}")
+    return table
+
+
 def glob_regex(pattern):
     return re.compile("^" + re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$")
 
@@ -168,6 +187,7 @@ def main():
     parser.add_argument("--gpl-def", required=True, help="global placement")
     parser.add_argument("--scan-def", help="placement as the spare cells were placed (after stitching)")
     parser.add_argument("--spare-list", help="CSV of the spare cells to write")
+    parser.add_argument("--layout-name", default="base", help="the layout that the spare list names")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/sdl.limits.toml")
     args = parser.parse_args()
@@ -217,6 +237,15 @@ def main():
     check.item("die margin", all(abs(m - die_margin) <= 1.0 for m in margins),
                "west, south, east, north " + ", ".join(f"{m:.2f}" for m in margins) + f" um against {die_margin}")
 
+    # Outline against the specification's die-area goal and the settings
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    die_area = um(die[2] - die[0]) * um(die[3] - die[1])
+    check.item("die area", len(goals) == 1 and goals[0]["min"] <= die_area <= goals[0]["max"],
+               f"{die_area:,.0f} um2 against " + (f"{goals[0]['min']:,} to {goals[0]['max']:,} um2" if goals else "no goal"))
+    planned = [float(v) for v in floorplan["core_size"].split()]
+    check.item("core size", len(planned) == 2 and abs(core_width - planned[0]) < 0.01 and abs(core_height - planned[1]) < 0.01,
+               f"core {core_width:.2f} x {core_height:.2f} um against {' x '.join(f'{v:.2f}' for v in planned) or 'none'} in the settings")
+
     # Utilization at global placement
     gpl_rows = row_boxes(gpl["rows"])
     gpl_core = (min(r[0] for r in gpl_rows), min(r[1] for r in gpl_rows), max(r[2] for r in gpl_rows), max(r[3] for r in gpl_rows)) if gpl_rows else core
@@ -233,7 +262,7 @@ def main():
     utilization = 100 * used / core_area
     target = 100 * float(floorplan["utilization"])
     check.item("utilization", abs(utilization - target) <= 1.0,
-               f"{utilization:.2f}% at global placement against {target:.0f}% within one point")
+               f"{utilization:.2f}% at global placement against {target:g}% within one point")
 
     # Macros
     components = placed["components"]
@@ -353,6 +382,43 @@ def main():
         if edges != [edge] or layer not in layers or (span and not span[0] <= middle <= span[1]):
             wrong.append(f"{name} on {edges} {layer} at y {middle:.1f}")
     check.item("pin sides", not wrong, f"{len(signal_pins)} signal pins, {len(wrong)} misplaced {wrong[:4]}")
+    # Pins against the table that the floorplan takes them from, and their
+    # order along each edge against another table's (a derivative's pins
+    # keep the order of the layout that it derives from)
+    table_path = pins.get("from_table", "")
+    if table_path:
+        table = read_pin_table(table_path)
+        differ = []
+        for name in sorted(set(signal_pins) | set(table)):
+            shapes = signal_pins.get(name, {}).get("shapes", [])
+            if name not in table or len(shapes) != 1:
+                differ.append(name)
+                continue
+            layer, (lx, ly, ux, uy) = shapes[0]
+            if (layer, lx, ly, ux, uy) != table[name]:
+                differ.append(name)
+        check.item("pin table", not differ,
+                   f"{len(signal_pins)} signal pins against {table_path}, {len(differ)} differ {differ[:4]}")
+    order_path = pins.get("order_from", "")
+    if order_path:
+        reference = read_pin_table(order_path)
+        reference_die = (max(box[3] for box in reference.values()), max(box[4] for box in reference.values()))
+
+        def edge_order(shapes, width):
+            edges = defaultdict(list)
+            for name, (layer, lx, ly, ux, uy) in shapes.items():
+                edge = "west" if lx <= 0 else "east" if ux >= width else "south"
+                position = (ly + uy) if edge != "south" else (lx + ux)
+                edges[edge].append((position, name))
+            return {edge: [name for _, name in sorted(members)] for edge, members in edges.items()}
+
+        current = {name: (pin["shapes"][0][0], *pin["shapes"][0][1]) for name, pin in signal_pins.items() if pin["shapes"]}
+        wanted_order = edge_order(reference, reference_die[0])
+        found_order = edge_order(current, die[2])
+        moved = [edge for edge in sorted(set(wanted_order) | set(found_order))
+                 if wanted_order.get(edge) != found_order.get(edge)]
+        check.item("pin order", not moved,
+                   f"order along the west, south and east edges against {order_path}, differing on {moved or 'none'}")
     on_top = [name for name, pin in placed["pins"].items() for _, shape in pin["shapes"] if shape[3] >= die[3]]
     check.item("north edge", not on_top, f"{len(on_top)} pins on the north edge {on_top[:3]}")
 
@@ -638,15 +704,39 @@ def check_spares(check, settings, cells, placed, gpl, args, components, centre, 
         middle = (core_y0 + core_y1) // 2
         halo = round(float(floorplan["halo"]) * dbu)
         band_low, band_high = core_y0, core_y1
+        macro_boxes = []
         for component in scan_design["components"].values():
             if not cells.get(component["master"], {}).get("class", "").startswith("BLOCK"):
                 continue
-            height = round(cells[component["master"]]["size"][1] * dbu)
-            low = component["placed"][1]
+            width, height = (round(v * dbu) for v in cells[component["master"]]["size"])
+            low_x, low = component["placed"]
+            macro_boxes.append((low_x - halo, low - halo, low_x + width + halo, low + height + halo))
             if (2 * low + height) // 2 < middle:
                 band_low = max(band_low, low + height + halo)
             else:
                 band_high = min(band_high, low - halo)
+
+        # Beyond the band, where the settings allow it, a group keeps its
+        # place if its box is clear of the outer channels, every halo and
+        # the placement blockages between macros
+        macro_boxes += scan_design["blockages"]
+        beyond_band = spares.get("beyond_band", "0") == "1"
+        channel = round(float(floorplan["outer_channel"]) * dbu)
+        box_width = round(float(spares["box_width"]) * dbu)
+        box_height = int(spares["box_rows"]) * row_height
+
+        def free_box(x, y):
+            low_x = x - box_width // 2
+            low_y = core_y0 + ((y - box_height // 2 - core_y0 + row_height - 1) // row_height) * row_height
+            return low_x, low_y, low_x + box_width, low_y + box_height
+
+        def point_is_free(x, y):
+            if not beyond_band:
+                return False
+            lx, ly, ux, uy = free_box(x, y)
+            if lx < core_x0 or ux > core_x1 or ly < core_y0 + channel or uy > core_y1 - channel:
+                return False
+            return not any(lx < b[2] and ux > b[0] and ly < b[3] and uy > b[1] for b in macro_boxes)
         control_patterns = [glob_regex(p) for p in spares["control_registers"].split()]
         datapath_patterns = [glob_regex(p) for p in spares["datapath_registers"].split()]
         dense_step = round(float(spares["control_spacing"]) * dbu)
@@ -664,25 +754,26 @@ def check_spares(check, settings, cells, placed, gpl, args, components, centre, 
             i, j = lattice_nearest(x, y, dense_step, core_x0, band_low)
             dense.add((core_x0 + i * dense_step, band_low + j * dense_step))
         expected = set(dense)
+        coarse_high = core_y1 - channel if beyond_band else band_high
         j = 0
-        while band_low + j * coarse_step <= band_high:
+        while band_low + j * coarse_step <= coarse_high:
             i = j % 2
             while core_x0 + i * coarse_step <= core_x1:
                 x, y = core_x0 + i * coarse_step, band_low + j * coarse_step
-                if all(abs(a - x) + abs(b - y) > coarse_step // 2 for a, b in dense):
+                if (y <= band_high or point_is_free(x, y)) and all(abs(a - x) + abs(b - y) > coarse_step // 2 for a, b in dense):
                     expected.add((x, y))
                 i += 2
             j += 1
 
         # Each group's box, pulled into the band and the core as placed
-        box_width = round(float(spares["box_width"]) * dbu)
-        box_height = int(spares["box_rows"]) * row_height
         wanted_boxes = set()
         for x, y in expected:
             low_x = min(max(x - box_width // 2, core_x0), core_x1 - box_width)
             low_y = core_y0 + ((max(y - box_height // 2, band_low) - core_y0 + row_height - 1) // row_height) * row_height
             if low_y + box_height > band_high:
                 low_y = core_y0 + ((band_high - box_height - core_y0) // row_height) * row_height
+            if (y < band_low or y > band_high) and point_is_free(x, y):
+                low_x, low_y = free_box(x, y)[:2]
             wanted_boxes.add((low_x, low_y, low_x + box_width, low_y + box_height))
         regions = {name: box for name, box in placed["regions"].items() if re.fullmatch(r"spare_\d+", name)}
         boxes = set(regions.values())
@@ -730,7 +821,7 @@ def check_spares(check, settings, cells, placed, gpl, args, components, centre, 
     if args.spare_list:
         chain_of = {inst: chain for chain, order in chains.items() for inst in order}
         with open(args.spare_list, "w") as handle:
-            handle.write("# Spare cells of the base layout: written by flow/check_floorplan.py from the placed design\n")
+            handle.write(f"# Spare cells of the {args.layout_name} layout: written by flow/check_floorplan.py from the placed design\n")
             handle.write("instance,kind,group,x_um,y_um,clock,chain\n")
             for group in sorted(groups):
                 for name in sorted(groups[group]):

@@ -27,6 +27,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Free places beyond the band, where the settings allow groups there: rows
+# outside the outer channels, clear of every macro with its halo and of
+# the placement blockages between macros
+set free_low [expr {[$core yMin] + round($floorplan(outer_channel) * $dbu)}]
+set free_high [expr {[$core yMax] - round($floorplan(outer_channel) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc box_is_free {low_x low_y high_x high_y} {
+  if {$low_x < [$::core xMin] || $high_x > [$::core xMax] || $low_y < $::free_low || $high_y > $::free_high} {
+    return 0
+  }
+  foreach macro $::macro_boxes {
+    lassign $macro macro_low_x macro_low_y macro_high_x macro_high_y
+    if {$low_x < $macro_high_x && $high_x > $macro_low_x && $low_y < $macro_high_y && $high_y > $macro_low_y} {
+      return 0
+    }
+  }
+  return 1
+}
+if {![info exists spares(beyond_band)]} {
+  set spares(beyond_band) 0
+}
+
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -87,6 +120,19 @@ proc point_place {i j spacing} {
   return [list [expr {[$::core xMin] + $i * $step}] [expr {$::band_low + $j * $step}]]
 }
 
+# A group's box about a point, snapped to the rows
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set box_width [expr {round($spares(box_width) * $dbu)}]
+set box_height [expr {$spares(box_rows) * $row_height}]
+proc free_box {x y} {
+  set low_x [expr {$x - $::box_width / 2}]
+  set low_y [expr {[$::core yMin] + (($y - $::box_height / 2 - [$::core yMin] + $::row_height - 1) / $::row_height) * $::row_height}]
+  return [list $low_x $low_y [expr {$low_x + $::box_width}] [expr {$low_y + $::box_height}]]
+}
+proc point_is_free {x y} {
+  return [expr {$::spares(beyond_band) && [box_is_free {*}[free_box $x $y]]}]
+}
+
 # Dense points: the nearest one of each control register
 set points [dict create]
 foreach position $control {
@@ -98,9 +144,13 @@ set dense_places [dict keys $points]
 # Coarse points away from the dense ones
 set step [expr {round($spares(datapath_spacing) * $dbu)}]
 set clearance [expr {$step / 2}]
-for {set j 0} {$band_low + $j * $step <= $band_high} {incr j} {
+set coarse_high [expr {$spares(beyond_band) ? $free_high : $band_high}]
+for {set j 0} {$band_low + $j * $step <= $coarse_high} {incr j} {
   for {set i [expr {$j % 2}]} {[$core xMin] + $i * $step <= [$core xMax]} {incr i 2} {
     lassign [point_place $i $j $spares(datapath_spacing)] x y
+    if {$y > $band_high && ![point_is_free $x $y]} {
+      continue
+    }
     set near 0
     foreach dense_place $dense_places {
       if {abs([lindex $dense_place 0] - $x) + abs([lindex $dense_place 1] - $y) <= $clearance} {
@@ -121,9 +171,6 @@ for {set j 0} {$band_low + $j * $step <= $band_high} {incr j} {
 # flop's reset to its high one; outputs stay open. The flop takes the
 # clock port of the nearest register that a port clocks, and the scan
 # enable, and the chains take it in at stitching.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set box_width [expr {round($spares(box_width) * $dbu)}]
-set box_height [expr {$spares(box_rows) * $row_height}]
 set tie_master [$db findMaster $spares(tie)]
 set scan_enable [$block findNet $scan(enable)]
 set group 0
@@ -135,6 +182,10 @@ foreach point [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $poin
   set low_y [expr {[$core yMin] + ((max($y - $box_height / 2, $band_low) - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
   if {$low_y + $box_height > $band_high} {
     set low_y [expr {[$core yMin] + (($band_high - $box_height - [$core yMin]) / $row_height) * $row_height}]
+  }
+  # A point beyond the band keeps its place where its box is free there
+  if {($y < $band_low || $y > $band_high) && [point_is_free $x $y]} {
+    lassign [free_box $x $y] low_x low_y
   }
   # Points beyond the band that pull into one box make one group
   if {[dict exists $boxes [list $low_x $low_y]]} {

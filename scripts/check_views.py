@@ -232,6 +232,43 @@ def check_same_pins(path, reference, top, faults):
     print(f"check_views: {len(pins)} pins compared with {reference}")
 
 
+def check_pin_table(path, table, top, faults):
+    """An abstract with its own pin table must carry every pin of the table
+    at its layer and shape, and no other."""
+    _, pins = lef_pin_shapes(path, top)
+    try:
+        text = Path(table).read_text()
+    except OSError as error:
+        raise SystemExit(f"check_views: can't read {table}: {error}")
+    units = re.search(r"\((\d+) a micron\)", text)
+    if not units:
+        raise SystemExit(f"check_views: {table} does not give its units")
+    wanted = {}
+    for line in text.splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            raise SystemExit(f"check_views: unreadable line in {table}: {line}")
+        wanted[fields[0]] = (fields[1], tuple(int(v) for v in fields[2:]))
+    scale = int(units.group(1))
+    compared = 0
+    pins = {name: pin for name, pin in pins.items() if "USE POWER" not in pin and "USE GROUND" not in pin}
+    for name in sorted(set(pins) | set(wanted)):
+        if name not in wanted:
+            faults.append(f"lef: pin {name} is not in {table}")
+            continue
+        if name not in pins:
+            faults.append(f"lef: pin {name} of {table} is missing")
+            continue
+        shapes = re.findall(r"LAYER (\S+) ; RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", pins[name])
+        found = [(layer, tuple(round(float(v) * scale) for v in box)) for layer, *box in shapes]
+        if found != [wanted[name]]:
+            faults.append(f"lef: pin {name} differs from {table}")
+        compared += 1
+    print(f"check_views: {compared} pins compared with {table}")
+
+
 def lef_obstruction(path, top, layer, units):
     """Rectangles of the macro's obstruction on layer, in DEF units from the
     macro's origin."""
@@ -473,6 +510,8 @@ def main():
                         help="ports that the mode's case analysis holds constant, as glob patterns")
     parser.add_argument("--same-pins", metavar="LEF",
                         help="abstract whose outline and pin shapes the LEF must equal")
+    parser.add_argument("--pin-table", metavar="TABLE",
+                        help="pin table whose shapes the LEF's pins must equal")
     args = parser.parse_args()
 
     for path in [args.netlist, args.def_file, args.lef, args.sdc, *args.lib, *args.spef, args.timer]:
@@ -491,6 +530,8 @@ def main():
         if not Path(args.same_pins).is_file():
             raise SystemExit(f"check_views: missing {args.same_pins}")
         check_same_pins(args.lef, args.same_pins, args.top, faults)
+    if args.pin_table:
+        check_pin_table(args.lef, args.pin_table, args.top, faults)
 
     clocked = clocked_ports(args.sdc)
     delays = []

@@ -55,6 +55,16 @@ step g100-floorplan make g100-floorplan-check
 step g100-equiv-place make g100-equiv-place
 step g100-early-place make g100-early-place
 
+# The compact derivative: its pin table, placement of the base's netlist
+# in its own outline, its floorplan rules beside their bad inputs, and its
+# early sign-off
+step compact-pins-table make compact-pins-table
+step compact-place make compact-place
+step compact-floorplan make compact-floorplan-check
+step compact-floorplan-rejects make compact-floorplan-check-bad
+step compact-equiv-place make compact-equiv-place
+step compact-early-place make compact-early-place
+
 # Own checks on the placed netlist and the RTL, each beside its bad input
 step scan-shift make scan-shift
 step scan-shift-rejects make scan-shift-bad

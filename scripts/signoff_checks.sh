@@ -15,6 +15,7 @@ pending_rows() {
   case $1 in
     clocks|eco-clocks) echo "clock_insertion" ;;
     g100-clocks) echo "g100_clock_insertion" ;;
+    compact-clocks) echo "compact_clock_insertion" ;;
     *) echo "" ;;
   esac
 }
@@ -59,6 +60,7 @@ sys.exit(0 if report['verdict'] == 'PASS' else 1)"
 step verdict verdict sdl-base
 step eco-verdict verdict sdl-eco
 step g100-verdict verdict sdl-100
+step compact-verdict verdict sdl-compact
 
 routed=build/route/6_final.v
 step equiv-route make equiv-route
@@ -104,6 +106,21 @@ step g100-floorplan make g100-floorplan-check
 step g100-clocks make g100-check-clocks
 step g100-views make views-g100
 step g100-views-rejects make views-g100-bad
+
+# The compact derivative: its netlist, chains, archive stages, floorplan
+# rules, clock targets, pins against its own table and views
+compact_routed=build/compact/route/6_final.v
+step compact-equiv-route make compact-equiv-route
+step compact-scan-shift make scan-shift SCAN_NETLIST=$compact_routed DFT_DIR=build/compact/dft
+step compact-xcheck make xcheck DFT_DIR=build/compact/dft
+step compact-archive make check-archive ARCHIVE_NETLIST=$compact_routed DFT_DIR=build/compact/dft
+step compact-floorplan make compact-floorplan-check
+step compact-floorplan-rejects make compact-floorplan-check-bad
+step compact-clocks make compact-check-clocks
+step compact-pins make compact-pins-check
+step compact-pins-rejects make compact-pins-check-bad
+step compact-views make compact-views
+step compact-views-rejects make compact-views-bad
 
 echo
 echo "signoff checks: $passed passed, $open_items open, $failed failed"

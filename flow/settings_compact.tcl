@@ -1,0 +1,29 @@
+# Layout settings of the compact derivative, read after flow/settings.tcl.
+# The base's netlist, stack, macro rows, grid pitches, spare rule, reset
+# tree and scan plan go into an outline of 75% of the base's die area.
+
+# Floorplan
+# 6,395 sites by 487 rows at 2.22:1, die 2,961.94 x 1,346.40 um
+# (3,987,955 um2). The outline fixes the utilization: the base's cells at
+# global placement without taps (401,066 um2), this outline's taps and the
+# macros over its core come to 59.8%, which the floorplan check
+# holds within one point. The plan's 44% stays the base's.
+set floorplan(core_size) {2941.70 1324.64}
+set floorplan(utilization) 0.598
+
+# Pins by section of each edge, from the base's table
+set pins(from_table) flow/pins_compact.txt
+# The floorplan check holds their order along each edge to the base's
+set pins(order_from) flow/pins_base.txt
+
+# Spare groups
+# The north row has no macro over the hysteresis macro, and placement puts
+# some of the coordinate generator's control registers into that room,
+# up to 166 um from the band's groups. A group whose place lies there keeps
+# it where its box is clear of every halo and of the outer channels.
+set spares(beyond_band) 1
+# Control registers moved 45 um (median) and up to 80 um between the
+# groups' placement and legalization, against 17 um in the base, and
+# lattices of 105, 90 and 75 um left one to three registers beyond 120 um
+# (up to 136 um). At 60 um the farthest read 97 um.
+set spares(control_spacing) 60
