@@ -11,6 +11,13 @@
 set floorplan(core_size) {2941.70 1324.64}
 set floorplan(utilization) 0.598
 
+# Placement
+# The base keeps no repair round of the first pass, to make room for its
+# spares under its 45% ceiling. The compact's figure is its outline's, and
+# keeping every round took setup at placement from +0.208 to +0.536 ns
+# at ss (the base reads +0.609 ns), for 0.1 point of utilization.
+set place(first_pass_options) {}
+
 # Pins by section of each edge, from the base's table
 set pins(from_table) flow/pins_compact.txt
 # The floorplan check holds their order along each edge to the base's
@@ -27,3 +34,16 @@ set spares(beyond_band) 1
 # lattices of 105, 90 and 75 um left one to three registers beyond 120 um
 # (up to 136 um). At 60 um the farthest read 97 um.
 set spares(control_spacing) 60
+
+# Reset tree
+# With the base's four levels the trunk buffer drove the four level-3
+# buffers over about 3 mm of wire, from (109, 1126) to (2236, 827) um, and
+# sign-off read 0.96 ns of slew at their inputs against 0.75 ns. A level of
+# pairs comes in below the trunk.
+set reset_tree(levels) {
+  {32 300 sky130_fd_sc_hd__buf_4}
+  {8 800 sky130_fd_sc_hd__buf_8}
+  {4 1600 sky130_fd_sc_hd__buf_12}
+  {2 2000 sky130_fd_sc_hd__buf_16}
+  {4 4000 sky130_fd_sc_hd__buf_16}
+}
