@@ -83,11 +83,18 @@ def main():
         committed = open(args.check).read()
     except OSError as error:
         fail(f"can't read {args.check}: {error}")
-    if committed == table:
+    # The header names the layout that the table was written from, so only
+    # the units and the rows are compared
+    committed_units = re.search(r"\((\d+) a micron\)", committed)
+    if not committed_units:
+        fail(f"{args.check} does not give its units")
+    want = {line for line in table.splitlines() if line and not line.startswith("#")}
+    have = {line for line in committed.splitlines() if line and not line.startswith("#")}
+    if int(committed_units.group(1)) == units and want == have:
         print(f"pins_from_def: {args.check} equals the {len(pins)} signal pins of {args.def_path}")
         return 0
-    want = set(table.splitlines())
-    have = set(committed.splitlines())
+    if int(committed_units.group(1)) != units:
+        print(f"pins_from_def: {args.check} is in {committed_units.group(1)} units a micron, the DEF in {units}")
     for line in sorted(have - want)[:10]:
         print(f"only in {args.check}: {line}")
     for line in sorted(want - have)[:10]:
