@@ -277,3 +277,53 @@ M-5    With met4 held, antennas have no repair:     moderate  The router cures a
        ratio after 70 to 140 um.                              stage checks the changed nets' antennas
                                                               before the splice; each group has a diode_2.
 =====  ===========================================  ========  ==============================================  =======================
+
+
+Review of the compact derivative
+--------------------------------
+
+The derivative lays the base revision out again in 75% of its die area.
+The review read the plan's new section with the earlier findings and
+worked the vertical stack, the track counts, the pin sections and the
+utilization from the outline, the macro sizes and the base's netlist. The
+section first planned 70% of the base's area, and the review's arithmetic
+moved it to 75%.
+
+=====  =========================================  ========  ============================================  ===============================
+id     failing case                               severity  fix                                           covered by
+=====  =========================================  ========  ============================================  ===============================
+C-1    The north channel, about 61 um from the    serious   The base's routed archive nets were read by   archive-alone global route on
+       north macro edge to the die edge, holds              layer and region, and the bus was routed      the compact (no overflow), the
+       about 89 met3 tracks against the bus's               alone at global route on the compact          routed compact read by region,
+       144 with the port-1 capture outputs                  floorplan before the datapath was judged.     compact sign-off ``routing``
+       beside it, and the plan did not count the            The base carries the whole bus in the north   (``runs/compact.rst``)
+       part of the bus that must run in the                 channel, up to 99 nets on met1 and 60 on
+       band.                                                met3 at one cut and none in the band, since
+                                                            met1's tracks carry what met3's cannot. The
+                                                            compact's channel is as high, and its routed
+                                                            bus takes the same layers.
+C-2    At 70% and 2.2:1 the band is 328 um,       serious   The outline is 75% of the base's area (core   placed global route of the
+       under the plan's 400 um minimum, and the             2,941.70 x 1,324.64 um, band 384.56 um        compact with no overflow,
+       fallback's moves act along x and cannot              between the halos). The band's tracks are     routed compact with no
+       raise it.                                            counted in place of the minimum. The          violations
+                                                            fallback at 2.1:1 stays in the plan and was
+                                                            not needed.
+C-3    The compact's utilization (about 60%)      serious   The compact carries its own figure, derived   ``make
+       fails the 44% floorplan check that CI                from the outline and the base's netlist       compact-floorplan-check``
+       runs.                                                (59.8%), held within one point by its own     (59.85%) and ``make
+                                                            floorplan check, which also holds its die     compact-floorplan-check-bad``
+                                                            area, core size, pin table, pin order and     in CI
+                                                            spare rule. The base, the ECO and the grade
+                                                            keep 44%.
+C-4    Pin positions scaled to the compact's      minor     Positions by section of each edge, written    floorplan check ``pin table``
+       edge put the lowest and highest band pins            by ``scripts/pins_compact.py``. Band pins     and ``pin order``, ``make
+       in front of a macro row, where their                 spread over the compact's band in             compact-pins-check``, views
+       buses would turn through an end strip.               proportion, pins in front of a macro row or   against the table
+                                                            channel keep their distance from the die
+                                                            corner, gap pins keep their offset in the
+                                                            gap and end-strip pins spread over the
+                                                            strip. Layers and order are the base's.
+C-5    Moving the hysteresis macro does not even  minor     The clause is dropped and the rows stay as    floorplan check macro places,
+       the rows, since the grid macros and the              in the base. The end strips are 116 um        congestion map of the placed
+       banks stand above one another.                       (west) and 115 um (east).                     global route
+=====  =========================================  ========  ============================================  ===============================

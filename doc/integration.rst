@@ -2,48 +2,62 @@ Integration notes
 =================
 
 crookston-sdl is one channel's linearizer, a flat sky130hd block of about
-3.4 x 1.6 mm with seven SRAM macros inside. The chip places four of them,
+3.4 x 1.6 mm (3.0 x 1.3 mm in the compact derivative) with seven SRAM
+macros inside. The chip places four of them,
 one for each detector channel. This note gives what the chip team needs beside the
 views. The ports and their timing are in the interface specification.
 
 Revisions
 ---------
 
-The block is delivered in three builds. The base revision is the design
+The block is delivered in four builds. The base revision is the design
 as frozen at netlist freeze. The ECO revision changes how the line-buffer
 arbiter treats a line write, and is a functional ECO on the base database.
 Both run at 90 MHz. The 100 MHz speed grade is the base revision built
 again for a faster clock (see 100 MHz speed grade below). The ECO freezes
 macros, pins, power grid and clock tree, and the speed grade takes the
-base's outline, macro places, power grid and pins, so all three builds have
-the same outline, the same pins at the same places and the same supply
-straps. The chip can swap one for another without touching its floorplan.
+base's outline, macro places, power grid and pins, so these three builds
+have the same outline, the same pins at the same places and the same
+supply straps. The chip can swap one for another without touching its
+floorplan. The compact derivative is the base revision's netlist in an
+outline of 75% of the base's area, for a chip with less room per channel.
+It has its own abstract, pins and spare list (Compact derivative, below).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - 
      - base
      - ECO
      - 100 MHz grade
+     - compact
    * - a line write meets a gather read on the bank's read-write port
      - the write takes the port at once and the gather stalls
      - the write waits up to three cycles while the gather read needs the
        port, the input FIFO is held meanwhile, and the fourth cycle forces it
      - as the base
+     - as the base
    * - clocks (core, detector)
      - 90 and 72 MHz
      - 90 and 72 MHz
      - 100 and 80 MHz
+     - 90 and 72 MHz
    * - sustained rate target
      - 0.80 pixel per core cycle
      - 0.85 pixel per core cycle
+     - 0.80 pixel per core cycle
      - 0.80 pixel per core cycle
    * - output pixels
      - as the reference model
      - the same as the base
      - the same as the base
+     - the same as the base
+   * - die
+     - 3,413.2 x 1,564.0 um
+     - the base's
+     - the base's
+     - 2,961.94 x 1,346.40 um
 
 In the ECO, pad words and writes in a cycle with the detector clear are
 still granted at once, as in the base. The interface specification gives
@@ -56,6 +70,49 @@ most 5 entries, so a 1,024-pixel row at 72 Mpx/s with the 176-cycle line
 gap uses at most 13 of the 16 entries as the write side counts them; the
 ECO testbench's peak-burst run measured 6. The acquisition team's approval
 of that figure decides which revision the chip uses.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 adds the compact derivative. The base, the ECO revision and
+the grade are rebuilt byte for byte: their routed DEF and GDS files have
+the checksums of release 1.4 (``runs/compact.rst``), so their views and
+spare list are unchanged.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact's views are written by ``make compact-views`` into
+``build/compact/views/``: the same files as the base's (below), with the
+compact's spare list as ``sdl_top_spares.csv``. Its function, ports,
+port timing, resets and test modes are the base's; these differ:
+
+====================================  ===========================  ===========================
+item                                  base                         compact
+====================================  ===========================  ===========================
+die (um)                              3,413.2 x 1,564.0            2,961.94 x 1,346.40
+SRAM places                           rows from x = 351.90 um      rows from x = 126.50 um,
+                                                                   north row at y = 875.26 um
+pins                                  ``flow/pins_base.txt``       ``flow/pins_compact.txt``
+met5 straps in the abstract           15.4% of the block           15.3% of the block
+``core_clk`` mean register arrival    2.466 ns                     2.367 ns
+``core_clk`` latest register          2.593 ns                     2.449 ns
+``core_clk`` register skew            0.238 ns                     0.146 ns
+spare list                            ``flow/spare_list.csv``,     ``flow/spare_list_compact.csv``,
+                                      33 groups                    60 groups
+====================================  ===========================  ===========================
+
+Clock figures are at ss_100C_1v60 from the project's clock check. The
+compact's pins keep the base's edges, layers, shapes and order along each
+edge. The west and east pins in front of the middle band (``det_t*``,
+``lin_t*``) are spread over the compact's narrower band, and the archive
+pins keep their distance from the die's top corners, so ``arc_in[n]`` and
+``arc_out[n]`` still stand at the same height and the bus can run straight
+through a row of blocks. The south pins keep their offsets in the gaps
+between macros, and those in the end strips are spread over the compact's
+narrower strips. A chip that takes the compact must therefore route to
+the compact's own pin table. The compact's spare groups follow the same
+rule as the base's, with a denser lattice (``runs/compact.rst``).
 
 Changes in release 1.4
 ----------------------

@@ -13,7 +13,9 @@ core clock with exactly two register stages.
 The block is implemented flat in sky130hd (sky130_fd_sc_hd) with seven
 sky130_sram_macros instances, and closes at 90 MHz at ss, 1.60 V, 100 C. A
 100 MHz speed grade of the base revision keeps the same function, outline
-and pins (see 100 MHz speed grade). The top module is ``sdl_top``. Port
+and pins (see 100 MHz speed grade), and a compact derivative puts the base
+revision into 75% of its area (see Compact derivative). The top module is
+``sdl_top``. Port
 timing, handshakes, resets and every ordering rule that a testbench checks are in the interface specification
 (``doc/interface.rst``). This document gives the function, the arithmetic,
 the units and the physical plan.
@@ -969,5 +971,172 @@ named ``sdl-100``, with its limits in ``signoff/sdl_100.limits.toml``), which
 times ``func`` at 10.0 and 12.5 ns and ``shift`` at 50 ns with the budgets
 above. Its stages are ``make g100-synth`` to ``make g100-gds`` with their
 equivalence and early checks, and the results are under ``build/g100``. ``make
-signoff`` builds and signs off all three builds: base, ECO and the 100 MHz
-grade. The grade's hand-off views are written into ``build/g100/views``.
+signoff`` builds and signs off every build: base, ECO, the 100 MHz grade
+and the compact derivative. The grade's hand-off views are written into ``build/g100/views``.
+
+Compact derivative
+------------------
+
+The compact derivative (``sdl-compact``) is the base revision for a chip
+with less room per channel: the base's RTL, netlist, constraints, scan plan
+and spare rule in an outline of 75% of the base's die area, with its own
+floorplan, power grid, pin positions, clock tree and layout. Its function,
+clocks and port budgets are the base's, and so are its limits except for
+the outline (``signoff/sdl_compact.limits.toml``). The base, the ECO
+revision and the grade are untouched by it.
+
+Outline and stack
+~~~~~~~~~~~~~~~~~
+
+The outline keeps the base's shape, 2.2:1 with the long side east-west, at
+75% of the base's die area (5,338,245 um2)::
+
+    core = 6,395 sites x 487 rows = 2,941.70 x 1,324.64 um   (2.22:1)
+    die  = core + 10.12 / 10.88 um margins = 2,961.94 x 1,346.40 um
+         = 3,987,956 um2, 74.7% of the base's
+
+Only the middle band shrinks, because the stack keeps the base's outer
+channels, macro heights and halos:
+
+==========================  ======================  ======================
+part                        compact (um, die y)     base (um, die y)
+==========================  ======================  ======================
+south channel               10.88 to 50.88          10.88 to 50.88
+south macro row             52.50 to 470.70         52.50 to 470.70
+middle band, between halos  480.70 to 865.26        480.70 to 1,086.06
+north macro row             875.26 to 1,291.80      1,096.06 to 1,512.60
+north channel               1,295.52 to 1,335.52    1,513.12 to 1,553.12
+==========================  ======================  ======================
+
+The middle band is 384.56 um high against the base's 605.36 um, below the
+400 um that the base's floorplan section asks for. That minimum was set for
+44%, so here the band's tracks are counted instead (Archive tracks, below)
+and the layout is judged by its global route. The macro rows are the
+base's, with port-0 edges facing the band and 60 um gaps. The row of four
+spans 2,709.86 um from x = 126.50 um, which leaves end strips of 116.38 um
+(west) and 115.46 um (east). The north row has no macro above the
+hysteresis macro, so a room of 580 x 430 um between its halos opens onto
+the band there; placement uses it.
+
+If global placement or global route of this outline had overflowed after
+fixes at their causes, the fallback was the same area at 2.1:1 (core
+2,875.46 x 1,357.28 um, 6,251 sites by 499 rows, band about 404 um, end
+strips about 73 um). It was not needed.
+
+Utilization
+~~~~~~~~~~~
+
+The outline fixes the utilization, so the compact has a figure of its own,
+derived from the base's netlist by the plan's measure (cells with taps
+plus macros over the core, at global placement)::
+
+    base cells at global placement, without taps      401,040 um2
+      (44.95% x 5,232,719 - 1,897,944 - 53,274 taps)
+    compact taps (floorplan)                            30,925 um2
+    macros                                           1,897,944 um2
+    utilization = 2,329,909 / 3,896,693              =  59.8%
+
+The compact's floorplan check holds 59.8% within one point. The base, the
+ECO revision and the grade keep 44%. The band's own cell density is
+reported beside it: at global placement 32.2% of the band's area is cells
+and taps (the base's band 20.0%), and 84% of the cell area lies in the
+band, the rest in the room above the hysteresis macro, the outer channels
+and the end strips.
+
+Pins
+~~~~
+
+The pins keep the base's edges, layers, shapes and order along each edge,
+with positions designed by section of each edge. Only the band shrinks, so
+scaling every position would put the lowest and highest band pins in front
+of a macro row, and their buses would have to turn through an end strip.
+``scripts/pins_compact.py`` writes ``flow/pins_compact.txt`` from
+``flow/pins_base.txt`` and the two outlines:
+
+=========================  ======================================  ===========================
+section                    pins                                    position in the compact
+=========================  ======================================  ===========================
+west and east, band        ``det_t*``, ``lin_t*``                  spread over the band in
+                                                                   proportion
+west and east, north row   ``arc_in``, ``arc_out``                 the base's distance from
+and channel                                                        the die's top corner
+south, gaps between        ``core_clk``, ``core_rst_n``,           the base's offset in the gap
+macros                     ``scan_en``, ``test_mode``, chains 1
+                           to 5
+south, end strips          ``det_clk``, ``det_rst_n``, chains 0,   spread over the strip in
+                           6 and 7                                 proportion
+=========================  ======================================  ===========================
+
+Each pin is then put on its layer's track, at least two tracks from its
+neighbour. ``make compact-pins-table`` checks that the committed table is
+the generator's, the floorplan check holds the placed pins to the table
+and their order to the base's, and ``make compact-pins-check`` holds the
+routed layout to the table.
+
+Archive tracks
+~~~~~~~~~~~~~~
+
+The base's routed archive nets, read by layer and region with
+``scripts/archive_tracks.py``, run wholly in the north channel: at the
+busiest cut 99 nets on met1 and 60 on met3 (145 nets with the scan
+branches), in a channel of 151 met1 and 76 met3 tracks, and none in the
+band. The channel holds fewer met3 tracks than the bus has bits, so met1
+takes the rest. The compact's north channel is 54.6 um from the macro tops to the die edge
+(161 met1 and 80 met3 tracks), as high as the base's, so the bus needs no
+tracks in the band. Routed alone at global route on the compact floorplan,
+it left no overflow, and the north channel's horizontal demand was 0.60 of
+its capacity on average (0.83 at the 95th percentile).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare rule is the base's: every control register within 120 um of a
+group, a coarse lattice of 400 um over the rest of the band and none in
+the outer channels. Two settings differ (``flow/settings_compact.tcl``).
+Placement puts some of the coordinate generator's control registers into
+the room above the hysteresis macro, so a group whose lattice point lies
+there keeps its place where its box is clear of the outer channels, every
+halo and the placement blockages in the gaps (``spares(beyond_band)``).
+The compact's registers also move farther than the base's between the
+groups' placement and legalization (median 45 um against 17 um), so the
+dense lattice is 60 um instead of 105 um, which gives 60 groups (1.56% of
+the standard cells and taps) with the farthest control register at 97 um. The compact's spare
+list is ``flow/spare_list_compact.csv``.
+
+Placement, reset tree and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's placement recipe holds with one change: the first pass keeps
+every repair round. The base gives them up to make room for its spares
+under its 45% ceiling, which the compact does not have, and with them
+setup at placement reads +0.536 ns at ss (the base +0.609 ns) against
++0.208 ns without.
+
+The reset tree has a fifth level. With the base's four, the trunk buffer
+drove the four level-3 buffers over about 3 mm of wire, from the west
+archive region to the east of the band, and sign-off read 0.96 ns of slew
+at their inputs against 0.75 ns. A level of pairs (buf_16, groups of two
+within 2,000 um) now stands below the trunk.
+
+The clock tree is the base's recipe unchanged: an inverter tree rooted at
+a clkinv_16 beside the core_clk pin, leaves of 16, the routed trim by skew
+and a hold repair after it. The band's centre is about 670 um above the
+south edge against 780 um in the base, and the band is 2,942 um long
+against 3,393 um. The compact reads 2.449 ns of insertion, 0.146 ns of
+register skew and SRAM clock pins within 0.055 ns of the register mean, so
+it meets all three clock targets (``runs/compact.rst``).
+
+Sign-off
+~~~~~~~~
+
+The compact has its own sign-off configuration (``signoff/sdl_compact.toml``,
+named ``sdl-compact``), which includes the locked
+``signoff/sdl_compact.limits.toml``: the base's limits with the compact's
+outline as the die-area goal. Its stages are ``make compact-place`` to
+``make compact-gds``, with results under ``build/compact``. Its floorplan
+check (``make compact-floorplan-check``) holds the outline to the locked
+goal and the planned core, the utilization to 59.8% within one point, the
+pins to ``flow/pins_compact.txt`` and to the base's order, and the base's
+keep-outs, macro rows, chains, layers and spare rule. CI takes the compact
+through placement with that check, its bad inputs and the early sign-off.
+``make signoff`` builds and signs off all four builds.
