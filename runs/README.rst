@@ -389,6 +389,56 @@ that decided something has a record beside this file.
      - 0
      - 2,328,706 / 2,328,706 / 2,329,743
      - ``release.rst``
+   * - ``place-compact-a`` to ``-g``
+     - (working tree)
+     - placement and placed global route of the compact: spare groups beyond the band, lattices of 105 to 60 um, a fifth reset tree level, the first pass's repair rounds
+     - +0.134 to +0.536 (placement, ideal clocks)
+     - 0
+     -
+     - 0 tracks (a, e, g)
+     -
+     - 59.65% to 59.85% at global placement
+     - ``compact.rst``
+   * - ``route-compact-1``
+     - (working tree)
+     - GDS, compact on placement e with the base's settings; insertion 2.864 ns
+     - +0.843 (flow)
+     - 0
+     - +0.147
+     - 0
+     - 0
+     -
+     - ``compact.rst``
+   * - ``signoff-compact-1``
+     - (working tree)
+     - whole sign-off of ``route-compact-1``, FAIL on slew at the reset tree's level-3 inputs (0.96 ns against 0.75 ns)
+     - +0.899 (slack)
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 2,330,157
+     - ``compact.rst``
+   * - ``route-compact-c1`` to ``-c10``
+     - (working tree)
+     - GDS or global route, ten clock tree variants on placements e, f and g (trim, trunk repeaters, leaf size and diameter); insertion 2.449 to 3.320 ns, two with one track of overflow
+     - +0.25 to +0.92 (flow)
+     - 0
+     - +0.12 to +0.15
+     - 0 or 1
+     - 0
+     -
+     - ``compact.rst``
+   * - ``signoff-compact-1.5``
+     - ``4c5f2fc``
+     - whole sign-off of the compact derivative, PASS; clock targets met (2.449 ns, 0.146 ns)
+     - +0.910 (slack)
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 2,331,679
+     - ``compact.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at
@@ -412,3 +462,7 @@ c on the base's tree are described in ``clock_tree.rst``.
 
 The ``-1.4`` rows are the base with spare cells and the ECO revision laid
 on it by wiring alone; the grade keeps release 1.3's layout.
+
+The ``-compact`` rows are the compact derivative: the base's netlist in an
+outline of 75% of the base's area. Placements a to g and the clock tree
+variants are described in ``compact.rst``.

@@ -37,6 +37,25 @@ sdl-base,setup_slack_ns,0.863692
 sdl-base,synth_cells,26772
 sdl-base,timed_endpoints,29820
 sdl-base,wire_length_um,2.67752e+06
+sdl-compact,bench_cycles,37776
+sdl-compact,bench_line_gap_det_cycles,176
+sdl-compact,bench_measure_from_ns,14775.3
+sdl-compact,bench_measure_to_ns,364202
+sdl-compact,bench_measured_lines,20
+sdl-compact,bench_pixels_per_cycle,0.8707
+sdl-compact,cell_area_um2,433736
+sdl-compact,core_area_um2,3.89669e+06
+sdl-compact,die_area_um2,3.98796e+06
+sdl-compact,excepted_endpoints,492
+sdl-compact,exceptions,13
+sdl-compact,hold_slack_ns,0.131688
+sdl-compact,max_delays_ns,11.111
+sdl-compact,period_ns,11.111
+sdl-compact,power_mw,118.828
+sdl-compact,setup_slack_ns,0.910187
+sdl-compact,synth_cells,26772
+sdl-compact,timed_endpoints,29874
+sdl-compact,wire_length_um,2.54377e+06
 sdl-eco,bench_cycles,37377
 sdl-eco,bench_line_gap_det_cycles,176
 sdl-eco,bench_measure_from_ns,14775.3

@@ -12,19 +12,24 @@ block is built for sky130 (sky130_fd_sc_hd with seven sky130_sram_macros) at
 revision, in which a line write may wait up to three cycles for a gather
 read before it takes its bank's read-write port. A 100 MHz speed grade of
 the base revision (core_clk 10.0 ns, det_clk 12.5 ns) is a drop-in for it:
-the same outline, SRAM places, power grid and pins, laid out anew.
+the same outline, SRAM places, power grid and pins, laid out anew. A
+compact derivative puts the base revision's netlist into 75% of the base's
+die area (2,961.94 x 1,346.40 um), with its own floorplan, pins, power
+grid, spare cells, clock tree and layout.
 
 ![routed layout of the base revision, spare groups outlined](runs/route_1_4.png)
 
 The base carries 33 groups of spare cells (outlined above), and the ECO
 revision is laid on it as a change of wiring alone: it adds, moves and
 removes no cell, and changes only the mcon, met1, via, met2, via2 and
-met3 masks. Both revisions and the grade are routed to GDS, and each has
-had a whole sign-off run that ends **SIGNOFF PASS**. The ECO revision is
-proved equal to the patched RTL and sustains 0.992 pixel per cycle.
-The design is **not signed off** as a whole, because the core clock's
-insertion misses the plan's 2.5 ns target on the base and the ECO revision
-(2.593 and 2.595 ns) and on the 100 MHz grade (2.550 ns).
+met3 masks. Both revisions, the grade and the compact derivative are
+routed to GDS, and each has had a whole sign-off run that ends **SIGNOFF
+PASS**. The ECO revision is proved equal to the patched RTL and sustains
+0.992 pixel per cycle. The compact meets every target, the plan's clock
+targets included (insertion 2.449 ns). The design is **not signed off** as
+a whole, because the core clock's insertion misses the plan's 2.5 ns
+target on the base and the ECO revision (2.593 and 2.595 ns) and on the
+100 MHz grade (2.550 ns).
 
 ## Targets and results
 
@@ -40,32 +45,32 @@ typical-only Liberty and is an estimate, and so are power and IR drop. The
 grade's limits are those of the base at its own clocks: 10.0 and 12.5 ns,
 the crossings and reset inputs bounded at 10.0 ns.
 
-| target | limit | base | ECO | 100 MHz grade | run |
-|---|---|---|---|---|---|
-| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +0.864 ns worst slack | +0.693 ns worst slack | +0.867 ns worst slack | sign-off `slack` |
-| hold at every corner and mode, ff included | >= 0, and +0.05 ns after the clock trim (plan) | +0.129 ns | +0.129 ns | +0.102 ns | sign-off `slack` |
-| uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), the specification's budgets | met | met | met | sign-off `sdc`, `constrained` |
-| reset recovery / removal | met at ss / ff | +6.92 ns / +0.156 ns | +6.92 ns / +0.156 ns | +6.00 ns / +0.155 ns | sign-off `slack`, `runs/spares.rst` |
-| sustained rate | >= 0.80 (base, grade), >= 0.85 (ECO) pixel per cycle | 0.8707 | 0.992 | 0.8707, bench at the grade's clock ratio | testbench `workload`, line gap 176 det_clk cycles |
-| ECO cell budget | at most 150 cells added or moved | | 0 added, 0 moved, 0 removed; 33 spare cells used | | `make eco-count`, sign-off `frozen` |
-| ECO layers (plan) | base layers, met4, via3, met5 and via4 unchanged | | unchanged; mcon, met1, via, met2, via2, met3 changed | | sign-off `frozen`, `make eco-masks` |
-| grant-and-hold path (review M-3) | meets timing at ss | | +0.693 ns at ss, the worst path (release 1.3: +0.720 ns) | | sign-off `slack`, `runs/spares.rst` |
-| input FIFO at peak burst (ECO) | the specification's bound, 13 of 16 entries | | 6 entries as the write side counts | | ECO testbench `eco_peak`, `workload` |
-| pins | every pin as in release 1.1's routed layout | equal to the pin table; LEF pins equal to the DEF's | 0 changes against the base; LEF pins equal to the base's | 0 changes against the base; LEF pins equal to the base's | `make g100-pins-check`, sign-off `frozen`, `make views-eco`, `make views-g100` |
-| size | about 36,000 cells (estimate); planned 28,000, ceiling 56,000 | 26,772 cells at synthesis, 48 phases | 26,887 at synthesis | 28,467 at synthesis | sign-off `size` |
-| utilization | 44% within one point at global placement | 44.95% at global placement with the spares, 45.52% final | 45.52% final | 44.96% at global placement, 45.54% final | floorplan check, sign-off `placement` |
-| spare cells (plan) | every control register within 120 um of a group | 33 groups, 561 cells, 3,716 um2 (0.82%); farthest control register 109.6 um | 528 left | | floorplan check, `flow/spare_list.csv` |
-| outline | about 2.2:1, long side east-west | die 3,413.2 x 1,564.0 um (5,338,245 um2) | the same | the same | floorplan, sign-off `goals`, `frozen` |
-| layers | signals met1 to met4, grid met4 and met5 | met; met5 blocked in the abstract only under the straps (15.4%) | the same | the same | sign-off `routing`, `make views-check` |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.056% (estimate) | 0.056% (estimate) | 0.055% (estimate) | sign-off `ir` |
-| power, workload at tt | (no limit) | 119.73 mW (estimate) | 119.47 mW (estimate) | 128.04 mW (estimate; det_clk at 72 MHz in that run) | sign-off `power` |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.593 ns (open) | 2.595 ns (open) | 2.550 ns (open) | `make check-clocks`, `make g100-check-clocks` |
-| register skew, core_clk (plan) | <= 0.25 ns | 0.238 ns | 0.239 ns | 0.226 ns | `make check-clocks`, `make g100-check-clocks` |
-| SRAM clock pins (plan) | within 0.3 ns of the register mean | met | met | met (0.111 ns at most) | `make check-clocks`, `make g100-check-clocks` |
-| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, placed, routed) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route`, `make g100-equiv-route` |
-| review finding E-3 | the new one-cycle path meets timing | | +2.69 ns of slack at ss (the flow's) | | `build/eco/route/reports/eco_path.rpt` |
+| target | limit | base | ECO | 100 MHz grade | compact | run |
+|---|---|---|---|---|---|---|
+| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +0.864 ns worst slack | +0.693 ns worst slack | +0.867 ns worst slack | +0.910 ns worst slack | sign-off `slack` |
+| hold at every corner and mode, ff included | >= 0, and +0.05 ns after the clock trim (plan) | +0.129 ns | +0.129 ns | +0.102 ns | +0.132 ns | sign-off `slack` |
+| uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), the specification's budgets | met | met | met | met | sign-off `sdc`, `constrained` |
+| reset recovery / removal | met at ss / ff | +6.92 ns / +0.156 ns | +6.92 ns / +0.156 ns | +6.00 ns / +0.155 ns | +6.91 ns / +0.152 ns | sign-off `slack`, `runs/spares.rst` |
+| sustained rate | >= 0.80 (base, grade), >= 0.85 (ECO) pixel per cycle | 0.8707 | 0.992 | 0.8707, bench at the grade's clock ratio | 0.8707 | testbench `workload`, line gap 176 det_clk cycles |
+| ECO cell budget | at most 150 cells added or moved |  | 0 added, 0 moved, 0 removed; 33 spare cells used |  |  | `make eco-count`, sign-off `frozen` |
+| ECO layers (plan) | base layers, met4, via3, met5 and via4 unchanged |  | unchanged; mcon, met1, via, met2, via2, met3 changed |  |  | sign-off `frozen`, `make eco-masks` |
+| grant-and-hold path (review M-3) | meets timing at ss |  | +0.693 ns at ss, the worst path (release 1.3: +0.720 ns) |  |  | sign-off `slack`, `runs/spares.rst` |
+| input FIFO at peak burst (ECO) | the specification's bound, 13 of 16 entries |  | 6 entries as the write side counts |  |  | ECO testbench `eco_peak`, `workload` |
+| pins | every pin as in release 1.1's routed layout | equal to the pin table; LEF pins equal to the DEF's | 0 changes against the base; LEF pins equal to the base's | 0 changes against the base; LEF pins equal to the base's | its own table, by section from the base's (`flow/pins_compact.txt`); LEF pins equal to the table | `make g100-pins-check`, sign-off `frozen`, `make views-eco`, `make views-g100`, `make compact-pins-check`, `make compact-views` |
+| size | about 36,000 cells (estimate); planned 28,000, ceiling 56,000 | 26,772 cells at synthesis, 48 phases | 26,887 at synthesis | 28,467 at synthesis | 26,772 at synthesis (the base's netlist) | sign-off `size` |
+| utilization | 44% within one point at global placement (compact: 59.8%, fixed by its outline) | 44.95% at global placement with the spares, 45.52% final | 45.52% final | 44.96% at global placement, 45.54% final | 59.82% at global placement against its own 59.8%, 60.63% final | floorplan check, sign-off `placement`, `make compact-floorplan-check` |
+| spare cells (plan) | every control register within 120 um of a group | 33 groups, 561 cells, 3,716 um2 (0.82%); farthest control register 109.6 um | 528 left |  | 60 groups, 1,020 cells, 6,756 um2 (1.56%); farthest control register 97.2 um | floorplan check, `flow/spare_list.csv`, `flow/spare_list_compact.csv` |
+| outline | about 2.2:1, long side east-west; compact: 3,900,000 to 4,003,700 um2 | die 3,413.2 x 1,564.0 um (5,338,245 um2) | the same | the same | die 2,961.94 x 1,346.40 um (3,987,956 um2) | floorplan, sign-off `goals`, `frozen` |
+| layers | signals met1 to met4, grid met4 and met5 | met; met5 blocked in the abstract only under the straps (15.4%) | the same | the same | met; met5 blocked in the abstract only under the straps (15.3%) | sign-off `routing`, `make views-check` |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.056% (estimate) | 0.056% (estimate) | 0.055% (estimate) | 0.054% (estimate) | sign-off `ir` |
+| power, workload at tt | (no limit) | 119.73 mW (estimate) | 119.47 mW (estimate) | 128.04 mW (estimate; det_clk at 72 MHz in that run) | 118.83 mW (estimate) | sign-off `power` |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
+| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.593 ns (open) | 2.595 ns (open) | 2.550 ns (open) | 2.449 ns (met) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
+| register skew, core_clk (plan) | <= 0.25 ns | 0.238 ns | 0.239 ns | 0.226 ns | 0.146 ns | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
+| SRAM clock pins (plan) | within 0.3 ns of the register mean | met | met | met (0.111 ns at most) | met (0.055 ns at most) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
+| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, placed, routed) | proved (routed; the synthesized netlist is the base's) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route`, `make g100-equiv-route`, `make compact-equiv-route` |
+| review finding E-3 | the new one-cycle path meets timing |  | +2.69 ns of slack at ss (the flow's) |  |  | `build/eco/route/reports/eco_path.rpt` |
 
 The grade's power run drives det_clk at the testbench's 13.888 ns, not at
 12.5 ns, so its detector-side activity is that of 72 MHz
@@ -96,7 +101,8 @@ Closed:
 
 - Specification with the ECO revision, interface, review tables (first
   review, second reading, reviews of the ECO change, the 100 MHz grade, the
-  clock and reset rework, and the spare cells with the metal-only ECO) and
+  clock and reset rework, the spare cells with the metal-only ECO, and the
+  compact derivative) and
   integration notes (`doc/`).
 - RTL, reference model, generated cases and the self-checking testbench for
   both revisions, with checks bound into the arbiter and writer for the ECO;
@@ -114,15 +120,21 @@ Closed:
 - The ECO revision as a change of wiring alone: no cell added, moved,
   resized or removed, met4 to met5 and the base layers frozen in its
   sign-off, 64 nets changed on met1 to met3 (`runs/spares.rst`).
-- Hand-off views of all three builds (GDS, LEF, Liberty at three corners,
-  each written in a session of its own, netlist, SPEF, SDC), every LEF with
-  release 1.1's pins, with met5 free outside the block's straps and no
+- The compact derivative: the base's netlist in 75% of the base's die
+  area, pins placed by section of each edge from the base's table, 60
+  spare groups, its own floorplan check at its derived 59.8%, no overflow
+  at global route, SIGNOFF PASS in its whole sign-off and all three clock
+  targets met (`runs/compact.rst`).
+- Hand-off views of all four builds (GDS, LEF, Liberty at three corners,
+  each written in a session of its own, netlist, SPEF, SDC), every LEF of
+  the 90 MHz revisions and the grade with release 1.1's pins, the
+  compact's with its own table, with met5 free outside the block's straps and no
   clock uncertainty in the timing views (`doc/integration.rst`).
 - Testbench runs from random start states, seeds 1 to 8: every case of
   both revisions passes (`runs/random_start.rst`).
 - The 100 MHz grade of the base, unchanged since release 1.3, rebuilt to
   the same DEF and GDS (`runs/spares.rst`).
-- The project's own checks on all three builds: floorplan, spare and scan
+- The project's own checks on all four builds: floorplan, spare and scan
   targets, scan shift through every chain, the four-state run, the archive
   stages, the ECO cell count and masks, equivalence of the routed netlists,
   the pins and the views, each seen to fail on a bad input
@@ -165,6 +177,12 @@ Known weaknesses:
   carries the bench's det_clk period.
 - The spare groups' places follow the registers of one placement; a new
   base placement draws them again, and the spare list changes with it.
+  In the compact the control registers move farther after the groups are
+  placed (45 um at the median), so its lattice is 60 um; the 120 um rule
+  holds on its final placement (97.2 um) but not by construction.
+- The compact's tightest corner is the north-west one, where the archive
+  bus turns from the west pins into the north channel: two clock tree
+  variants left one track of overflow there. The kept layout has none.
 
 ## Using it
 
@@ -176,13 +194,16 @@ PDK at `$PDK_ROOT` and the flow scripts' platform at `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: cases against the model, sign-off's lock, design, bench, coverage and mutants, synthesis, equivalence, layout through placement, the floorplan check, early sign-off and the own checks, for the base and, through global placement, the 100 MHz grade |
-| `make signoff` | the base, the ECO revision and the 100 MHz grade from the sources to GDS, the whole sign-off run of each and the own checks on all three (about 70 minutes) |
+| `make ci` | the test command: cases against the model, sign-off's lock, design, bench, coverage and mutants, synthesis, equivalence, layout through placement, the floorplan check, early sign-off and the own checks, for the base and, through placement, the 100 MHz grade and the compact derivative |
+| `make signoff` | the base, the ECO revision, the 100 MHz grade and the compact derivative from the sources to GDS, the whole sign-off run of each and the own checks on all four (about 100 minutes) |
 | `make synth`, `make place`, `make gds`, `make views` | single stages of the base (`PHASES=16`, `32` or `48` for synthesis) |
 | `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-gds`, `make views-eco` | the ECO revision: the patched copy of the sources, its synthesis, the ECO stage on the routed base database (wiring alone; `ECO_FORM=placement` lays release 1.3's form), its GDS and views |
 | `make check-floorplan`, `make eco-masks` | the floorplan, scan and spare targets (and the spare list), and the masks that the ECO revision changes |
 | `make g100-synth`, `make g100-place`, `make g100-gds`, `make views-g100` | the 100 MHz grade: synthesis at 10.0 ns, layout in the base's frame, GDS and views (results under `build/g100`) |
 | `make g100-check-clocks`, `make g100-pins-check`, `make g100-equiv-route` | the grade's clock targets, the routed base's pins against the committed pin table (release 1.1's), and the grade's routed netlist's equivalence |
+| `make compact-place`, `make compact-gds`, `make compact-views` | the compact derivative: the base's netlist placed in its own outline, routed to GDS, and its views (results under `build/compact`) |
+| `make compact-floorplan-check`, `make compact-check-clocks`, `make compact-pins-check` | the compact's floorplan rules (and its spare list), clock targets, and routed pins against `flow/pins_compact.txt` |
+| `make compact-pins`, `make compact-place-route-archive`, `make compact-place-route-all` | the compact's pin table written again from the base's, and global routes of the placed compact (the archive bus alone, or every net) with their congestion maps |
 | `make sim CASE=workload`, `make eco-sim CASE=eco_peak` | one testbench run on either revision |
 | `make clock-breakdown`, `make check-clocks` | the core clock tree stage by stage, and the plan's clock targets |
 | `python3 model/gen_cases.py` | regenerates the cases in `tests/cases/` |
@@ -195,5 +216,6 @@ starts from.
 Documents: `doc/plan.rst` (specification, with the ECO revision beside the
 base), `doc/interface.rst` (ports, resets and ordering), `doc/design_review.rst`
 (review findings and the runs that cover them), `doc/integration.rst`
-(hand-off views of both revisions and the grade, and what the chip changes
-to use the grade), and `runs/` (the run table and records).
+(hand-off views of both revisions, the grade and the compact, and what the
+chip changes to use the grade or the compact), and `runs/` (the run table
+and records).
