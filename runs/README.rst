@@ -439,6 +439,16 @@ that decided something has a record beside this file.
      - 0
      - 2,331,679
      - ``compact.rst``
+   * - ``release-1.5``
+     - ``bfe89ff``
+     - clean checkout, base, metal-only ECO, 100 MHz grade and compact derivative, release bars, PASS; own checks 46 passed, 3 open
+     - +0.864 / +0.693 / +0.867 / +0.910 (slack)
+     - 0
+     - +0.129 / +0.129 / +0.102 / +0.132
+     - 0
+     - 0
+     - 2,328,706 / 2,328,706 / 2,329,743 / 2,331,679
+     - ``release.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at

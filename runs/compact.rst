@@ -29,7 +29,26 @@ unchanged::
 
 The band is 384.56 um high (the base's 605.36 um), the end strips are
 116.38 and 115.46 um wide, and the north row leaves a room of 580 x 430 um
-above the hysteresis macro.
+above the hysteresis macro. The base's power grid script lays the same
+rails and straps on it: met5 straps cover 15.3% of the die (floorplan
+check), each SRAM of 397 to 417 um height lies under nine or more of the
+40.8 um pitch straps, and sign-off's ``grid`` check finds no supply pin or
+shape cut off.
+
+Pins
+----
+
+``scripts/pins_compact.py`` writes ``flow/pins_compact.txt`` from the base's
+table and the two outlines, which it computes as the floorplan script
+places the macros (base band 480.70 to 1,086.06 um, compact band 480.70 to
+865.26 um, south spans between the macros 40.26 um wide in both). The 13
+``det_t*`` pins move from 551 to 612 um up the west edge to 525 to 564 um,
+the 12 ``lin_t*`` pins from 912 to 927 um to 754 to 769 um on the east
+edge, and the archive pins from 1,348 to 1,543 um to 1,131 to 1,325 um on
+both, each 21.4 um below the die's top at its highest. ``make
+compact-pins-table`` (in CI) finds the committed table equal to the
+generator's, and ends with 1 on a copy with ``lin_tvalid`` moved by one
+track and with 2 on a missing table.
 
 Archive tracks
 --------------
@@ -229,28 +248,29 @@ Sign-off
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS sdl-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-=====================================  ============================================
-figure                                 compact (``signoff-compact-1.5``)
-=====================================  ============================================
-setup, worst at ss                     +0.910 ns, ``u_vfilter.save_sum[21]`` to
-                                       ``u_vfilter.vert_sum[53]`` (adder chain)
-hold, worst at ff                      +0.132 ns, ``arc_in[83]`` to
-                                       ``u_archive_pipe.stage1_q[83]``
-recovery at ss                         +6.91 ns, core reset to the archive's
-                                       ``arc_out[28]``
-removal at ff                          +0.152 ns, detector reset synchronizer to
-                                       ``u_core_clear_sync.q``
-utilization                            59.82% at global placement, 60.63% final
-cells                                  26,772 at synthesis, 37,954 placed
-wire                                   2,543,766 um (met1 903,547, met2 685,997,
-                                       met3 658,746, met4 295,477)
-power, workload at tt                  118.83 mW (estimate)
-static IR drop                         0.054%, 0.98 mV (estimate)
-DRC, LVS, antennas                     0, clean, 0
-=====================================  ============================================
+===============================  ==============================================
+figure                           compact (``signoff-compact-1.5``)
+===============================  ==============================================
+setup, worst at ss               +0.910 ns, ``u_vfilter.save_sum[21]`` to
+                                 ``u_vfilter.vert_sum[53]`` (adder chain)
+hold, worst at ff                +0.132 ns, ``arc_in[83]`` to
+                                 ``u_archive_pipe.stage1_q[83]``
+recovery at ss, core reset       +6.91 ns, to the archive's ``arc_out[28]``
+recovery at ss, detector reset   +11.90 ns, to ``u_in_fifo.wr_bin_q[3]``
+removal at ff, core reset        +0.553 ns, to ``u_line_writer.wr_req``
+removal at ff, detector reset    +0.152 ns, to ``u_core_clear_sync.q``
+utilization                      59.82% at global placement, 60.63% final
+cells                            26,772 at synthesis, 37,954 placed
+wire                             2,543,766 um (met1 903,547, met2 685,997, met3
+                                 658,746, met4 295,477)
+power, workload at tt            118.83 mW (estimate)
+static IR drop                   0.054%, 0.98 mV (estimate)
+DRC, LVS, antennas               0, clean, 0
+===============================  ==============================================
 
-The base reads +0.864 and +0.129 ns, 119.73 mW and 0.056% in its run of
-release 1.4. The project's own checks on the compact
+The recovery and removal figures are the sign-off timer's, read per reset
+from its path table. The base reads +0.864 and +0.129 ns, 119.73 mW and
+0.056% in its run of release 1.4. The project's own checks on the compact
 (``scripts/signoff_checks.sh``): the routed netlist proved equal to the
 RTL, scan shift through all eight chains (2,140 shift cycles), the
 four-state run (on the RTL, which the compact shares with the base), both

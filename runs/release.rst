@@ -5,8 +5,47 @@ Each release commit was cloned into an empty folder, with an empty home
 folder and no build results, and ``make signoff SIGNOFF_FLAGS=--release``
 was run there. It rebuilt the designs from the sources to GDS (the base
 through every flow stage, then the ECO stage on that base, and from
-release 1.2 the 100 MHz grade), ran the whole sign-off of each with the
-release bars, and then the project's own checks on every routed design.
+release 1.2 the 100 MHz grade, from release 1.5 the compact derivative),
+ran the whole sign-off of each with the release bars, and then the
+project's own checks on every routed design.
+
+Release 1.5
+-----------
+
+Commit ``bfe89ff`` adds the compact derivative: the base's netlist,
+constraints, scan plan and spare rule in an outline of 75% of the base's
+die area, with its own floorplan, pin table, spare groups, reset tree and
+layout (``runs/compact.rst``). The base, the ECO revision and the grade
+are those of release 1.4. The run took 103 minutes (6,151 s).
+
+==============================  ==================================================
+step                            result
+==============================  ==================================================
+base, sign-off ``--release``    ``SIGNOFF PASS sdl-base: 29 passed``
+ECO, sign-off ``--release``     ``SIGNOFF PASS sdl-eco: 30 passed``
+grade, sign-off ``--release``   ``SIGNOFF PASS sdl-100: 30 passed``
+compact, sign-off               ``SIGNOFF PASS sdl-compact: 29 passed``
+``--release``
+record                          every figure equal to ``runs/signoff.csv`` (21,
+                                22, 21 and 21 items)
+own checks                      46 passed, 3 open, 0 failed; new are the
+                                compact's twelve (verdict, routed equivalence,
+                                scan shift, four-state run, archive stages,
+                                floorplan rules and their rejects, clock
+                                targets, pins and their reject, views and their
+                                reject), and its clock targets pass
+open                            ``clocks`` and ``eco-clocks`` (2.593 and
+                                2.595 ns of insertion) and ``g100-clocks``
+                                (2.550 ns), in ``signoff/pending``
+==============================  ==================================================
+
+The clean clone's routed DEF and GDS files are the same as those of the
+runs recorded before it (base ``fe649d48`` and ``0c5bb4a0``, ECO
+``3f56bcdc`` and ``dba23529``, grade ``47c0ccc3`` and ``474e2be0``,
+compact ``208fe2e5`` and ``12e59a43``, MD5), and the floorplan checks
+wrote the same spare lists as the committed ones. The lock check had no
+locked copy of the limits to compare with in the clean clone, and counted
+as not applicable on all four.
 
 Release 1.4
 -----------

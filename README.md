@@ -25,8 +25,9 @@ removes no cell, and changes only the mcon, met1, via, met2, via2 and
 met3 masks. Both revisions, the grade and the compact derivative are
 routed to GDS, and each has had a whole sign-off run that ends **SIGNOFF
 PASS**. The ECO revision is proved equal to the patched RTL and sustains
-0.992 pixel per cycle. The compact meets every target, the plan's clock
-targets included (insertion 2.449 ns). The design is **not signed off** as
+0.992 pixel per cycle. The compact meets every limit of its sign-off and
+the plan's clock targets (insertion 2.449 ns); its utilization is the
+59.8% that its outline fixes, not 44%, as the specification derives. The design is **not signed off** as
 a whole, because the core clock's insertion misses the plan's 2.5 ns
 target on the base and the ECO revision (2.593 and 2.595 ns) and on the
 100 MHz grade (2.550 ns).
@@ -34,11 +35,14 @@ target on the base and the ECO revision (2.593 and 2.595 ns) and on the
 ## Targets and results
 
 Figures come from the layouts of release 1.4 (commit `e5c64cd` for the
-base, `03f9618` for the ECO stage, both at release commit `87c3fe3`) and, for the grade, of release 1.3 (commit
-`5adc4ab`), which release 1.4 rebuilds byte for byte. Each row names the
-run (see `runs/`): `signoff-base-1.4`, `signoff-eco-1.4` and
-`signoff-100-1.3` are the whole sign-off runs, recorded in
-`runs/signoff.csv`, `runs/spares.rst` and `runs/signoff_rework.rst`.
+base, `03f9618` for the ECO stage, both at release commit `87c3fe3`), for
+the grade of release 1.3 (commit `5adc4ab`), and for the compact derivative
+of commit `4c5f2fc` (release 1.5, `bfe89ff`); release 1.5 rebuilds the
+first three byte for byte. Each row names the run (see `runs/`):
+`signoff-base-1.4`, `signoff-eco-1.4`, `signoff-100-1.3` and
+`signoff-compact-1.5` are the whole sign-off runs, recorded in
+`runs/signoff.csv`, `runs/spares.rst`, `runs/signoff_rework.rst` and
+`runs/compact.rst`.
 Release 1.3's figures for the base and the ECO revision stay in its
 records. Every figure that passes through an SRAM rests on the macros'
 typical-only Liberty and is an estimate, and so are power and IR drop. The
@@ -84,18 +88,19 @@ the locked ceiling at twice that (`runs/trial_synthesis.rst`).
 ## Status
 
 RTL freeze: commit `8293a0e`; the ECO's RTL change is `eco/rtl.patch`;
-the grade uses the base RTL unchanged. The current release is 1.4, commit
-`87c3fe3`. From a clean checkout of it, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt the base, the ECO revision and the grade,
-ended SIGNOFF PASS on each with the release bars, reproduced every figure
-of `runs/signoff.csv`, and ran the own checks on all three: 34 passed,
-3 open (the clock insertion rows) and none failed (`runs/release.rst`).
-The README's figures are those of that run. Release 1.4 gives
-the base spare cells, with room made by synthesis at the highest effort and
-a first placement pass that keeps no repair round, roots its clock tree at
-an inverter, and lays the ECO revision on it by wiring alone; the grade
-keeps release 1.3's layout. Release 1.3 (`cf331a0`), 1.2 (`a91df7b`) and
-1.1 (`8cff7ac`) keep their own records.
+the grade and the compact derivative use the base RTL unchanged. The
+current release is 1.5, commit `bfe89ff`. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the base, the ECO revision,
+the grade and the compact derivative in 103 minutes, ended SIGNOFF PASS on
+each with the release bars, reproduced every figure of
+`runs/signoff.csv`, and ran the own checks on all four: 46 passed, 3 open
+(the clock insertion rows of the base, the ECO revision and the grade) and
+none failed (`runs/release.rst`). The README's figures are those of that
+run. Release 1.5 adds the compact derivative; the base, the ECO revision
+and the grade are rebuilt byte for byte from release 1.4 (`87c3fe3`),
+which gave the base spare cells and laid the ECO revision on it by wiring
+alone. Releases 1.4, 1.3 (`cf331a0`), 1.2 (`a91df7b`) and 1.1 (`8cff7ac`)
+keep their own records.
 
 Closed:
 
@@ -151,6 +156,8 @@ Open (`signoff/pending`):
 - `g100_clock_insertion`: on the grade, core_clk insertion 2.550 ns against
   2.5 ns; skew (0.226 ns) and the SRAM clock pins meet their targets
   (`runs/g100_layout.rst`, `runs/clock_tree.rst`).
+
+The compact derivative has no open item.
 
 Known weaknesses:
 
