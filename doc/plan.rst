@@ -1123,7 +1123,7 @@ a clkinv_16 beside the core_clk pin, leaves of 16, the routed trim by skew
 and a hold repair after it. The band's centre is about 670 um above the
 south edge against 780 um in the base, and the band is 2,942 um long
 against 3,393 um. The compact reads 2.449 ns of insertion, 0.146 ns of
-register skew and SRAM clock pins within 0.055 ns of the register mean, so
+register skew and SRAM clock pins within 0.062 ns of the register mean, so
 it meets all three clock targets (``runs/compact.rst``).
 
 Sign-off

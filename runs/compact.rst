@@ -68,7 +68,7 @@ compact (final)        103 (89)     60 (50)      146         161 / 80
 
 In both layouts no archive wire runs in the band or the south channel. At
 x = 500 um the compact's channel carries 144 archive nets (93 on met1, 48 on
-met3, 3 on met2), and 15 nets dip into the room above the hysteresis macro
+met3, 3 on met2), and 18 nets dip into the room above the hysteresis macro
 near x = 1,000 um. The count of 145 or 146 nets against 144 bits comes from
 the scan branches on the stage outputs. The review counted met3 alone in
 the north channel (about 89 tracks against 144 bits); met1 carries the
@@ -99,7 +99,7 @@ b. groups also beyond the band                59.76%     +0.244      121.9 um
                                                                      (1 over)
 c. lattice 90 um                              59.65%     +0.134      134.7 um
                                                                      (3 over)
-d. lattice 75 um                                         +0.290      136.1 um
+d. lattice 75 um                              59.68%     +0.290      136.1 um
                                                                      (1 over)
 e. lattice 60 um                              59.85%     +0.309      93.0 um    0 overflow,
                                                                                 +0.250
@@ -140,8 +140,9 @@ The placed global route of g left no overflow and +0.440 ns at ss. The
 router's summary puts its tightest area in the north channel, at (772.8,
 1,269.6) to (800.4, 1,297.2) um, filled to 117% of what detailed routing
 can take, with 1.9% of the die above 100%. The base's global route reads
-118% and 1.9%, also in the north channel. The congestion map of that route (demand over capacity
-per gcell, blue 0, green 0.5, yellow 0.8, red 1.0 and above) is
+118% and 1.9%, also in the north channel. The congestion map of that route
+(demand over capacity per gcell, blue 0, green 0.5, yellow 0.8, red 1.0
+and above, from ``scripts/congestion_map.py``) is
 ``compact_congestion.png``:
 
 .. image:: compact_congestion.png
@@ -157,7 +158,8 @@ east strip     0.04            0.31            0.10            0.53
 gaps           0.06            0.34            0.14            0.53
 =============  ==============  ==============  ==============  ==============
 
-The base's band reads 0.17 and 0.25 on average. The cells and taps at
+The base's band reads 0.17 and 0.25 on average, on its global route after
+the clock tree. The cells and taps at
 global placement fill 32.2% of the compact's band area (the base's band
 20.0%), and 84% of the cell area lies in the band (the base's 90%); the
 rest stands in the room above the hysteresis macro, the outer channels and
@@ -217,8 +219,8 @@ kept: inverter root beside the pin, leaves of 16, the routed trim by skew
 and the hold repair after it. Its latest register, from ``make
 compact-clock-breakdown``::
 
-   core_clk                   port          0.000  800 um met4 to the root's load
-   clkbuf_0_core_clk          clkinv_16     0.396
+   core_clk                   port          0.000
+   clkbuf_0_core_clk          clkinv_16     0.396  800 um met4 up to the band
    clkbuf_1_0_0_core_clk      clkinv_16     0.776  1,013 um met3, fanout 4
    clkbuf_2_1_0_core_clk      clkinv_16     1.145
    clkbuf_3_5_0_core_clk      clkinv_8      1.410
@@ -228,8 +230,8 @@ compact-clock-breakdown``::
    register                                 2.449
 
 The earliest register is at 2.302 ns and the mean at 2.367 ns. The SRAM
-clock pins lie within 0.055 ns of the register mean. ``det_clk`` reads
-1.056 ns of insertion and 0.005 ns of skew.
+clock pins lie within 0.062 ns of the register mean. ``det_clk`` reads
+1.054 ns of insertion and 0.005 ns of skew.
 
 Sign-off
 --------
@@ -276,7 +278,10 @@ RTL, scan shift through all eight chains (2,140 shift cycles), the
 four-state run (on the RTL, which the compact shares with the base), both
 archive stages, the floorplan rules, the clock targets, the routed pins
 against ``flow/pins_compact.txt`` and the views with the abstract against
-that table, each beside its bad input. The first pin comparison failed on
+that table. The floorplan rules, the pins and the views are each seen to
+fail on a bad input of the compact's own; the scan shift, four-state and
+archive checks are seen to fail on theirs in the base's steps. The first
+pin comparison failed on
 the table's header line alone, since the check compared whole files; it
 now compares the units and the rows.
 
@@ -304,7 +309,11 @@ Not run or not kept
 -------------------
 
 The fallback outline at 2.1:1 was not laid out, since the 2.2:1 outline
-routed without overflow. The leaf diameter of attempts 7 and 8 was set
+routed without overflow. Two whole sign-off runs of the compact were
+stopped before they ended, both on the untrimmed tree of attempt 9: the
+first when attempt 10 was found better, the second because make had not
+laid out the tree again after the compact's own tree settings file was
+taken out of the route's inputs (the route folder was then cleared). The leaf diameter of attempts 7 and 8 was set
 through a temporary change of the tree stage, which is not kept.
 
 The routed compact, spare groups outlined (``route_compact.png``):

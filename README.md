@@ -71,7 +71,7 @@ the crossings and reset inputs bounded at 10.0 ns.
 | DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
 | clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.593 ns (open) | 2.595 ns (open) | 2.550 ns (open) | 2.449 ns (met) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
 | register skew, core_clk (plan) | <= 0.25 ns | 0.238 ns | 0.239 ns | 0.226 ns | 0.146 ns | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
-| SRAM clock pins (plan) | within 0.3 ns of the register mean | met | met | met (0.111 ns at most) | met (0.055 ns at most) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
+| SRAM clock pins (plan) | within 0.3 ns of the register mean | met | met | met (0.111 ns at most) | met (0.062 ns at most) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
 | function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, placed, routed) | proved (routed; the synthesized netlist is the base's) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route`, `make g100-equiv-route`, `make compact-equiv-route` |
 | review finding E-3 | the new one-cycle path meets timing |  | +2.69 ns of slack at ss (the flow's) |  |  | `build/eco/route/reports/eco_path.rpt` |
