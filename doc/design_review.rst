@@ -278,7 +278,6 @@ M-5    With met4 held, antennas have no repair:     moderate  The router cures a
                                                               before the splice; each group has a diode_2.
 =====  ===========================================  ========  ==============================================  =======================
 
-
 Review of the compact derivative
 --------------------------------
 
@@ -300,8 +299,9 @@ C-1    The north channel, about 61 um from the    serious   The base's routed ar
        part of the bus that must run in the                 channel, up to 99 nets on met1 and 60 on
        band.                                                met3 at one cut and none in the band, since
                                                             met1's tracks carry what met3's cannot. The
-                                                            compact's channel is as high, and its routed
-                                                            bus takes the same layers.
+                                                            compact's channel is a little higher (54.6
+                                                            um against 51.4 um), and its routed bus
+                                                            takes the same layers.
 C-2    At 70% and 2.2:1 the band is 328 um,       serious   The outline is 75% of the base's area (core   placed global route of the
        under the plan's 400 um minimum, and the             2,941.70 x 1,324.64 um, band 384.56 um        compact with no overflow,
        fallback's moves act along x and cannot              between the halos). The band's tracks are     routed compact with no

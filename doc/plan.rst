@@ -1008,10 +1008,10 @@ north macro row             875.26 to 1,291.80      1,096.06 to 1,512.60
 north channel               1,295.52 to 1,335.52    1,513.12 to 1,553.12
 ==========================  ======================  ======================
 
-The middle band is 384.56 um high against the base's 605.36 um, below the
-400 um that the base's floorplan section asks for. That minimum was set for
-44%, so here the band's tracks are counted instead (Archive tracks, below)
-and the layout is judged by its global route. The macro rows are the
+The middle band is 384.56 um high against the base's 605.36 um. The
+base's band follows from its 44% outline; here the band is what the
+outline leaves, so its tracks are counted (Archive tracks, below) and the
+layout is judged by its global route. The macro rows are the
 base's, with port-0 edges facing the band and 60 um gaps. The row of four
 spans 2,709.86 um from x = 126.50 um, which leaves end strips of 116.38 um
 (west) and 115.46 um (east). The north row has no macro above the
@@ -1081,11 +1081,14 @@ The base's routed archive nets, read by layer and region with
 busiest cut 99 nets on met1 and 60 on met3 (145 nets with the scan
 branches), in a channel of 151 met1 and 76 met3 tracks, and none in the
 band. The channel holds fewer met3 tracks than the bus has bits, so met1
-takes the rest. The compact's north channel is 54.6 um from the macro tops to the die edge
-(161 met1 and 80 met3 tracks), as high as the base's, so the bus needs no
-tracks in the band. Routed alone at global route on the compact floorplan,
-it left no overflow, and the north channel's horizontal demand was 0.60 of
-its capacity on average (0.83 at the 95th percentile).
+takes the rest. The compact's north channel is 54.6 um from the macro
+tops to the die edge (161 met1 and 80 met3 tracks), a little higher than
+the base's 51.4 um, so the bus needs no tracks in the band. Routed alone
+at global route on the compact floorplan, it left no overflow, and the
+north channel's horizontal demand was 0.60 of its capacity on average
+(0.83 at the 95th percentile). Routed with the rest, the compact's bus
+takes the same layers: up to 103 nets on met1 and 60 on met3 at one cut,
+none in the band.
 
 Spare cells
 ~~~~~~~~~~~
