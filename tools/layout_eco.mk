@@ -6,7 +6,11 @@ ECO_DFT_DIR ?= build/eco/dft
 ECO_CELL_LIMIT ?= 150
 ECO_SYNTH_DIR ?= build/eco/synth
 
+# A build's own route settings for its ECO (none for the base's)
+ECO_ROUTE_SETTINGS ?=
+
 ECO_ROUTE_RUN = $(LAYOUT_ENV) ROUTE_DIR=$(ECO_ROUTE_DIR) BASE_ROUTE=$(BASE_ROUTE) LAYOUT_HOOKS=tools/layout_hooks.tcl \
+  ROUTE_SETTINGS=$(ECO_ROUTE_SETTINGS) \
   $(PNR) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR_FLAGS))
 
 .PHONY: eco-patch eco-layout eco-gds eco-picture eco-count eco-count-bad eco-equiv-route eco-scan-shift eco-masks eco-masks-bad
@@ -31,13 +35,18 @@ $(ECO_ROUTE_DIR)/patch.tcl: scripts/eco_patch.py scripts/netlist.py $(BASE_ROUTE
 # routed base instead
 ECO_FORM ?= metal
 
-$(ECO_ROUTE_DIR)/patch_metal.tcl: scripts/eco_spares.py $(ECO_ROUTE_DIR)/patch.tcl
+# A build's list of spares that its ECO leaves out (none for the base's)
+ECO_SPARES_EXCLUDE ?=
+
+$(ECO_ROUTE_DIR)/patch_metal.tcl: scripts/eco_spares.py $(ECO_ROUTE_DIR)/patch.tcl $(ECO_SYNTH_DIR)/sdl_top.v \
+    $(ECO_SPARES_EXCLUDE)
 	python3 scripts/eco_spares.py --patch $(ECO_ROUTE_DIR)/patch.tcl --base-def $(BASE_ROUTE)/6_final.def \
+	  --netlist $(ECO_SYNTH_DIR)/sdl_top.v $(if $(ECO_SPARES_EXCLUDE),--exclude $(ECO_SPARES_EXCLUDE)) \
 	  --output $@ --report $(ECO_ROUTE_DIR)/reports/spares.txt
 
 ifeq ($(ECO_FORM),metal)
 $(ECO_ROUTE_DIR)/6_final.odb: flow/eco_metal.tcl flow/eco_route.tcl flow/eco_final.tcl scripts/eco_splice.py \
-    tools/layout_hooks.tcl $(ROUTE_COMMON) $(LAYOUT_SDC) $(ECO_ROUTE_DIR)/patch_metal.tcl
+    tools/layout_hooks.tcl $(ROUTE_COMMON) $(ECO_ROUTE_SETTINGS) $(LAYOUT_SDC) $(ECO_ROUTE_DIR)/patch_metal.tcl
 	@test -f $(BASE_ROUTE)/6_final.odb -a -f $(BASE_ROUTE)/6_final.def \
 	  || { echo "eco-layout: no routed base in $(BASE_ROUTE)"; exit 1; }
 	cp $(BASE_ROUTE)/6_final.odb $(ECO_ROUTE_DIR)/6_0_base.odb
