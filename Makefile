@@ -20,6 +20,7 @@ include tools/*.mk
 include eco.mk
 include g100.mk
 include compact.mk
+include compact_eco.mk
 
 # Run-time macro views
 # The SRAMs' Liberty limits address and mask slew to 0.04 ns, which no cell

@@ -4,6 +4,15 @@ source flow/settings.tcl
 source flow/settings_route.tcl
 source flow/report_stage.tcl
 
+# Routing of a metal-only change: guides from a global route with met4
+# closed, and cuts in kept met1 wire over pins that left their nets, where
+# a build's route settings ask; the base's metal-only ECO takes neither
+foreach {name default} {guided_route 0 cut_over_pins 0} {
+  if {![info exists eco($name)]} {
+    set eco($name) $default
+  }
+}
+
 set base_def [setting_from_env ECO_ROUTE_BASE_DEF $eco(base_route)/6_final.def]
 set edit_def [setting_from_env ECO_ROUTE_EDIT_DEF $design(route_dir)/6_2_edit.def]
 set out [setting_from_env ECO_ROUTE_OUT $design(route_dir)]
@@ -25,9 +34,15 @@ foreach lef $lefs {
 # Cuts in the base wiring
 # Shapes that led only to pins that left a net go on met1 to met3; what
 # stays is the changed nets' base wiring, met4 and via3 included.
+# Where the settings ask, kept met1 wire over a pin that left its net is
+# cut there, so that the pin's new net can reach it.
+set prepare_options {}
+if {$eco(cut_over_pins)} {
+  lappend prepare_options --cut-over-left-pins
+}
 exec python3 scripts/eco_splice.py prepare --base $base_def --edit $edit_def --lef {*}$lefs \
   --scratch $out/eco_scratch.def --plan $out/eco_plan.json --nets $out/eco_nets.txt --held $out/eco_held.txt \
-  >@ stdout 2>@ stderr
+  {*}$prepare_options >@ stdout 2>@ stderr
 read_def $out/eco_scratch.def
 set block [ord::get_db_block]
 set changed [dict create]
@@ -142,6 +157,15 @@ proc net_drc_count {report_file} {
 }
 
 set route_layers [list -bottom_routing_layer met1 -top_routing_layer met4]
+# The router chooses layers with their resistance in view and takes a long
+# vertical leg to met4 through the holes around held met4 wire, where it
+# breaks the obstructions' spacing. Where the settings ask, guides from a
+# global route with no met4 capacity keep the new wiring on met1 to met3.
+if {$eco(guided_route)} {
+  set_routing_layers -signal met1-met4
+  set_global_routing_layer_adjustment met4 1.0
+  global_route -critical_nets_percentage 0 -guide_file $out/eco_route.guide
+}
 set drc_report $out/eco_route_drc.rpt
 if {[llength [info procs eco_detailed_route]]} {
   eco_detailed_route -output_drc $drc_report {*}$route_layers -verbose 1

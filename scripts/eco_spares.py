@@ -30,6 +30,8 @@ SPLIT = {
     "a21o": [("a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "Y": "n0"}), ("inv_1", {"A": "n0", "Y": "X"})],
 }
 OUTPUTS = ("X", "Y", "Q")
+# Outputs of the clock tree's cells: buffers and inverters, and clock gates
+CLOCK_OUTPUTS = ("X", "Y", "GCLK")
 # A spare gate drives this much wire (um, half perimeter) and so many loads
 # at most before a spare buffer of its group takes over
 DRIVE_REACH = 100.0
@@ -105,12 +107,51 @@ def read_def(path):
     return components, nets
 
 
+def clock_port(net, nets, net_of, components, depth=0):
+    """Clock port that reaches a net through the tree's buffers, inverters and gates."""
+    if depth > 64:
+        raise ValueError(f"clock trace from {net} does not end")
+    pins = nets.get(net, [])
+    ports = [pin for inst, pin in pins if inst == "PIN"]
+    if ports:
+        return ports[0]
+    for inst, pin in pins:
+        if pin not in CLOCK_OUTPUTS or inst not in components:
+            continue
+        kind = components[inst][0]
+        source_pin = "CLK" if re.match(r"s?dlclkp", kind) else "A"
+        source = net_of.get((inst, source_pin))
+        if source is None:
+            raise ValueError(f"clock trace: {inst} ({kind}) has no {source_pin} net")
+        return clock_port(source, nets, net_of, components, depth + 1)
+    raise ValueError(f"clock trace: no driver of {net}")
+
+
+def netlist_clocks(path, names):
+    """Clock port of each named register in a synthesized netlist."""
+    with open(path) as handle:
+        text = handle.read()
+    clocks = {}
+    for name in names:
+        escaped = re.escape("\\" + name) if not re.fullmatch(r"\w+", name) else re.escape(name)
+        match = re.search(escaped + r"\s+\((.*?)\);", text, re.S)
+        if not match:
+            raise ValueError(f"register {name} is not in {path}")
+        clock = re.search(r"\.CLK\(\s*\\?([^\s)]+)\s*\)", match.group(1))
+        if not clock:
+            raise ValueError(f"register {name} has no CLK connection in {path}")
+        clocks[name] = clock.group(1)
+    return clocks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", required=True, help="patch of the placement form")
     parser.add_argument("--base-def", required=True, help="routed base with its spare cells")
     parser.add_argument("--output", required=True, help="patch of the wiring alone")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist of the patched RTL, for the registers' clocks")
+    parser.add_argument("--exclude", help="spares left out, one per line with its reason after it")
     args = parser.parse_args()
 
     registers, gates, connections, removed = read_patch(args.patch)
@@ -129,8 +170,44 @@ def main():
             spares[kind].append(name)
     if not spares:
         raise ValueError("the base holds no spare cells")
+    # Spares that a routing run could not reach are left out by name
+    excluded = {}
+    if args.exclude:
+        with open(args.exclude) as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] not in components or len(words) < 2:
+                    raise ValueError(f"{args.exclude}: {words[0]} is no spare of the design or has no reason")
+                excluded[words[0]] = words[1].strip()
+        for kind in spares:
+            spares[kind] = [name for name in spares[kind] if name not in excluded]
     group_of = lambda name: re.match(r"(spare_\d+)_", name).group(1)
     stock = {kind: len(names) for kind, names in spares.items()}
+
+    # A new register takes only a spare flop of its own clock: the clock of
+    # each spare flop is traced through the tree to its port, and that of
+    # each register read from the netlist
+    register_clock = netlist_clocks(args.netlist, [name for name, kind in registers])
+    spare_clock = {}
+    for kind, names in spares.items():
+        if not kind.startswith("sdf"):
+            continue
+        for name in names:
+            net = net_of.get((name, "CLK"))
+            if net is None:
+                raise ValueError(f"spare flop {name} has no clock net")
+            spare_clock[name] = clock_port(net, nets, net_of, components)
+    refused = defaultdict(set)
+
+    def clock_ok(cell, spare):
+        if cell not in register_clock:
+            return True
+        if spare_clock.get(spare) == register_clock[cell]:
+            return True
+        refused[cell].add(spare)
+        return False
 
     def place(inst):
         kind, x, y = components[inst]
@@ -197,9 +274,10 @@ def main():
         if not points:
             raise ValueError(f"{cell} joins no placed pin")
         target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        free = [s for s in spares[kind_of[cell]] if s not in assigned.values()]
+        free = [s for s in spares[kind_of[cell]] if s not in assigned.values() and clock_ok(cell, s)]
         if not free:
-            raise ValueError(f"spares of kind {kind_of[cell]} ran out at {cell}")
+            clock = f" on {register_clock[cell]}" if cell in register_clock else ""
+            raise ValueError(f"spares of kind {kind_of[cell]}{clock} ran out at {cell}")
         choice = min(free, key=lambda s: distance(place(s), target))
         assigned[cell] = choice
         pending.remove(cell)
@@ -236,9 +314,11 @@ def main():
             kind = kind_of[cell]
             owner = {spare: other for other, spare in assigned.items()}
             for spare in spares[kind]:
-                if spare == assigned[cell]:
+                if spare == assigned[cell] or not clock_ok(cell, spare):
                     continue
                 other = owner.get(spare)
+                if other and not clock_ok(other, assigned[cell]):
+                    continue
                 before = cell_cost(cell) + (cell_cost(other) if other else 0)
                 old = assigned[cell]
                 assigned[cell] = spare
@@ -331,8 +411,14 @@ def main():
         group = group_of(assigned[cell])
         buffers = [s for s in spares["buf_4"] if group_of(s) == group and s not in assigned.values()]
         if not buffers:
-            report.append(f"warning: {net} spans {width + height:.0f} um from {assigned[cell]} and its group has no free buffer")
-            continue
+            # The group's buffers are taken: the nearest free buffer of
+            # another group takes the load, a short wire away
+            others = [s for s in spares["buf_4"] if s not in assigned.values()]
+            if not others:
+                raise ValueError(f"{net} spans {width + height:.0f} um from {assigned[cell]} and no spare buffer is free")
+            buffers = [min(others, key=lambda s: distance(place(s), place(assigned[cell])))]
+            report.append(f"{net}: the buffers of {group} are taken; {buffers[0]} is "
+                          f"{distance(place(buffers[0]), place(assigned[cell])):.1f} um from {assigned[cell]}")
         buffer = buffers[0]
         assigned[f"{cell}_buffer"] = buffer
         inner = f"{net}_driver" if net.startswith("eco_net_") else f"eco_net_{net}_driver"
@@ -354,6 +440,12 @@ def main():
         points = anchors(cell) if cell in pins_of else []
         reach = max((distance(place(spare), p) for p in points), default=0.0)
         report.append(f"{cell} -> {spare} ({components[spare][0]}), farthest pin joined {reach:.1f} um")
+    for name in sorted(register_clock):
+        report.append(f"clock: {name} on {register_clock[name]} takes {assigned[name]} on "
+                      f"{spare_clock[assigned[name]]}; refused spare flops of another clock: "
+                      f"{', '.join(sorted(refused[name])) or 'none'}")
+    for name, reason in sorted(excluded.items()):
+        report.append(f"left out: {name} ({reason})")
     report.append(f"groups drawn from: {', '.join(f'{g} ({len(s)})' for g, s in sorted(used_groups.items()))}")
     used_kinds = defaultdict(int)
     for spare in assigned.values():

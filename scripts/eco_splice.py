@@ -412,7 +412,7 @@ def changed_nets(base, edit):
     return changed, removed
 
 
-def cut_net(name, base, edit, lef):
+def cut_net(name, base, edit, lef, cut_over_pins=False):
     widths, vias, macros = lef
     base_connections = set(base.nets[name]["connections"]) if name in base.nets else set()
     edit_connections = set(edit.nets[name]["connections"])
@@ -437,11 +437,86 @@ def cut_net(name, base, edit, lef):
         shapes = element_shapes(element, widths, vias, base.def_vias)
         if any(touching(box, pad) for _, box in shapes for pad in pads):
             padded.add(number)
+    # A via2 right under a held via3 stays for the same reason: its met3 pad
+    # is part of the pad's area.
+    for number, element in enumerate(parsed):
+        if number in live or number in held or number in padded or not element["via"] or element["rect"] \
+                or len(element["points"]) > 1 or "met3" not in element_layers(element, vias, base.def_vias):
+            continue
+        shapes = element_shapes(element, widths, vias, base.def_vias)
+        if any(layer == "met3" and touching(box, pad) for layer, box in shapes for pad in pads):
+            padded.add(number)
+
+    # A held piece whose every join to the live wiring was cut would float
+    # and reach no pin, so the base elements of the shortest way back to the
+    # live wiring stay with it.
+    edges = wiring_graph(parsed, vias, base.def_vias)
+    adjacency = defaultdict(list)
+    for number, first, second in edges:
+        adjacency[first].append((number, second))
+        adjacency[second].append((number, first))
+    live_nodes = {node for number, first, second in edges if number in live for node in (first, second)}
+    held_nodes = {node for number, first, second in edges if number in held for node in (first, second)}
+    seen_held = set()
+    for start in sorted(held_nodes):
+        if start in seen_held:
+            continue
+        piece, stack = {start}, [start]
+        while stack:
+            node = stack.pop()
+            for number, other in adjacency[node]:
+                if number in held and other not in piece:
+                    piece.add(other)
+                    stack.append(other)
+        seen_held |= piece
+        if piece & live_nodes or not live_nodes:
+            continue
+        previous = {node: None for node in piece}
+        queue = sorted(piece)
+        found = None
+        while queue and found is None:
+            following = []
+            for node in queue:
+                if node in live_nodes:
+                    found = node
+                    break
+                for number, other in adjacency[node]:
+                    if other not in previous:
+                        previous[other] = (number, node)
+                        following.append(other)
+            queue = following
+        while found is not None and previous[found] is not None:
+            number, found = previous[found]
+            padded.add(number)
+
+    # A kept met1 wire that runs over a pin that left the net can leave the
+    # pin's new net no way in; where the settings ask, it is cut over the pin
+    # and the router joins the pieces again. Met1 within a pitch of such a
+    # pin, a neighbour's via pad included, goes too, so that the way in does
+    # not run into it.
+    left_pins = [box for connection in sorted(base_connections - edit_connections)
+                 for layer, box in pin_shapes(base, macros, connection) if layer in ("li1", "met1")]
+    reach = 340
+    near_pins = [(x1 - reach, y1 - reach, x2 + reach, y2 + reach) for x1, y1, x2, y2 in left_pins]
+    # A spare group's tie net that loses pins is laid again whole: its trunk
+    # runs along the row over the group's pins and its pads sit beside them.
+    tie_net = cut_over_pins and re.match(r"spare_\d+_lo$", name) and base_connections != edit_connections
+    over_pins = set()
+    for number in (live if cut_over_pins else ()):
+        element = parsed[number]
+        if number in held:
+            continue
+        if tie_net:
+            over_pins.add(number)
+            continue
+        if any(layer == "met1" and touching(box, pin) for layer, box in
+               element_shapes(element, widths, vias, base.def_vias) for pin in near_pins):
+            over_pins.add(number)
     kept = []
     floating = []
     cut = []
     for number, text in enumerate(elements):
-        if number in live:
+        if number in live and number not in over_pins:
             kept.append(text)
         elif number in held or number in padded:
             kept.append(text)
@@ -506,7 +581,7 @@ def prepare(arguments):
     held_lines = []
     holes = defaultdict(list)
     for name in changed:
-        kept, floating, cut, kept_pins = cut_net(name, base, edit, lef)
+        kept, floating, cut, kept_pins = cut_net(name, base, edit, lef, arguments.cut_over_left_pins)
         routable = []
         for text in kept:
             element = parse_element(text)
@@ -791,6 +866,8 @@ def main():
     first.add_argument("--plan", required=True)
     first.add_argument("--nets", required=True)
     first.add_argument("--held", required=True)
+    first.add_argument("--cut-over-left-pins", action="store_true",
+                       help="cut kept met1 wire that runs over a pin that left its net")
     second = commands.add_parser("splice")
     second.add_argument("--base", required=True)
     second.add_argument("--edit", required=True)

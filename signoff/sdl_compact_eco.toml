@@ -1,0 +1,111 @@
+# ECO revision of the compact derivative: the released patch as a change of
+# wiring alone on the compact's routed database
+include = "signoff/sdl_compact.limits.toml"
+name = "sdl-compact-eco"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/sdl_top.v"
+def = "build/compact_eco/route/6_final.def"
+gds = "build/compact_eco/route/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs, with their LEF given antenna gate areas at run time
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/synth/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/synth/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130_fd_sc_hd cell meets at ss; its tables are flat in slew, and the SDC holds them to its design limit of 0.75 ns"
+
+# Scan ports in functional mode: scan_en is held low there, so they carry
+# nothing; the scan flops still check SCD, so the ports take half a period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.wr_gray_q", "u_in_fifo.rd_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.storage_q"]
+reason = "FIFO words are read only below the synchronized write pointer, so they are stable when sampled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "det_rst_n"]
+to = ["u_core_clear_sync.stage1_q", "u_det_clear_sync.stage1_q"]
+reason = "each reset port also enters the other domain through a two-stage synchronizer, whose output clears that side of the input FIFO and the decoder synchronously"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "det_rst_n"]
+reason = "asynchronous reset inputs, asserted at once and released through the reset synchronizer of their own domain"
+modes = ["func"]
+
+# Scan ports and enables come with scan insertion in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; scan_out is tied low until then"
+
+# The same bench with the ECO's checks bound into the arbiter, writer,
+# decoder, FIFO and coordinate generator, on the ECO cases and the four
+# base cases that the bench list leaves out
+[[extra_bench]]
+top = "sdl_tb"
+files = ["build/eco/src/tb/sdl_tb.sv", "build/eco/src/tb/eco_checks.sv"]
+plusargs = [
+  "+case=eco_defer +backpressure=1 +seed=11 +case_dir=build/eco/src/tests/cases",
+  "+case=eco_det_reset +backpressure=1 +seed=4 +det_reset_whole +case_dir=build/eco/src/tests/cases",
+  "+case=eco_peak +gap=176 +ready_held +min_rate=1 +case_dir=build/eco/src/tests/cases",
+  "+case=eco_short_row +gap=176 +ready_held +case_dir=build/eco/src/tests/cases",
+  "+case=eco_clear_wait +case_dir=build/eco/src/tests/cases",
+  "+case=edge_y +case_dir=build/eco/src/tests/cases",
+  "+case=spread +case_dir=build/eco/src/tests/cases",
+  "+case=offsets +case_dir=build/eco/src/tests/cases",
+  "+case=yscale_frames +case_dir=build/eco/src/tests/cases",
+]
+
+# The ECO is a change of wiring alone on the signed-off compact layout:
+# every cell of the compact, fill included, stays in its place, and the
+# patch takes spare cells of the compact. Wires and vias change on met1 to
+# met3 only.
+[frozen]
+start = "build/compact/route/6_final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met4", "via3", "met5", "via4"]
+reason = "functional ECO after netlist freeze, made by wiring alone on the compact derivative: the patch is mapped onto the compact's spare cells, the new registers are core_clk spare flops already on clock leaves and scan chains, and the replaced gates stay in place with their outputs open; the specification allows at most 150 cells added or moved"
+
+# Rate after the ECO, from the workload run
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 0.85
+
+# Cells added plus cells moved against the base layout
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 150
