@@ -68,16 +68,17 @@ equiv-route: $(NETLIST) build/route/6_final.odb
 	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" MACROS=$(MACRO_DIR) THREADS=$(THREADS) \
 	  tools/equiv.sh $(SYNTH_DIR) build/route/6_final.v build/route/equiv
 
-# The base, the ECO, the 100 MHz grade and the compact derivative from the
-# sources to GDS, the whole sign-off run of each, and the project's own
-# checks on all four routed designs; SIGNOFF_FLAGS=--release applies the
-# release bars
+# The base, the ECO, the 100 MHz grade, the compact derivative and its ECO
+# from the sources to GDS, the whole sign-off run of each, and the
+# project's own checks on all five routed designs; SIGNOFF_FLAGS=--release
+# applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: gds eco-gds g100-gds g100-design compact-gds
+signoff: gds eco-gds g100-gds g100-design compact-gds compact-eco-gds
 	-signoff run signoff/sdl.toml -D variant=$(VARIANT) $(SIGNOFF_FLAGS)
 	-signoff run signoff/sdl_eco.toml $(SIGNOFF_FLAGS)
 	-signoff run signoff/sdl_100.toml $(SIGNOFF_FLAGS)
 	-signoff run signoff/sdl_compact.toml $(SIGNOFF_FLAGS)
+	-signoff run signoff/sdl_compact_eco.toml $(SIGNOFF_FLAGS)
 	scripts/signoff_checks.sh
 
 # Integration checks, as CI runs them
