@@ -35,13 +35,15 @@ $(ECO_ROUTE_DIR)/patch.tcl: scripts/eco_patch.py scripts/netlist.py $(BASE_ROUTE
 # routed base instead
 ECO_FORM ?= metal
 
-# A build's list of spares that its ECO leaves out (none for the base's)
+# A build's list of spares that its ECO leaves out, and the mapper's own
+# options for it (none for the base's)
 ECO_SPARES_EXCLUDE ?=
+ECO_MAPPER_FLAGS ?=
 
 $(ECO_ROUTE_DIR)/patch_metal.tcl: scripts/eco_spares.py $(ECO_ROUTE_DIR)/patch.tcl $(ECO_SYNTH_DIR)/sdl_top.v \
     $(ECO_SPARES_EXCLUDE)
 	python3 scripts/eco_spares.py --patch $(ECO_ROUTE_DIR)/patch.tcl --base-def $(BASE_ROUTE)/6_final.def \
-	  --netlist $(ECO_SYNTH_DIR)/sdl_top.v $(if $(ECO_SPARES_EXCLUDE),--exclude $(ECO_SPARES_EXCLUDE)) \
+	  --netlist $(ECO_SYNTH_DIR)/sdl_top.v $(if $(ECO_SPARES_EXCLUDE),--exclude $(ECO_SPARES_EXCLUDE)) $(ECO_MAPPER_FLAGS) \
 	  --output $@ --report $(ECO_ROUTE_DIR)/reports/spares.txt
 
 ifeq ($(ECO_FORM),metal)
