@@ -10,12 +10,15 @@ CE_READS_DIR      := $(CE_DIR)/reads
 CE_VIEWS_DIR      := $(CE_DIR)/views
 CE_ROUTE_SETTINGS := flow/settings_route_compact_eco.tcl
 CE_EXCLUDE        := flow/eco_spares_excluded_compact.txt
+# The compact's joined pins lie as far apart as the base's, and its first
+# whole sign-off found two drive-1 nets over the slew limit: far clusters
+# of loads and far branches of drive-1 base nets take spare buffers
 CE_VARS = BASE_ROUTE=$(COMPACT_ROUTE_DIR) ECO_ROUTE_DIR=$(CE_ROUTE_DIR) ECO_DFT_DIR=$(CE_DFT_DIR) \
   LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_SETTINGS=$(COMPACT_SETTINGS) ECO_ROUTE_SETTINGS=$(CE_ROUTE_SETTINGS) \
-  ECO_SPARES_EXCLUDE=$(CE_EXCLUDE)
+  ECO_SPARES_EXCLUDE=$(CE_EXCLUDE) ECO_MAPPER_FLAGS=--far-buffers
 CE_MAKE = $(MAKE) --no-print-directory $(CE_VARS)
 
-.PHONY: compact-eco-patch compact-eco-reads compact-eco-mapping compact-eco-mapper-clock-bad compact-eco-layout \
+.PHONY: compact-eco-patch compact-eco-reads compact-eco-mapping compact-eco-mapping-bad compact-eco-mapper-clock-bad compact-eco-layout \
   compact-eco-gds compact-eco-wire compact-eco-picture compact-eco-count compact-eco-count-bad compact-eco-equiv-route \
   compact-eco-scan-shift compact-eco-masks compact-eco-masks-bad compact-eco-check-clocks compact-eco-pins-check \
   compact-eco-views
@@ -61,6 +64,20 @@ compact-eco-mapping: compact-eco-reads
 	grep -E '^(joined|met2|grant|calibration|wire budget|mapping|groups|PASS|FAIL)' $(CE_READS_DIR)/mapping.txt; \
 	exit $$status
 
+# With a start slack of -0.2 ns (a bad input) the same mapping must exceed
+# the chain's budget, by that finding (exit 1)
+compact-eco-mapping-bad: $(CE_READS_INPUTS) tests/cases/eco_reads_low_slack.rpt
+	@python3 scripts/eco_reads.py --def $(COMPACT_ROUTE_DIR)/6_final.def --patch $(CE_ROUTE_DIR)/patch.tcl \
+	  --timing-start tests/cases/eco_reads_low_slack.rpt --timing-calibration $(CE_READS_DIR)/base.rpt \
+	  $(CE_READS_DIR)/base_eco.rpt build/eco/route/patch_metal.tcl build/route/6_final.def \
+	  --mapping $(CE_ROUTE_DIR)/patch_metal.tcl > $(CE_DFT_DIR)/mapping_bad.txt 2>&1; status=$$?; \
+	grep -E '^(wire budget|PASS|FAIL)' $(CE_DFT_DIR)/mapping_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL grant-and-hold chain' $(CE_DFT_DIR)/mapping_bad.txt; then \
+	  echo "compact-eco-mapping-bad: the reads rejected the chain against the smaller budget"; \
+	else \
+	  echo "compact-eco-mapping-bad: the reads ended with $$status, not 1"; false; \
+	fi
+
 # The mapper takes only spare flops of a register's own clock: with every
 # spare flop of the compact moved onto the detector clock's tree it must
 # refuse them all, by that finding (exit 1)
@@ -96,7 +113,7 @@ compact-eco-picture:
 	groups=$$(sed -n 's/^eco_use {\(spare_[0-9]*\)_.*/\1/p' $(CE_ROUTE_DIR)/patch_metal.tcl | sort -u | paste -sd'|'); \
 	size="--width $$($(CONVERT) $(CE_ROUTE_DIR)/route_full.png -format %w info:) --height $$($(CONVERT) $(CE_ROUTE_DIR)/route_full.png -format %h info:)"; \
 	all=$$(python3 scripts/picture_boxes.py --def $(CE_ROUTE_DIR)/6_final.def $$size); \
-	used=$$(python3 scripts/picture_boxes.py --def $(CE_ROUTE_DIR)/6_final.def $$size --pattern "($$groups)" --grow 20); \
+	used=$$(python3 scripts/picture_boxes.py --def $(CE_ROUTE_DIR)/6_final.def $$size --pattern "(?:$$groups)" --grow 20); \
 	eval $(CONVERT) $(CE_ROUTE_DIR)/route_full.png -fill none -stroke cyan -strokewidth 10 $$all \
 	  -stroke magenta -strokewidth 16 $$used -resize 1000x -colors 64 $(CE_ROUTE_DIR)/route_used.png
 

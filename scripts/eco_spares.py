@@ -107,6 +107,12 @@ def read_def(path):
     return components, nets
 
 
+def hpwl_of(points):
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
 def clock_port(net, nets, net_of, components, depth=0):
     """Clock port that reaches a net through the tree's buffers, inverters and gates."""
     if depth > 64:
@@ -152,6 +158,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the patched RTL, for the registers' clocks")
     parser.add_argument("--exclude", help="spares left out, one per line with its reason after it")
+    parser.add_argument("--far-buffers", action="store_true",
+                        help="buffer far clusters of loads, and far spare branches of base nets, by spare buffers")
     args = parser.parse_args()
 
     registers, gates, connections, removed = read_patch(args.patch)
@@ -428,6 +436,86 @@ def main():
         lines.append(f"eco_connect {{{buffer}}} X {{{net}}}")
         report.append(f"buffered {net}: {width + height:.0f} um and {loads} loads from {assigned[cell]}, through {buffer}")
         buffered += 1
+
+    # Where the settings ask, far loads get a buffer of their own: a net
+    # whose loads all lie far from its driver, in one cluster, takes a spare
+    # buffer beside the cluster; and spare inputs far from the driver of a
+    # base net that they join are fed by a spare buffer beside that driver
+    far_buffered = 0
+    if args.far_buffers:
+        def free_buffer_near(point):
+            free = [b for b in spares["buf_4"] if b not in assigned.values()]
+            if not free:
+                raise ValueError("no spare buffer is free for a far load")
+            return min(free, key=lambda b: distance(place(b), point))
+
+        current = {}
+        for line in lines:
+            match = re.match(r"eco_connect \{(\S+)\} (\S+) \{(\S+)\}", line)
+            if match:
+                current[(match.group(1), match.group(2))] = match.group(3)
+        by_net = defaultdict(list)
+        for (inst, pin), net in current.items():
+            by_net[net].append((inst, pin))
+        for (inst, pin), net in net_of.items():
+            if (inst, pin) not in current and inst in components:
+                by_net[net].append((inst, pin))
+
+        # Clusters of far loads on the patch's new nets
+        for net in sorted(n for n in by_net if n.startswith("eco_net_") and not n.endswith("_driver")):
+            drivers = [(i, p) for i, p in by_net[net] if p in OUTPUTS]
+            loads = [(i, p) for i, p in by_net[net] if p not in OUTPUTS]
+            if len(drivers) != 1 or len(loads) <= DRIVE_LOADS:
+                continue
+            driver_point = place(drivers[0][0])
+            far = [(i, p) for i, p in loads if distance(place(i), driver_point) > DRIVE_REACH]
+            clusters = [[m for m in far if distance(place(m[0]), place(seed[0])) <= DRIVE_REACH] for seed in far]
+            cluster = max(clusters, key=len, default=[])
+            if len(cluster) < 2:
+                continue
+            points = [place(i) for i, _ in cluster]
+            centre = (sum(q[0] for q in points) / len(points), sum(q[1] for q in points) / len(points))
+            buffer = free_buffer_near(centre)
+            assigned[f"{net}_far_buffer"] = buffer
+            branch = f"{net}_far"
+            lines.append(f"eco_use {{{buffer}}}")
+            lines.append(f"eco_connect {{{buffer}}} A {{{net}}}")
+            lines.append(f"eco_connect {{{buffer}}} X {{{branch}}}")
+            for inst, pin in cluster:
+                lines.append(f"eco_connect {{{inst}}} {pin} {{{branch}}}")
+            report.append(f"far loads of {net}: {len(cluster)} of its {len(loads)} loads "
+                          f"{distance(driver_point, centre):.0f} um from {drivers[0][0]}, through {buffer} beside them")
+            far_buffered += 1
+
+        # Spare inputs far from the driver of a base net
+        used_spares = set(assigned.values())
+        for net in sorted(n for n in by_net if not n.startswith(("eco_net_", "spare_", "reset_tree_", "scan_"))):
+            far = []
+            drivers = [(i, p) for i, p in by_net[net] if p in OUTPUTS + ("Q_N",) and i in components
+                       and not i.startswith("spare_")]
+            # only a drive-1 base cell is helped; stronger drivers carry the branch
+            if len(drivers) != 1 or not components[drivers[0][0]][0].endswith("_1"):
+                continue
+            driver_point = place(drivers[0][0])
+            for inst, pin in by_net[net]:
+                if (inst in used_spares and pin not in OUTPUTS and current.get((inst, pin)) == net
+                        and distance(place(inst), driver_point) > 2 * DRIVE_REACH):
+                    far.append((inst, pin))
+            if not far:
+                continue
+            buffer = free_buffer_near(driver_point)
+            assigned[f"{net}_branch_buffer"] = buffer
+            branch = f"eco_net_{net}_branch"
+            lines.append(f"eco_use {{{buffer}}}")
+            lines.append(f"eco_connect {{{buffer}}} A {{{net}}}")
+            lines.append(f"eco_connect {{{buffer}}} X {{{branch}}}")
+            for inst, pin in far:
+                lines.append(f"eco_connect {{{inst}}} {pin} {{{branch}}}")
+            report.append(f"far branch of {net}: {len(far)} spare inputs over {2 * DRIVE_REACH:.0f} um from "
+                          f"{drivers[0][0]}, through {buffer} "
+                          f"{distance(place(buffer), driver_point):.0f} um from it")
+            far_buffered += 1
+        report.append(f"far-load buffers {far_buffered}")
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -61,6 +61,7 @@ step verdict verdict sdl-base
 step eco-verdict verdict sdl-eco
 step g100-verdict verdict sdl-100
 step compact-verdict verdict sdl-compact
+step compact-eco-verdict verdict sdl-compact-eco
 
 routed=build/route/6_final.v
 step equiv-route make equiv-route
@@ -121,6 +122,26 @@ step compact-pins make compact-pins-check
 step compact-pins-rejects make compact-pins-check-bad
 step compact-views make compact-views
 step compact-views-rejects make compact-views-bad
+
+# The compact's metal-only ECO: the chain's wire budget and the mapper's
+# clock test (each with its bad input), its netlist against the patched
+# RTL, cell budget, masks, chains, archive stages, clock targets, pins
+# against the compact's table and views; its RTL benches are the ECO
+# revision's (eco-bench above)
+ce_routed=build/compact_eco/route/6_final.v
+step compact-eco-mapping make compact-eco-mapping
+step compact-eco-mapping-rejects make compact-eco-mapping-bad
+step compact-eco-mapper-clock-rejects make compact-eco-mapper-clock-bad
+step compact-eco-equiv-route make compact-eco-equiv-route
+step compact-eco-count make compact-eco-count
+step compact-eco-count-rejects make compact-eco-count-bad
+step compact-eco-masks make compact-eco-masks
+step compact-eco-masks-rejects make compact-eco-masks-bad
+step compact-eco-scan-shift make compact-eco-scan-shift
+step compact-eco-archive make check-archive ARCHIVE_NETLIST=$ce_routed DFT_DIR=build/compact_eco/dft
+step compact-eco-clocks make compact-eco-check-clocks
+step compact-eco-pins make compact-eco-pins-check
+step compact-eco-views make compact-eco-views
 
 echo
 echo "signoff checks: $passed passed, $open_items open, $failed failed"
