@@ -327,3 +327,46 @@ C-5    Moving the hysteresis macro does not even  minor     The clause is droppe
        the rows, since the grid macros and the              in the base. The end strips are 116 um        congestion map of the placed
        banks stand above one another.                       (west) and 115 um (east).                     global route
 =====  =========================================  ========  ============================================  ===============================
+
+Review of the compact's ECO revision
+------------------------------------
+
+The compact's ECO lays the released patch on the compact's routed
+database as a change of wiring alone. The review read the plan's section
+with the released records of the base's metal-only ECO and of the compact,
+by reading and arithmetic; each finding's fix is in the plan and its
+covering run in ``runs/compact_eco.rst``.
+
+=====  ========================================  ========  ==============================================  ==================================
+id     failing case                              severity  fix                                             covered by
+=====  ========================================  ========  ==============================================  ==================================
+CE-1   If the metal-only form missed, the plan   serious   The fallback is met4 and via3 released with     the compact's DEF and GDS
+       changed the compact's spare rule and                the reason, then the placement form on the      checksums before and after, ``make
+       laid the compact out again, so its two              compact's routed database under its own         compact-eco-masks``
+       revisions would share no base masks, and            [frozen] table, then the metal-only form open   (``runs/compact_eco.rst``)
+       the base section's fallback steps were              with its figures; the compact is never laid
+       dropped.                                            out again for its ECO. Neither step was
+                                                           needed.
+CE-2   The routing budget set the band's         moderate  met2 use per gcell is read on the routed        ``make compact-eco-reads``, router
+       horizontal demand before the tree                   compact over the patch's span before mapping    DRC 0 and new wire by layer (met4
+       against the base's after it; with met4              (mean 0.34, 95th percentile 0.62, none at       0), compact ECO sign-off
+       held every new vertical leg is on met2,             0.9). The router still took three long legs to  ``routing`` and ``frozen``
+       the compact's fuller vertical layer.                met4; guides from a global route with met4
+                                                           closed keep new wire on met1 to met3.
+CE-3   The spares are not nearer on the          moderate  The joined pins (733 um apart at most) and the  ``make compact-eco-mapping`` and
+       compact: legs of about 400 um are                   grant-and-hold slack at ss on the routed        its bad input, grant-and-hold path
+       expected, and at 4 to 5 ps per um a 150             compact (+3.642 ns) are read first, and the     at ss on the routed ECO copy,
+       um detour takes the grant-and-hold                  mapped chain is held to a wire budget           compact ECO sign-off ``slack`` and
+       path's slack.                                       calibrated on the base's ECO (1,815 um; mapped  ``electrical``
+                                                           1,098 um). Far load clusters and far branches
+                                                           of drive-1 base nets take spare buffers.
+CE-4   The plan watched the north-west corner,   minor     The record gives the ECO's new wire in both     ``make compact-eco-wire``, compact
+       but the compact's placed global route is            spots: none in either, since the patch lies in  ECO sign-off ``routing``
+       fullest in the north channel at the even            the band between x 867 and 1,553 um.
+       grid macro's north-east corner.
+CE-5   Two det_clk spare flops (chain 7) stand   minor     The mapper traces each spare flop's clock to    ``make
+       near the control lattice, and the mapper            its port and takes only a flop of the           compact-eco-mapper-clock-bad``,
+       picked spare flops by distance with no              register's own clock (both wait-count bits on   compact ECO sign-off ``equiv``,
+       clock test.                                         core_clk flops; ``spare_16`` and ``spare_18``   ``make compact-eco-scan-shift``
+                                                           refused).
+=====  ========================================  ========  ==============================================  ==================================

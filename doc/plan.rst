@@ -1143,3 +1143,121 @@ pins to ``flow/pins_compact.txt`` and to the base's order, and the base's
 keep-outs, macro rows, chains, layers and spare rule. CI takes the compact
 through placement with that check, its bad inputs and the early sign-off.
 ``make signoff`` builds and signs off all four builds.
+``make signoff`` builds and signs off all five builds, the compact's ECO
+revision included (below).
+
+ECO revision of the compact derivative
+--------------------------------------
+
+A chip that takes the compact takes the ECO revision too once the
+acquisition side approves it, so the compact has the base's two
+revisions. ``sdl-compact-eco`` lays the released ECO patch on the compact's
+routed database as a change of wiring alone, by the method of the base's
+metal-only ECO (ECO revision, above). The compact itself is never laid out
+again for its ECO: it rebuilds byte for byte, and its spare rule, if it
+proves short, is a finding for its next revision.
+
+What changes
+~~~~~~~~~~~~
+
+The patch is the released one, unchanged, found anew on the compact's
+routed database (the compact's netlist is the base's, but its repair
+buffers differ): two registers (the arbiter's wait count) and 17 gates,
+three base gates replaced. It is mapped onto the compact's spare cells
+alone: no cell is added, moved, resized or removed. A replaced base gate
+stays in place with its output open and its inputs on the nearest group's
+tie cell. The new registers are core_clk spare flops, which keep their
+clock leaf and scan chain, and their resets join the nearest leaf of the
+compact's reset tree. Repair is by spare buffers alone.
+
+=======================  ======================================================
+item                     plan
+=======================  ======================================================
+layers                   new wiring on met1 to met3 and their vias; met4, via3,
+                         met5, via4 and the power grid's special wiring are the
+                         compact's
+masks that may change    mcon, met1, via, met2, via2, met3 (``make
+                         compact-eco-masks``; a rule allowing met1 alone must
+                         reject the pair, ``make compact-eco-masks-bad``)
+[frozen]                 start: the compact's routed database; keep
+                         base_layers, clock_tree, pins, pin_order, outline;
+                         layers met4, via3, met5, via4; no cell exceptions
+targets                  the compact's limits (``signoff/sdl_compact.limits.toml``);
+                         equivalence to the patched RTL, at least 0.85 pixel
+                         per cycle, at most 150 cells added or moved, the input
+                         FIFO at peak burst within the specification's bound
+                         (the ECO revision's benches); hold at ff at least
+                         +0.05 ns
+clock                    the compact's tree, untouched: insertion at most 2.5
+                         ns at ss, register skew at most 0.25 ns, SRAM clock
+                         pins within 0.3 ns of the register mean
+hand-off                 GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
+                         and the spare list with the used spares marked
+                         (column ``eco_used``); LEF pins equal to the compact's
+=======================  ======================================================
+
+Fallback order. If met1 to met3 cannot carry the change or close the
+grant-and-hold path after well-founded attempts, each recorded, met4 and
+via3 are released for the change with the reason, and the record names the
+masks that this adds. If that fails too, the placement form of the ECO (at
+most 150 cells added or moved) is laid on the compact's routed database
+under its own [frozen] table, and the metal-only form stays open in
+``signoff/pending`` with its best figures. Neither step was needed.
+
+Before mapping
+~~~~~~~~~~~~~~
+
+``make compact-eco-reads`` reads, on the routed compact, the base pins that
+the patch joins and their spread, met2 use per gcell over the patch's span
+(vertical met2 wire over the met2 track length of each 6.9 um gcell,
+gcells over an SRAM left out), and the grant-and-hold path's slack at ss
+(``flow/eco_reads.tcl``, with the compact's own extraction). The same
+timing read on the base and on its routed metal-only ECO calibrates the
+wire budget of the grant-and-hold chain, the longest chain of nets from a
+grant-and-hold source register through the used spares, counted as the sum
+of the nets' half perimeters: the base's chain lost the base's change cost
+with its wire, and the compact's may carry as much more wire as the rest
+of its start slack pays for at 5 ps per um, keeping 0.1 ns. ``make
+compact-eco-mapping`` fails when the mapped chain exceeds the budget
+(``make compact-eco-mapping-bad`` shows it failing on a start of -0.2 ns).
+
+Mapping
+~~~~~~~
+
+The mapper (``scripts/eco_spares.py``) is the base's, with three additions
+that the base's ECO does not take, so that its mapping stays the same:
+
+- a clock test: each new register takes only a spare flop of its own
+  clock, traced through the tree to its port on the start database; the
+  register's clock is read from the patched netlist. The compact's two
+  det_clk spare flops (``spare_16`` and ``spare_18``, chain 7) stand near
+  the control lattice and are refused. ``make compact-eco-mapper-clock-bad``
+  moves every spare flop onto the detector clock's tree and sees the mapper
+  stop;
+- far buffers (``--far-buffers``): a cluster of loads far from its spare
+  driver takes a spare buffer beside it, and spare inputs more than 200 um
+  from a drive-1 base driver are fed by a spare buffer beside that driver.
+  Without them the first whole sign-off read 11 pins over the 0.75 ns slew
+  limit;
+- exclusions (``flow/eco_spares_excluded_compact.txt``): a spare that a
+  routing run could not reach is left out by name, with its reason.
+
+Routing
+~~~~~~~
+
+The router is the base's scratch session (unchanged nets held as special
+wiring, new branches on met1 to met3, spliced into the compact's
+database), with the compact's route settings
+(``flow/settings_route_compact_eco.tcl``):
+
+- guides from a global route with met4's capacity taken away. The router
+  chooses layers with their resistance in view and took three 170 um
+  vertical legs onto met4 beside a held met4 riser;
+- tie nets that lose pins are laid again whole, and kept met1 within a
+  pitch of a pin that left its net is cut, since a group's tie trunk runs
+  over the pins of its row.
+
+Two rules hold for every build and leave the base's ECO unchanged: a
+via2 under a held via3 stays with the pad, and a held met4 piece whose
+joins to the live wiring were all cut keeps the base elements of the
+shortest way back, so that it reaches the net's pins.

@@ -56,6 +56,26 @@ sdl-compact,setup_slack_ns,0.910187
 sdl-compact,synth_cells,26772
 sdl-compact,timed_endpoints,29874
 sdl-compact,wire_length_um,2.54377e+06
+sdl-compact-eco,bench_cycles,37377
+sdl-compact-eco,bench_line_gap_det_cycles,176
+sdl-compact-eco,bench_measure_from_ns,14775.3
+sdl-compact-eco,bench_measure_to_ns,359768
+sdl-compact-eco,bench_measured_lines,20
+sdl-compact-eco,bench_pixels_per_cycle,0.992
+sdl-compact-eco,cell_area_um2,433736
+sdl-compact-eco,core_area_um2,3.89669e+06
+sdl-compact-eco,die_area_um2,3.98796e+06
+sdl-compact-eco,eco_cells,0
+sdl-compact-eco,excepted_endpoints,492
+sdl-compact-eco,exceptions,13
+sdl-compact-eco,hold_slack_ns,0.131704
+sdl-compact-eco,max_delays_ns,11.111
+sdl-compact-eco,period_ns,11.111
+sdl-compact-eco,power_mw,118.598
+sdl-compact-eco,setup_slack_ns,0.384619
+sdl-compact-eco,synth_cells,26887
+sdl-compact-eco,timed_endpoints,29880
+sdl-compact-eco,wire_length_um,2.54785e+06
 sdl-eco,bench_cycles,37377
 sdl-eco,bench_line_gap_det_cycles,176
 sdl-eco,bench_measure_from_ns,14775.3
