@@ -10,7 +10,7 @@ views. The ports and their timing are in the interface specification.
 Revisions
 ---------
 
-The block is delivered in four builds. The base revision is the design
+The block is delivered in five builds. The base revision is the design
 as frozen at netlist freeze. The ECO revision changes how the line-buffer
 arbiter treats a line write, and is a functional ECO on the base database.
 Both run at 90 MHz. The 100 MHz speed grade is the base revision built
@@ -21,7 +21,9 @@ have the same outline, the same pins at the same places and the same
 supply straps. The chip can swap one for another without touching its
 floorplan. The compact derivative is the base revision's netlist in an
 outline of 75% of the base's area, for a chip with less room per channel.
-It has its own abstract, pins and spare list (Compact derivative, below).
+It has its own abstract, pins and spare list (Compact derivative, below),
+and its own ECO revision, laid on the compact's routed database by wiring
+alone, which shares every base layer and the abstract with the compact.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ It has its own abstract, pins and spare list (Compact derivative, below).
      - base
      - ECO
      - 100 MHz grade
-     - compact
+     - compact (compact ECO as the ECO)
    * - a line write meets a gather read on the bank's read-write port
      - the write takes the port at once and the gather stalls
      - the write waits up to three cycles while the gather read needs the
@@ -70,6 +72,40 @@ most 5 entries, so a 1,024-pixel row at 72 Mpx/s with the 176-cycle line
 gap uses at most 13 of the 16 entries as the write side counts them; the
 ECO testbench's peak-burst run measured 6. The acquisition team's approval
 of that figure decides which revision the chip uses.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 adds the compact's ECO revision (``sdl-compact-eco``,
+``runs/compact_eco.rst``). The base, the ECO revision, the grade and the
+compact are rebuilt to the routed DEF and GDS of release 1.5. For a chip
+that takes the compact, the choice between its two revisions is made at the
+metal masks, as for the base's:
+
+=====================  ==============================================================
+item                   compact's ECO revision against the compact
+=====================  ==============================================================
+base layers            shared: every cell, fill included, stays in its place, and
+                       every layer below mcon (diffusion, poly, licon, li1) is
+                       the compact's
+masks that change      mcon, met1, via, met2, via2, met3 (382 vias added, 94
+                       removed, wires on met1 to met3); met4, via3, met5, via4 and
+                       the power grid are the compact's
+abstract               the compact's outline, pins (``flow/pins_compact.txt``) and
+                       blockages; its LEF pins equal the compact's
+clock                  the compact's tree, untouched: insertion 2.449 ns, register
+                       skew 0.146 ns, SRAM clock pins within 0.062 ns
+timing views           its own Liberty at three corners, SPEF, netlist and SDC, from
+                       ``make compact-eco-views`` into ``build/compact_eco/views``
+spare list             ``sdl_top_spares.csv`` in its views: the compact's list with
+                       a column ``eco_used``, 1 on the 38 spares that the change
+                       takes (two core_clk flops of chain 4, gates and buffers of
+                       nine groups); 982 spares stay free for a later change
+=====================  ==============================================================
+
+Its function and rate are the ECO revision's (0.992 pixel per cycle on the
+workload run), and its scan chains are the compact's eight, the two new
+registers among them in chain 4.
 
 Changes in release 1.5
 ----------------------

@@ -449,6 +449,56 @@ that decided something has a record beside this file.
      - 0
      - 2,328,706 / 2,328,706 / 2,329,743 / 2,331,679
      - ``release.rst``
+   * - ``route-compact-eco-1``
+     - (working tree)
+     - metal-only ECO routing on the compact; three new nets on met4, refused by the splice
+     - -
+     - -
+     - -
+     - -
+     - 82 (router)
+     - -
+     - ``compact_eco.rst``
+   * - ``route-compact-eco-2`` to ``-3``
+     - (working tree)
+     - the same with guides, met4 closed; a met3 minimum area and a met1 short at a spare input, then the short alone
+     - -
+     - -
+     - -
+     - -
+     - 2, then 1 (router)
+     - -
+     - ``compact_eco.rst``
+   * - ``route-compact-eco-4``
+     - (working tree)
+     - the same with the spare left out; router DRC 0, extraction refused a held met4 riser that reached no pin
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``compact_eco.rst``
+   * - ``signoff-compact-eco-1``
+     - ``13d1347``
+     - whole sign-off of the fifth routing, FAIL on slew (11 pins, 0.878 ns against 0.75 ns)
+     - +0.481 (slack)
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 2,331,680
+     - ``compact_eco.rst``
+   * - ``signoff-compact-eco-1.6``
+     - ``1f5ad42``
+     - whole sign-off of the compact ECO with far buffers, PASS; 0 cells added or moved, six masks changed
+     - +0.385 (slack)
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 2,331,680
+     - ``compact_eco.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at
@@ -475,4 +525,6 @@ on it by wiring alone; the grade keeps release 1.3's layout.
 
 The ``-compact`` rows are the compact derivative: the base's netlist in an
 outline of 75% of the base's area. Placements a to g and the clock tree
-variants are described in ``compact.rst``.
+variants are described in ``compact.rst``. The ``-compact-eco`` rows are
+the ECO revision laid on the routed compact by wiring alone; its
+routing runs stop before sign-off, so they give router violations only.

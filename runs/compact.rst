@@ -257,7 +257,10 @@ setup, worst at ss               +0.910 ns, ``u_vfilter.save_sum[21]`` to
                                  ``u_vfilter.vert_sum[53]`` (adder chain)
 hold, worst at ff                +0.132 ns, ``arc_in[83]`` to
                                  ``u_archive_pipe.stage1_q[83]``
-recovery at ss, core reset       +6.91 ns, to the archive's ``arc_out[28]``
+recovery at ss, core reset       +6.91 ns, from ``u_core_rst_sync.stage2_q``
+                                 to the register
+                                 ``u_archive_pipe.arc_out[28]`` (the flop that
+                                 drives the port ``arc_out[28]``)
 recovery at ss, detector reset   +11.90 ns, to ``u_in_fifo.wr_bin_q[3]``
 removal at ff, core reset        +0.553 ns, to ``u_line_writer.wr_req``
 removal at ff, detector reset    +0.152 ns, to ``u_core_clear_sync.q``

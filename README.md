@@ -15,7 +15,8 @@ the base revision (core_clk 10.0 ns, det_clk 12.5 ns) is a drop-in for it:
 the same outline, SRAM places, power grid and pins, laid out anew. A
 compact derivative puts the base revision's netlist into 75% of the base's
 die area (2,961.94 x 1,346.40 um), with its own floorplan, pins, power
-grid, spare cells, clock tree and layout.
+grid, spare cells, clock tree and layout, and it has the ECO revision
+too, laid on its routed database as a change of wiring alone.
 
 ![routed layout of the base revision, spare groups outlined](runs/route_1_4.png)
 
@@ -27,7 +28,9 @@ routed to GDS, and each has had a whole sign-off run that ends **SIGNOFF
 PASS**. The ECO revision is proved equal to the patched RTL and sustains
 0.992 pixel per cycle. The compact meets every limit of its sign-off and
 the plan's clock targets (insertion 2.449 ns); its utilization is the
-59.8% that its outline fixes, not 44%, as the specification derives. The design is **not signed off** as
+59.8% that its outline fixes, not 44%, as the specification derives. The
+compact's ECO revision adds and moves no cell, changes the same six masks,
+ends SIGNOFF PASS and keeps the compact's clock figures. The design is **not signed off** as
 a whole, because the core clock's insertion misses the plan's 2.5 ns
 target on the base and the ECO revision (2.593 and 2.595 ns) and on the
 100 MHz grade (2.550 ns).
@@ -37,44 +40,45 @@ target on the base and the ECO revision (2.593 and 2.595 ns) and on the
 Figures come from the layouts of release 1.4 (commit `e5c64cd` for the
 base, `03f9618` for the ECO stage, both at release commit `87c3fe3`), for
 the grade of release 1.3 (commit `5adc4ab`), and for the compact derivative
-of commit `4c5f2fc` (release 1.5, `bfe89ff`); release 1.5 rebuilds the
-first three byte for byte. Each row names the run (see `runs/`):
-`signoff-base-1.4`, `signoff-eco-1.4`, `signoff-100-1.3` and
-`signoff-compact-1.5` are the whole sign-off runs, recorded in
-`runs/signoff.csv`, `runs/spares.rst`, `runs/signoff_rework.rst` and
-`runs/compact.rst`.
+of commit `4c5f2fc` (release 1.5, `bfe89ff`), and for the compact's ECO
+revision of commit `1f5ad42` (release 1.6); the later releases rebuild the
+earlier builds byte for byte. Each row names the run (see `runs/`):
+`signoff-base-1.4`, `signoff-eco-1.4`, `signoff-100-1.3`,
+`signoff-compact-1.5` and `signoff-compact-eco-1.6` are the whole sign-off
+runs, recorded in `runs/signoff.csv`, `runs/spares.rst`,
+`runs/signoff_rework.rst`, `runs/compact.rst` and `runs/compact_eco.rst`.
 Release 1.3's figures for the base and the ECO revision stay in its
 records. Every figure that passes through an SRAM rests on the macros'
 typical-only Liberty and is an estimate, and so are power and IR drop. The
 grade's limits are those of the base at its own clocks: 10.0 and 12.5 ns,
 the crossings and reset inputs bounded at 10.0 ns.
 
-| target | limit | base | ECO | 100 MHz grade | compact | run |
-|---|---|---|---|---|---|---|
-| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +0.864 ns worst slack | +0.693 ns worst slack | +0.867 ns worst slack | +0.910 ns worst slack | sign-off `slack` |
-| hold at every corner and mode, ff included | >= 0, and +0.05 ns after the clock trim (plan) | +0.129 ns | +0.129 ns | +0.102 ns | +0.132 ns | sign-off `slack` |
-| uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), the specification's budgets | met | met | met | met | sign-off `sdc`, `constrained` |
-| reset recovery / removal | met at ss / ff | +6.92 ns / +0.156 ns | +6.92 ns / +0.156 ns | +6.00 ns / +0.155 ns | +6.91 ns / +0.152 ns | sign-off `slack`, `runs/spares.rst` |
-| sustained rate | >= 0.80 (base, grade), >= 0.85 (ECO) pixel per cycle | 0.8707 | 0.992 | 0.8707, bench at the grade's clock ratio | 0.8707 | testbench `workload`, line gap 176 det_clk cycles |
-| ECO cell budget | at most 150 cells added or moved |  | 0 added, 0 moved, 0 removed; 33 spare cells used |  |  | `make eco-count`, sign-off `frozen` |
-| ECO layers (plan) | base layers, met4, via3, met5 and via4 unchanged |  | unchanged; mcon, met1, via, met2, via2, met3 changed |  |  | sign-off `frozen`, `make eco-masks` |
-| grant-and-hold path (review M-3) | meets timing at ss |  | +0.693 ns at ss, the worst path (release 1.3: +0.720 ns) |  |  | sign-off `slack`, `runs/spares.rst` |
-| input FIFO at peak burst (ECO) | the specification's bound, 13 of 16 entries |  | 6 entries as the write side counts |  |  | ECO testbench `eco_peak`, `workload` |
-| pins | every pin as in release 1.1's routed layout | equal to the pin table; LEF pins equal to the DEF's | 0 changes against the base; LEF pins equal to the base's | 0 changes against the base; LEF pins equal to the base's | its own table, by section from the base's (`flow/pins_compact.txt`); LEF pins equal to the table | `make g100-pins-check`, sign-off `frozen`, `make views-eco`, `make views-g100`, `make compact-pins-check`, `make compact-views` |
-| size | about 36,000 cells (estimate); planned 28,000, ceiling 56,000 | 26,772 cells at synthesis, 48 phases | 26,887 at synthesis | 28,467 at synthesis | 26,772 at synthesis (the base's netlist) | sign-off `size` |
-| utilization | 44% within one point at global placement (compact: 59.8%, fixed by its outline) | 44.95% at global placement with the spares, 45.52% final | 45.52% final | 44.96% at global placement, 45.54% final | 59.82% at global placement against its own 59.8%, 60.63% final | floorplan check, sign-off `placement`, `make compact-floorplan-check` |
-| spare cells (plan) | every control register within 120 um of a group | 33 groups, 561 cells, 3,716 um2 (0.82%); farthest control register 109.6 um | 528 left |  | 60 groups, 1,020 cells, 6,756 um2 (1.56%); farthest control register 97.2 um | floorplan check, `flow/spare_list.csv`, `flow/spare_list_compact.csv` |
-| outline | about 2.2:1, long side east-west; compact: 3,900,000 to 4,003,700 um2 | die 3,413.2 x 1,564.0 um (5,338,245 um2) | the same | the same | die 2,961.94 x 1,346.40 um (3,987,956 um2) | floorplan, sign-off `goals`, `frozen` |
-| layers | signals met1 to met4, grid met4 and met5 | met; met5 blocked in the abstract only under the straps (15.4%) | the same | the same | met; met5 blocked in the abstract only under the straps (15.3%) | sign-off `routing`, `make views-check` |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.056% (estimate) | 0.056% (estimate) | 0.055% (estimate) | 0.054% (estimate) | sign-off `ir` |
-| power, workload at tt | (no limit) | 119.73 mW (estimate) | 119.47 mW (estimate) | 128.04 mW (estimate; det_clk at 72 MHz in that run) | 118.83 mW (estimate) | sign-off `power` |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.593 ns (open) | 2.595 ns (open) | 2.550 ns (open) | 2.449 ns (met) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
-| register skew, core_clk (plan) | <= 0.25 ns | 0.238 ns | 0.239 ns | 0.226 ns | 0.146 ns | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
-| SRAM clock pins (plan) | within 0.3 ns of the register mean | met | met | met (0.111 ns at most) | met (0.062 ns at most) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks` |
-| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, placed, routed) | proved (routed; the synthesized netlist is the base's) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route`, `make g100-equiv-route`, `make compact-equiv-route` |
-| review finding E-3 | the new one-cycle path meets timing |  | +2.69 ns of slack at ss (the flow's) |  |  | `build/eco/route/reports/eco_path.rpt` |
+| target | limit | base | ECO | 100 MHz grade | compact | compact ECO | run |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +0.864 ns worst slack | +0.693 ns worst slack | +0.867 ns worst slack | +0.910 ns worst slack | +0.385 ns worst slack | sign-off `slack` |
+| hold at every corner and mode, ff included | >= 0, and +0.05 ns after the clock trim (plan) | +0.129 ns | +0.129 ns | +0.102 ns | +0.132 ns | +0.132 ns | sign-off `slack` |
+| uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), the specification's budgets | met | met | met | met | met | sign-off `sdc`, `constrained` |
+| reset recovery / removal | met at ss / ff | +6.92 ns / +0.156 ns | +6.92 ns / +0.156 ns | +6.00 ns / +0.155 ns | +6.91 ns / +0.152 ns | +6.90 ns / +0.152 ns | sign-off `slack`, `runs/spares.rst` |
+| sustained rate | >= 0.80 (base, grade), >= 0.85 (ECO) pixel per cycle | 0.8707 | 0.992 | 0.8707, bench at the grade's clock ratio | 0.8707 | 0.992 | testbench `workload`, line gap 176 det_clk cycles |
+| ECO cell budget | at most 150 cells added or moved |  | 0 added, 0 moved, 0 removed; 33 spare cells used |  |  | 0 added, 0 moved, 0 removed; 38 spare cells used | `make eco-count`, sign-off `frozen`, `make compact-eco-count` |
+| ECO layers (plan) | base layers, met4, via3, met5 and via4 unchanged |  | unchanged; mcon, met1, via, met2, via2, met3 changed |  |  | the compact's; mcon, met1, via, met2, via2, met3 changed | sign-off `frozen`, `make eco-masks`, `make compact-eco-masks` |
+| grant-and-hold path (review M-3) | meets timing at ss |  | +0.693 ns at ss, the worst path (release 1.3: +0.720 ns) |  |  | +0.85 ns at ss (the flow's); the worst path, +0.385 ns, starts at the writer's padding register | sign-off `slack`, `runs/spares.rst`, `runs/compact_eco.rst` |
+| input FIFO at peak burst (ECO) | the specification's bound, 13 of 16 entries |  | 6 entries as the write side counts |  |  | 6 entries (the ECO revision's RTL and bench) | ECO testbench `eco_peak`, `workload` |
+| pins | every pin as in release 1.1's routed layout | equal to the pin table; LEF pins equal to the DEF's | 0 changes against the base; LEF pins equal to the base's | 0 changes against the base; LEF pins equal to the base's | its own table, by section from the base's (`flow/pins_compact.txt`); LEF pins equal to the table | 0 changes against the compact; LEF pins equal to its table | `make g100-pins-check`, sign-off `frozen`, `make views-eco`, `make views-g100`, `make compact-pins-check`, `make compact-views`, `make compact-eco-pins-check`, `make compact-eco-views` |
+| size | about 36,000 cells (estimate); planned 28,000, ceiling 56,000 | 26,772 cells at synthesis, 48 phases | 26,887 at synthesis | 28,467 at synthesis | 26,772 at synthesis (the base's netlist) | 26,887 at synthesis (the ECO revision's netlist) | sign-off `size` |
+| utilization | 44% within one point at global placement (compact: 59.8%, fixed by its outline) | 44.95% at global placement with the spares, 45.52% final | 45.52% final | 44.96% at global placement, 45.54% final | 59.82% at global placement against its own 59.8%, 60.63% final | 60.63% final | floorplan check, sign-off `placement`, `make compact-floorplan-check` |
+| spare cells (plan) | every control register within 120 um of a group | 33 groups, 561 cells, 3,716 um2 (0.82%); farthest control register 109.6 um | 528 left |  | 60 groups, 1,020 cells, 6,756 um2 (1.56%); farthest control register 97.2 um | 982 left | floorplan check, `flow/spare_list.csv`, `flow/spare_list_compact.csv` |
+| outline | about 2.2:1, long side east-west; compact: 3,900,000 to 4,003,700 um2 | die 3,413.2 x 1,564.0 um (5,338,245 um2) | the same | the same | die 2,961.94 x 1,346.40 um (3,987,956 um2) | the compact's | floorplan, sign-off `goals`, `frozen` |
+| layers | signals met1 to met4, grid met4 and met5 | met; met5 blocked in the abstract only under the straps (15.4%) | the same | the same | met; met5 blocked in the abstract only under the straps (15.3%) | the compact's; met4 unchanged | sign-off `routing`, `make views-check` |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.056% (estimate) | 0.056% (estimate) | 0.055% (estimate) | 0.054% (estimate) | 0.054% (estimate) | sign-off `ir` |
+| power, workload at tt | (no limit) | 119.73 mW (estimate) | 119.47 mW (estimate) | 128.04 mW (estimate; det_clk at 72 MHz in that run) | 118.83 mW (estimate) | 118.60 mW (estimate) | sign-off `power` |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
+| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.593 ns (open) | 2.595 ns (open) | 2.550 ns (open) | 2.449 ns (met) | 2.449 ns (met) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks`, `make compact-eco-check-clocks` |
+| register skew, core_clk (plan) | <= 0.25 ns | 0.238 ns | 0.239 ns | 0.226 ns | 0.146 ns | 0.146 ns | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks`, `make compact-eco-check-clocks` |
+| SRAM clock pins (plan) | within 0.3 ns of the register mean | met | met | met (0.111 ns at most) | met (0.062 ns at most) | met (0.062 ns at most) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks`, `make compact-eco-check-clocks` |
+| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, placed, routed) | proved (routed; the synthesized netlist is the base's) | proved against the patched RTL (routed) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route`, `make g100-equiv-route`, `make compact-equiv-route`, `make compact-eco-equiv-route` |
+| review finding E-3 | the new one-cycle path meets timing |  | +2.69 ns of slack at ss (the flow's) |  |  | +4.19 ns of slack at ss (the flow's) | `build/eco/route/reports/eco_path.rpt`, `build/compact_eco/route/reports/eco_path.rpt` |
 
 The grade's power run drives det_clk at the testbench's 13.888 ns, not at
 12.5 ns, so its detector-side activity is that of 72 MHz
@@ -130,7 +134,13 @@ Closed:
   spare groups, its own floorplan check at its derived 59.8%, no overflow
   at global route, SIGNOFF PASS in its whole sign-off and all three clock
   targets met (`runs/compact.rst`).
-- Hand-off views of all four builds (GDS, LEF, Liberty at three corners,
+- The compact's ECO revision as a change of wiring alone: the released
+  patch on 38 of the compact's spare cells, no cell added, moved, resized
+  or removed, 72 nets changed on met1 to met3, the mcon to met3 masks
+  changed, the compact's clock figures kept, SIGNOFF PASS in its whole
+  sign-off, and its spare list with the used spares marked
+  (`runs/compact_eco.rst`).
+- Hand-off views of all five builds (GDS, LEF, Liberty at three corners,
   each written in a session of its own, netlist, SPEF, SDC), every LEF of
   the 90 MHz revisions and the grade with release 1.1's pins, the
   compact's with its own table, with met5 free outside the block's straps and no
@@ -139,7 +149,7 @@ Closed:
   both revisions passes (`runs/random_start.rst`).
 - The 100 MHz grade of the base, unchanged since release 1.3, rebuilt to
   the same DEF and GDS (`runs/spares.rst`).
-- The project's own checks on all four builds: floorplan, spare and scan
+- The project's own checks on all five builds: floorplan, spare and scan
   targets, scan shift through every chain, the four-state run, the archive
   stages, the ECO cell count and masks, equivalence of the routed netlists,
   the pins and the views, each seen to fail on a bad input
@@ -157,7 +167,7 @@ Open (`signoff/pending`):
   2.5 ns; skew (0.226 ns) and the SRAM clock pins meet their targets
   (`runs/g100_layout.rst`, `runs/clock_tree.rst`).
 
-The compact derivative has no open item.
+The compact derivative and its ECO revision have no open item.
 
 Known weaknesses:
 
@@ -190,6 +200,13 @@ Known weaknesses:
 - The compact's tightest corner is the north-west one, where the archive
   bus turns from the west pins into the north channel: two clock tree
   variants left one track of overflow there. The kept layout has none.
+- The compact's ECO draws on nine groups and fourteen spare buffers; its
+  worst path at ss (+0.385 ns) starts at the writer's padding register,
+  which the grant-and-hold chain's wire budget does not count, and passes
+  4.35 ns of spare stages. One spare (`spare_47_nand2_1_0`) is left out by
+  name after routing runs could not reach it, and the far-buffer rule's
+  thresholds are the mapper's reach figures, not derived from slew
+  (`runs/compact_eco.rst`).
 
 ## Using it
 
@@ -202,7 +219,7 @@ PDK at `$PDK_ROOT` and the flow scripts' platform at `$FLOW_HOME`.
 | command | does |
 |---|---|
 | `make ci` | the test command: cases against the model, sign-off's lock, design, bench, coverage and mutants, synthesis, equivalence, layout through placement, the floorplan check, early sign-off and the own checks, for the base and, through placement, the 100 MHz grade and the compact derivative |
-| `make signoff` | the base, the ECO revision, the 100 MHz grade and the compact derivative from the sources to GDS, the whole sign-off run of each and the own checks on all four (about 100 minutes) |
+| `make signoff` | the base, the ECO revision, the 100 MHz grade, the compact derivative and its ECO revision from the sources to GDS, the whole sign-off run of each and the own checks on all five (about two hours) |
 | `make synth`, `make place`, `make gds`, `make views` | single stages of the base (`PHASES=16`, `32` or `48` for synthesis) |
 | `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-gds`, `make views-eco` | the ECO revision: the patched copy of the sources, its synthesis, the ECO stage on the routed base database (wiring alone; `ECO_FORM=placement` lays release 1.3's form), its GDS and views |
 | `make check-floorplan`, `make eco-masks` | the floorplan, scan and spare targets (and the spare list), and the masks that the ECO revision changes |
@@ -211,6 +228,8 @@ PDK at `$PDK_ROOT` and the flow scripts' platform at `$FLOW_HOME`.
 | `make compact-place`, `make compact-gds`, `make compact-views` | the compact derivative: the base's netlist placed in its own outline, routed to GDS, and its views (results under `build/compact`) |
 | `make compact-floorplan-check`, `make compact-check-clocks`, `make compact-pins-check` | the compact's floorplan rules (and its spare list), clock targets, and routed pins against `flow/pins_compact.txt` |
 | `make compact-pins`, `make compact-place-route-archive`, `make compact-place-route-all` | the compact's pin table written again from the base's, and global routes of the placed compact (the archive bus alone, or every net) with their congestion maps |
+| `make compact-eco-reads`, `make compact-eco-mapping`, `make compact-eco-gds`, `make compact-eco-views` | the compact's ECO revision: reads on the routed compact before mapping, the mapping with its wire budget, the change of wiring alone to GDS, and its views with the spare list marked (results under `build/compact_eco`) |
+| `make compact-eco-masks`, `make compact-eco-count`, `make compact-eco-check-clocks`, `make compact-eco-wire` | the masks that it changes, its cell count, the compact's clock targets on it, and its new wire by layer and region |
 | `make sim CASE=workload`, `make eco-sim CASE=eco_peak` | one testbench run on either revision |
 | `make clock-breakdown`, `make check-clocks` | the core clock tree stage by stage, and the plan's clock targets |
 | `python3 model/gen_cases.py` | regenerates the cases in `tests/cases/` |
@@ -223,6 +242,6 @@ starts from.
 Documents: `doc/plan.rst` (specification, with the ECO revision beside the
 base), `doc/interface.rst` (ports, resets and ordering), `doc/design_review.rst`
 (review findings and the runs that cover them), `doc/integration.rst`
-(hand-off views of both revisions, the grade and the compact, and what the
-chip changes to use the grade or the compact), and `runs/` (the run table
+(hand-off views of both revisions, the grade, the compact and its ECO
+revision, and what the chip changes to use the grade or the compact), and `runs/` (the run table
 and records).
