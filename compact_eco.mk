@@ -67,6 +67,7 @@ compact-eco-mapping: compact-eco-reads
 # With a start slack of -0.2 ns (a bad input) the same mapping must exceed
 # the chain's budget, by that finding (exit 1)
 compact-eco-mapping-bad: $(CE_READS_INPUTS) tests/cases/eco_reads_low_slack.rpt
+	@mkdir -p $(CE_DFT_DIR)
 	@python3 scripts/eco_reads.py --def $(COMPACT_ROUTE_DIR)/6_final.def --patch $(CE_ROUTE_DIR)/patch.tcl \
 	  --timing-start tests/cases/eco_reads_low_slack.rpt --timing-calibration $(CE_READS_DIR)/base.rpt \
 	  $(CE_READS_DIR)/base_eco.rpt build/eco/route/patch_metal.tcl build/route/6_final.def \
@@ -75,7 +76,7 @@ compact-eco-mapping-bad: $(CE_READS_INPUTS) tests/cases/eco_reads_low_slack.rpt
 	if [ $$status -eq 1 ] && grep -q '^FAIL grant-and-hold chain' $(CE_DFT_DIR)/mapping_bad.txt; then \
 	  echo "compact-eco-mapping-bad: the reads rejected the chain against the smaller budget"; \
 	else \
-	  echo "compact-eco-mapping-bad: the reads ended with $$status, not 1"; false; \
+	  echo "compact-eco-mapping-bad: the reads ended with $$status or missed the budget finding"; false; \
 	fi
 
 # The mapper takes only spare flops of a register's own clock: with every
