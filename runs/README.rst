@@ -499,6 +499,16 @@ that decided something has a record beside this file.
      - 0
      - 2,331,680
      - ``compact_eco.rst``
+   * - ``release-1.6``
+     - ``780819a`` (checks again at ``68ef37d``)
+     - clean checkout, base, metal-only ECO, 100 MHz grade, compact derivative and its metal-only ECO, release bars, PASS; own checks 59 passed, 3 open, 1 failed (a reject rule's missing folder), run again at ``68ef37d``
+     - +0.864 / +0.693 / +0.867 / +0.910 / +0.385 (slack)
+     - 0
+     - +0.129 / +0.129 / +0.102 / +0.132 / +0.132
+     - 0
+     - 0
+     - 2,328,706 / 2,328,706 / 2,329,743 / 2,331,679 / 2,331,680
+     - ``release.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at

@@ -5,9 +5,58 @@ Each release commit was cloned into an empty folder, with an empty home
 folder and no build results, and ``make signoff SIGNOFF_FLAGS=--release``
 was run there. It rebuilt the designs from the sources to GDS (the base
 through every flow stage, then the ECO stage on that base, and from
-release 1.2 the 100 MHz grade, from release 1.5 the compact derivative),
+release 1.2 the 100 MHz grade, from release 1.5 the compact derivative,
+from release 1.6 the compact's ECO revision),
 ran the whole sign-off of each with the release bars, and then the
 project's own checks on every routed design.
+
+Release 1.6
+-----------
+
+The clean checkout was made at commit ``780819a``, which adds the compact
+derivative's ECO revision, laid on the compact's routed database by wiring
+alone (``runs/compact_eco.rst``). The base, the ECO revision, the grade and
+the compact are those of release 1.5. ``make signoff
+SIGNOFF_FLAGS=--release`` with an empty HOME took 102 minutes (6,119 s)
+for the five builds.
+
+==================================  ==================================================
+step                                result
+==================================  ==================================================
+base, sign-off ``--release``        ``SIGNOFF PASS sdl-base: 29 passed``
+ECO, sign-off ``--release``         ``SIGNOFF PASS sdl-eco: 30 passed``
+grade, sign-off ``--release``       ``SIGNOFF PASS sdl-100: 30 passed``
+compact, sign-off ``--release``     ``SIGNOFF PASS sdl-compact: 29 passed``
+compact ECO, sign-off               ``SIGNOFF PASS sdl-compact-eco: 30 passed``
+``--release``
+record                              every figure equal to ``runs/signoff.csv`` (21,
+                                    22, 21, 21 and 22 items)
+own checks at ``780819a``           59 passed, 3 open, 1 failed: the compact ECO's
+                                    budget reject (``make compact-eco-mapping-bad``)
+                                    wrote into a folder that no earlier step had
+                                    made in the clean clone, and stopped before its
+                                    check
+own checks at ``68ef37d``           the rule makes its folder first; in the same
+                                    clone, with the five builds left as they were,
+                                    the reject fails the mapping as it should, and
+                                    ``scripts/signoff_checks.sh`` was run again
+                                    (result below)
+open                                ``clocks`` and ``eco-clocks`` (2.593 and 2.595 ns
+                                    of insertion) and ``g100-clocks`` (2.550 ns), in
+                                    ``signoff/pending``
+==================================  ==================================================
+
+The clean clone's routed DEF and GDS files are the same as those of the
+runs recorded before it (base ``fe649d48`` and ``0c5bb4a0``, ECO
+``3f56bcdc`` and ``dba23529``, grade ``47c0ccc3`` and ``474e2be0``,
+compact ``208fe2e5`` and ``12e59a43``, MD5), and the compact's ECO gave
+``837df9be`` and ``dc526736``, the files that ``signoff-compact-eco-1.6``
+signed off. The floorplan checks wrote the same spare lists as the
+committed ones. The lock check had no locked copy of the limits in the
+clean clone, and counted as not applicable on all five.
+
+Release 1.6 is commit ``68ef37d``: its only change to what the clean run
+built is the reject rule above, which writes no result of any build.
 
 Release 1.5
 -----------

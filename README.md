@@ -92,18 +92,23 @@ the locked ceiling at twice that (`runs/trial_synthesis.rst`).
 ## Status
 
 RTL freeze: commit `8293a0e`; the ECO's RTL change is `eco/rtl.patch`;
-the grade and the compact derivative use the base RTL unchanged. The
-current release is 1.5, commit `bfe89ff`. From a clean checkout of it,
+the grade and the compact derivative use the base RTL unchanged, and the
+compact's ECO revision takes the ECO's patch. The current release is 1.6,
+commit `68ef37d`. From a clean checkout of `780819a`,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt the base, the ECO revision,
-the grade and the compact derivative in 103 minutes, ended SIGNOFF PASS on
-each with the release bars, reproduced every figure of
-`runs/signoff.csv`, and ran the own checks on all four: 46 passed, 3 open
-(the clock insertion rows of the base, the ECO revision and the grade) and
-none failed (`runs/release.rst`). The README's figures are those of that
-run. Release 1.5 adds the compact derivative; the base, the ECO revision
-and the grade are rebuilt byte for byte from release 1.4 (`87c3fe3`),
-which gave the base spare cells and laid the ECO revision on it by wiring
-alone. Releases 1.4, 1.3 (`cf331a0`), 1.2 (`a91df7b`) and 1.1 (`8cff7ac`)
+the grade, the compact derivative and its ECO revision in 102 minutes,
+ended SIGNOFF PASS on each with the release bars, reproduced every figure
+of `runs/signoff.csv` and the routed DEF and GDS files of the recorded
+runs, and ran the own checks on all five: 59 passed, 3 open (the clock
+insertion rows of the base, the ECO revision and the grade) and one failed,
+the compact ECO's budget reject, whose rule wrote into a folder that the
+clean clone did not have yet. `68ef37d` makes that folder first and
+changes nothing that the builds read; the own checks were run again in
+the same clone at it (`runs/release.rst`). The README's figures are those
+of that run. Release 1.6 adds the compact's ECO revision; the base, the
+ECO revision, the grade and the compact are rebuilt byte for byte from
+release 1.5 (`bfe89ff`), which added the compact derivative. Releases
+1.4 (`87c3fe3`), 1.3 (`cf331a0`), 1.2 (`a91df7b`) and 1.1 (`8cff7ac`)
 keep their own records.
 
 Closed:
