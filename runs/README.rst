@@ -501,7 +501,7 @@ that decided something has a record beside this file.
      - ``compact_eco.rst``
    * - ``release-1.6``
      - ``780819a`` (checks again at ``68ef37d``)
-     - clean checkout, base, metal-only ECO, 100 MHz grade, compact derivative and its metal-only ECO, release bars, PASS; own checks 59 passed, 3 open, 1 failed (a reject rule's missing folder), run again at ``68ef37d``
+     - clean checkout, base, metal-only ECO, 100 MHz grade, compact derivative and its metal-only ECO, release bars, PASS; own checks 59 passed, 3 open, 1 failed (a reject rule's missing folder), then 60 passed, 3 open at ``68ef37d``
      - +0.864 / +0.693 / +0.867 / +0.910 / +0.385 (slack)
      - 0
      - +0.129 / +0.129 / +0.102 / +0.132 / +0.132

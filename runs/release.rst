@@ -39,8 +39,8 @@ own checks at ``780819a``           59 passed, 3 open, 1 failed: the compact ECO
 own checks at ``68ef37d``           the rule makes its folder first; in the same
                                     clone, with the five builds left as they were,
                                     the reject fails the mapping as it should, and
-                                    ``scripts/signoff_checks.sh`` was run again
-                                    (result below)
+                                    ``scripts/signoff_checks.sh`` was run again:
+                                    60 passed, 3 open, 0 failed (308 s)
 open                                ``clocks`` and ``eco-clocks`` (2.593 and 2.595 ns
                                     of insertion) and ``g100-clocks`` (2.550 ns), in
                                     ``signoff/pending``

@@ -103,8 +103,9 @@ runs, and ran the own checks on all five: 59 passed, 3 open (the clock
 insertion rows of the base, the ECO revision and the grade) and one failed,
 the compact ECO's budget reject, whose rule wrote into a folder that the
 clean clone did not have yet. `68ef37d` makes that folder first and
-changes nothing that the builds read; the own checks were run again in
-the same clone at it (`runs/release.rst`). The README's figures are those
+changes nothing that the builds read; the own checks, run again in the
+same clone at it, gave 60 passed, 3 open and none failed
+(`runs/release.rst`). The README's figures are those
 of that run. Release 1.6 adds the compact's ECO revision; the base, the
 ECO revision, the grade and the compact are rebuilt byte for byte from
 release 1.5 (`bfe89ff`), which added the compact derivative. Releases
