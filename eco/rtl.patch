@@ -48,7 +48,7 @@
  endmodule
 --- a/rtl/line_writer.sv
 +++ b/rtl/line_writer.sv
-@@ -20,6 +20,7 @@
+@@ -21,6 +21,7 @@
    input  logic        out_frame_busy,
  
    output logic        wr_req,
@@ -56,7 +56,7 @@
    output logic [1:0]  wr_bank,
    output logic [8:0]  wr_addr,
    output logic [31:0] wr_data,
-@@ -94,8 +95,11 @@
+@@ -105,8 +106,11 @@
    assign item_pixel = item_kind == ITEM_PIXEL;
  
    // Pop condition
@@ -69,7 +69,7 @@
    assign word_leaves = wr_req_q && wr_grant;
  
    // A frame start first closes an open frame, then waits for the output to finish. The item
-@@ -274,6 +278,11 @@
+@@ -313,6 +317,11 @@
    assign wr_addr = wr_addr_q;
    assign wr_data = wr_data_q;
  
@@ -83,7 +83,7 @@
    assign writer_idle = !item_valid && !wr_req_q && !padding_q;
 --- a/rtl/sdl_top.sv
 +++ b/rtl/sdl_top.sv
-@@ -131,6 +131,7 @@
+@@ -133,6 +133,7 @@
    // Line writer
    logic [10:0] release_row;
    logic        wr_req;
@@ -91,7 +91,7 @@
    logic [1:0]  wr_bank;
    logic [8:0]  wr_addr;
    logic [31:0] wr_data;
-@@ -155,6 +156,7 @@
+@@ -157,6 +158,7 @@
      .release_row    (release_row),
      .out_frame_busy (out_frame_busy),
      .wr_req         (wr_req),
@@ -99,7 +99,7 @@
      .wr_bank        (wr_bank),
      .wr_addr        (wr_addr),
      .wr_data        (wr_data),
-@@ -336,7 +338,9 @@
+@@ -338,7 +340,9 @@
    lb_arbiter u_lb_arbiter (
      .clk            (core_clk),
      .rst_n          (core_rst_sync_n),

@@ -3,11 +3,11 @@
 // write pointer seen in the core domain. Both pointers cross in Gray code through sync_2ff and one
 // more register, three stages in all, so the far side's clear (two stages) is always in force before
 // a pointer zeroed by the near side's reset arrives. det_tready is a register and stays low in
-// reset, while cleared and while the FIFO is full.
+// either reset and while the FIFO is full.
 module in_fifo (
   input  logic        det_clk,
   input  logic        det_rst_n,
-  input  logic        det_clear,
+  input  logic        det_core_rst_n,
   input  logic        det_tvalid,
   output logic        det_tready,
   input  logic [7:0]  det_tdata,
@@ -34,6 +34,8 @@ module in_fifo (
   logic [4:0] wr_bin_next;
   logic [4:0] wr_gray_next;
   logic       full_next;
+  logic       det_clear;
+  logic       ready_rst_n;
 
   logic [4:0] rd_bin_q;
   logic [4:0] rd_gray_q;
@@ -55,25 +57,35 @@ module in_fifo (
     end
   end
 
-  // After reset or clear, det_tready waits two more edges so that the first beat offered after a
-  // release is refused and the read pointer seen here has settled.
+  // The core reset as seen here clears the pointers synchronously, since the core side's pointer
+  // synchronizer is held in reset meanwhile. It clears det_tready at once, so that no beat is taken
+  // while the core side is in reset.
+  assign det_clear = !det_core_rst_n;
+  assign ready_rst_n = det_rst_n && det_core_rst_n;
+
   always_ff @(posedge det_clk or negedge det_rst_n) begin
     if (!det_rst_n) begin
       wr_bin_q <= '0;
       wr_gray_q <= '0;
       rd_gray_det_q <= '0;
-      arm_q <= '0;
-      det_tready_q <= 1'b0;
     end else if (det_clear) begin
       wr_bin_q <= '0;
       wr_gray_q <= '0;
       rd_gray_det_q <= '0;
-      arm_q <= '0;
-      det_tready_q <= 1'b0;
     end else begin
       wr_bin_q <= wr_bin_next;
       wr_gray_q <= wr_gray_next;
       rd_gray_det_q <= rd_gray_sync;
+    end
+  end
+
+  // After either reset det_tready waits two more edges, so that the first beat offered after a
+  // release is refused and the read pointer seen here has settled
+  always_ff @(posedge det_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      arm_q <= '0;
+      det_tready_q <= 1'b0;
+    end else begin
       arm_q <= {arm_q[0], 1'b1};
       det_tready_q <= arm_q[1] && !full_next;
     end

@@ -1,9 +1,10 @@
 // Line writer: packs source pixels four to a word and writes them into the line-buffer banks.
 // Row r goes to bank r mod 4, half (r >> 2) & 1, pixel x in byte x mod 4 of word x >> 2. We take
-// one item per cycle, pad a short row with its last pixel, drop beats past the width and rows past
-// the height, and start a row only while its slot is free (r < release_row + 8, or no output
-// frame is under way). The module also holds the frame register sets and the line amplitudes,
-// and counts the rows whose last word has been written.
+// one item per cycle, drop beats past the width and rows past the height, and start a row only
+// while its slot is free (r < release_row + 8, or no output frame is under way). A short row is
+// padded with its last pixel up to the width in the background, in the cycles that the next row
+// leaves the write register free, so the input goes on meanwhile. The module also holds the frame
+// register sets and the line amplitudes, and counts the rows whose last word has been written.
 module line_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -58,6 +59,9 @@ module line_writer (
   logic [9:0]  column_q;
   logic        dropping_q;
   logic        padding_q;
+  logic [2:0]  pad_slot_q;
+  logic [7:0]  pad_word_q;
+  logic [7:0]  pad_pixel_q;
   logic [23:0] pack_q;
   logic [11:0] row_limit_q;
 
@@ -79,11 +83,18 @@ module line_writer (
   logic        row_release_ok;
   logic        item_take;
   logic        pixel_accept;
+  logic        pad_wait;
+  logic        pad_start;
+  logic        pixel_mid_word;
+  logic        pad_select;
   logic        pad_step;
+  logic        pad_last;
   logic        row_end;
   logic        last_word;
   logic        item_completes_word;
+  logic        pixel_load;
   logic        word_load;
+  logic        row_advance;
   logic        row_close;
   logic        last_row;
   logic [7:0]  pixel;
@@ -112,14 +123,29 @@ module line_writer (
   assign last_row = row_q == {1'b0, in_height_m1_q};
   assign item_completes_word = row_end || item_last || column_q[1:0] == 2'd3;
 
-  assign item_ready = !det_clear && !padding_q && pop_allowed && !start_wait
+  // While the previous row is padded, the pixel that would end the next one waits, so that rows
+  // complete in order
+  assign pad_wait = padding_q && item_pixel && !pixel_drop && (row_end || item_last);
+
+  assign item_ready = !det_clear && pop_allowed && !start_wait && !pad_wait
                       && (!item_pixel || pixel_drop || row_release_ok || column_q != 10'd0);
   assign item_take = item_valid && item_ready;
   assign pixel_accept = item_take && item_pixel && !pixel_drop;
-  assign pad_step = padding_q && word_slot_free && !det_clear;
+  assign pixel_load = pixel_accept && item_completes_word;
+  assign row_advance = pixel_accept && (row_end || item_last);
+  assign pad_start = pixel_accept && item_last && !last_word;
 
-  assign word_load = (pixel_accept && item_completes_word) || pad_step;
-  assign row_close = (pixel_accept && (row_end || (item_last && last_word))) || (pad_step && last_word);
+  // A pad word takes the write register when no pixel word inside a row completes. While the
+  // writer pads, that pixel is the only one that can load a word, so the choice of word depends on
+  // the item alone and not on whether it is taken.
+  assign pixel_mid_word = item_valid && item_pixel && !pixel_drop && !start_wait && column_q[1:0] == 2'd3
+                          && !row_end && !item_last;
+  assign pad_select = padding_q && !pixel_mid_word;
+  assign pad_step = pad_select && word_slot_free && !det_clear;
+  assign pad_last = pad_word_q == in_width_m1_q[9:2];
+
+  assign word_load = pixel_load || pad_step;
+  assign row_close = pad_select ? pad_last : pixel_accept && (row_end || (item_last && last_word));
 
   // Word assembly: bytes below the current column come from the pack register, the rest repeat
   // the pixel, which also pads the word of a short row.
@@ -127,7 +153,7 @@ module line_writer (
   assign pixel_word[15:8] = column_q[1:0] > 2'd1 ? pack_q[15:8] : pixel;
   assign pixel_word[23:16] = column_q[1:0] > 2'd2 ? pack_q[23:16] : pixel;
   assign pixel_word[31:24] = pixel;
-  assign word_next = padding_q ? {4{pack_q[7:0]}} : pixel_word;
+  assign word_next = pad_select ? {4{pad_pixel_q}} : pixel_word;
 
   // Frame registers and amplitudes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,32 +238,45 @@ module line_writer (
         column_q <= '0;
         dropping_q <= 1'b0;
         padding_q <= 1'b0;
-      end else if (row_close) begin
-        row_q <= row_q + 11'd1;
-        column_q <= '0;
-        padding_q <= 1'b0;
-        if (last_row) begin
-          accepting_q <= 1'b0;
+      end else begin
+        if (row_advance) begin
+          row_q <= row_q + 11'd1;
+          column_q <= '0;
+          if (last_row) begin
+            accepting_q <= 1'b0;
+          end
+          if (row_end && !item_last) begin
+            dropping_q <= 1'b1;
+          end
+        end else if (pixel_accept) begin
+          column_q <= column_q + 10'd1;
+        end else if (item_take && item_pixel && dropping_q && item_last) begin
+          dropping_q <= 1'b0;
         end
-        if (pixel_accept && row_end && !item_last) begin
-          dropping_q <= 1'b1;
+
+        if (pad_start) begin
+          padding_q <= 1'b1;
+        end else if (pad_step && pad_last) begin
+          padding_q <= 1'b0;
         end
-      end else if (pixel_accept && item_last) begin
-        padding_q <= 1'b1;
-        column_q <= {column_q[9:2] + 8'd1, 2'd0};
-      end else if (pixel_accept) begin
-        column_q <= column_q + 10'd1;
-      end else if (pad_step) begin
-        column_q <= {column_q[9:2] + 8'd1, 2'd0};
-      end else if (item_take && item_pixel && dropping_q && item_last) begin
-        dropping_q <= 1'b0;
       end
     end
   end
 
-  // Pack register, which holds the pad pixel while a short row is padded
+  // Pad state of the row being padded
   always_ff @(posedge clk) begin
-    if (pixel_accept && (column_q[1:0] == 2'd0 || item_last)) begin
+    if (pad_start) begin
+      pad_slot_q <= row_q[2:0];
+      pad_word_q <= column_q[9:2] + 8'd1;
+      pad_pixel_q <= pixel;
+    end else if (pad_step) begin
+      pad_word_q <= pad_word_q + 8'd1;
+    end
+  end
+
+  // Pack register
+  always_ff @(posedge clk) begin
+    if (pixel_accept && column_q[1:0] == 2'd0) begin
       pack_q[7:0] <= pixel;
     end
     if (pixel_accept && column_q[1:0] == 2'd1) begin
@@ -263,8 +302,8 @@ module line_writer (
 
   always_ff @(posedge clk) begin
     if (word_load) begin
-      wr_bank_q <= row_q[1:0];
-      wr_addr_q <= {row_q[2], column_q[9:2]};
+      wr_bank_q <= pad_select ? pad_slot_q[1:0] : row_q[1:0];
+      wr_addr_q <= pad_select ? {pad_slot_q[2], pad_word_q} : {row_q[2], column_q[9:2]};
       wr_data_q <= word_next;
     end
   end

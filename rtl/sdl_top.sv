@@ -25,12 +25,16 @@ module sdl_top #(
 );
 
   // Resets
-  // Each reset also reaches the other domain as a synchronous clear, so the
-  // input FIFO's two sides are cleared together whichever reset falls.
+  // Each reset also reaches the other domain, so the input FIFO's two sides
+  // are cleared together whichever reset falls. The detector reset enters the
+  // core domain as a synchronous clear. The core reset enters the detector
+  // domain through a reset synchronizer of its own, which the detector reset
+  // leaves alone, so det_tready falls at once and stays low until both sides
+  // have left reset in either order.
   logic core_rst_sync_n;
   logic det_rst_sync_n;
   logic det_clear;
-  logic core_clear;
+  logic det_core_rst_n;
 
   reset_sync u_core_rst_sync (
     .clk       (core_clk),
@@ -55,13 +59,11 @@ module sdl_top #(
     .q     (det_clear)
   );
 
-  sync_2ff #(
-    .WIDTH (1)
-  ) u_core_clear_sync (
-    .clk   (det_clk),
-    .rst_n (det_rst_sync_n),
-    .d     (~core_rst_n),
-    .q     (core_clear)
+  reset_sync u_core_det_rst_sync (
+    .clk       (det_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (det_core_rst_n)
   );
 
   // Scan chains are stitched after placement
@@ -73,20 +75,20 @@ module sdl_top #(
   logic        rd_pop;
 
   in_fifo u_in_fifo (
-    .det_clk    (det_clk),
-    .det_rst_n  (det_rst_sync_n),
-    .det_clear  (core_clear),
-    .det_tvalid (det_tvalid),
-    .det_tready (det_tready),
-    .det_tdata  (det_tdata),
-    .det_tuser  (det_tuser),
-    .det_tlast  (det_tlast),
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .core_clear (det_clear),
-    .rd_valid   (rd_valid),
-    .rd_data    (rd_data),
-    .rd_pop     (rd_pop)
+    .det_clk        (det_clk),
+    .det_rst_n      (det_rst_sync_n),
+    .det_core_rst_n (det_core_rst_n),
+    .det_tvalid     (det_tvalid),
+    .det_tready     (det_tready),
+    .det_tdata      (det_tdata),
+    .det_tuser      (det_tuser),
+    .det_tlast      (det_tlast),
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .core_clear     (det_clear),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .rd_pop         (rd_pop)
   );
 
   // Packet decoder
