@@ -60,14 +60,14 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload +gap=176",
+      "+case=short_rows +gap=176",
+      "+case=reset_overlap",
       "+case=reset_det",
       "+case=reset_core +backpressure=1 +seed=3",
       "+case=config",
       "+case=malformed",
       "+case=edge_x",
-      "+case=edge_y",
       "+case=spread",
-      "+case=offsets",
       "+case=yscale_frames",
       "+case=backpressure +backpressure=1 +seed=5",
       "+case=random +backpressure=1 +seed=9"

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 344109a..164f0a4 100644
+index 007f068..bfbc096 100644
 --- a/design.json
 +++ b/design.json
 @@ -59,16 +59,16 @@
@@ -7,25 +7,26 @@ index 344109a..164f0a4 100644
      "seconds": 40,
      "plusargs": [
 -      "+case=workload +gap=176",
+-      "+case=short_rows +gap=176",
 +      "+case=workload +gap=176 +ready_held +min_rate=0.85",
++      "+case=short_rows +gap=176 +ready_held",
 +      "+case=eco_defer +backpressure=1 +seed=11",
 +      "+case=eco_det_reset +backpressure=1 +seed=4 +det_reset_whole",
 +      "+case=eco_peak +gap=176 +ready_held +min_rate=1",
 +      "+case=eco_short_row +gap=176 +ready_held",
+       "+case=reset_overlap",
        "+case=reset_det",
        "+case=reset_core +backpressure=1 +seed=3",
-       "+case=config",
+-      "+case=config",
        "+case=malformed",
-       "+case=edge_x",
--      "+case=edge_y",
+-      "+case=edge_x",
 -      "+case=spread",
--      "+case=offsets",
 -      "+case=yscale_frames",
        "+case=backpressure +backpressure=1 +seed=5",
        "+case=random +backpressure=1 +seed=9"
      ]
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 3ccfd80..0284e86 100644
+index e1e1c8f..849a37b 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -28,8 +28,14 @@ CMD_ARM = 4
@@ -43,7 +44,7 @@ index 3ccfd80..0284e86 100644
  # Rates and gaps
  LINE_FLYBACK = 176
  BASE_RATE = 0.80
-@@ -259,6 +265,7 @@ class Script:
+@@ -269,6 +275,7 @@ class Script:
          self.row_open = False
          self.last_record = None
          self.beyond_limits = set()
@@ -51,25 +52,27 @@ index 3ccfd80..0284e86 100644
  
      def idle(self, cycles):
          self.idle_pending += max(0, cycles)
-@@ -329,11 +336,13 @@ class Script:
+@@ -339,12 +346,15 @@ class Script:
              self.send(beats)
              self.row(pixels, first=(r == 0))
  
--    def reset(self, domain, cycles):
-+    def reset(self, domain, cycles, whole=False):
+-    def reset(self, domain, cycles, overlap=False):
++    def reset(self, domain, cycles, overlap=False, whole=False):
          frame_open = self.model.frame is not None
-         if not frame_open and not self.quiet:
+         joined = self.model.joining
+         if not frame_open and not self.quiet and not joined:
              raise CaseError("reset outside a frame without a quiet output before it")
--        self._command(CMD_DET_RESET if domain == "det" else CMD_CORE_RESET, cycles)
+-        self._command(CMD_DET_RESET if domain == "det" else CMD_CORE_RESET, cycles | (OVERLAP if overlap else 0))
 +        if whole and domain != "det":
 +            raise CaseError("only a detector reset leaves its frame whole")
-+        self._command(CMD_DET_RESET if domain == "det" else CMD_CORE_RESET, cycles | (RESET_WHOLE if whole else 0))
-         self.det_cycles += cycles if domain == "det" else math.ceil(cycles * DET_PER_CORE)
-         self.model.reset(domain)
-         if frame_open:
-@@ -343,6 +352,19 @@ class Script:
-         self.since_pixel = None
-         self.row_open = False
++        flags = (OVERLAP if overlap else 0) | (RESET_WHOLE if whole else 0)
++        self._command(CMD_DET_RESET if domain == "det" else CMD_CORE_RESET, cycles | flags)
+         if not joined:
+             self.det_cycles += cycles if domain == "det" else math.ceil(cycles * DET_PER_CORE)
+         self.model.reset(domain, overlap)
+@@ -360,6 +370,19 @@ class Script:
+         self.reset("core", core_cycles, overlap=True)
+         self.reset("det", det_cycles)
  
 +    def hold_output(self, line, pixel, cycles):
 +        """lin_tready low for the given core cycles once the output has taken this pixel of the open frame."""
@@ -87,7 +90,7 @@ index 3ccfd80..0284e86 100644
      def arm(self):
          self._command(CMD_ARM)
          self.armed = True
-@@ -799,6 +821,155 @@ def case_random(script, rng):
+@@ -873,6 +896,157 @@ def case_random(script, rng):
      script.end()
  
  
@@ -189,7 +192,9 @@ index 3ccfd80..0284e86 100644
 +    script.send(frame_beats(width, height))
 +    script.idle(64)
 +    script.arm()
++    script.measure()
 +    script.frame(make_rows(rng, width, height), LINE_FLYBACK, lambda r: amplitude_beats(0))
++    script.measure()
 +    script.end()
 +
 +
@@ -243,10 +248,10 @@ index 3ccfd80..0284e86 100644
  CASES = {
      "workload": case_workload,
      "reset_det": case_reset_det,
-@@ -812,6 +983,11 @@ CASES = {
-     "yscale_frames": case_yscale_frames,
-     "backpressure": case_backpressure,
+@@ -888,6 +1062,11 @@ CASES = {
      "random": case_random,
+     "short_rows": case_short_rows,
+     "reset_overlap": case_reset_overlap,
 +    "eco_defer": case_eco_defer,
 +    "eco_det_reset": case_eco_det_reset,
 +    "eco_peak": case_eco_peak,
@@ -254,8 +259,8 @@ index 3ccfd80..0284e86 100644
 +    "eco_clear_wait": case_eco_clear_wait,
  }
  
- UNBUDGETED = ("workload", "edge_y")
-@@ -891,6 +1067,9 @@ def check_case(script, stim_words, exp_words):
+ UNBUDGETED = ("workload", "edge_y", "short_rows")
+@@ -970,6 +1149,9 @@ def check_case(script, stim_words, exp_words):
          raise CaseError("the expected output must end with exactly one end word")
      if stim_words[-1] != CMD_END << 28:
          raise CaseError("the stimulus must end with the end command")
@@ -266,11 +271,11 @@ index 3ccfd80..0284e86 100644
          if record.number not in script.beyond_limits:
              check_limits(record.grid, record.width, record.height, record.lines)
 diff --git a/model/sdl_model.py b/model/sdl_model.py
-index 7eb0403..f32cd77 100644
+index a0370fa..350aa6c 100644
 --- a/model/sdl_model.py
 +++ b/model/sdl_model.py
-@@ -498,7 +498,7 @@ def run_stimulus(words, phases=48):
-             model.reset("core")
+@@ -515,7 +515,7 @@ def run_stimulus(words, phases=48):
+             model.reset("core", overlap=bool(word & OVERLAP))
          elif command == 15:
              break
 -        elif command not in (1, 4, 5, 6, 7):
@@ -765,7 +770,7 @@ index 0000000..0170139
 +  .rst_n        (rst_n)
 +);
 diff --git a/tb/sdl_tb.sv b/tb/sdl_tb.sv
-index 3a1a3d7..84ab060 100644
+index 6a265d8..8799813 100644
 --- a/tb/sdl_tb.sv
 +++ b/tb/sdl_tb.sv
 @@ -18,6 +18,8 @@ module sdl_tb;
@@ -809,7 +814,7 @@ index 3a1a3d7..84ab060 100644
  
    // Shared run state
    int errors = 0;
-@@ -142,6 +153,7 @@ module sdl_tb;
+@@ -143,6 +154,7 @@ module sdl_tb;
      longint det_cycles;
      longint exp_beats;
      real out_factor;
@@ -817,7 +822,7 @@ index 3a1a3d7..84ab060 100644
  
      if (!$value$plusargs("case=%s", case_name)) begin
        abort_run("no +case=NAME given");
-@@ -152,6 +164,9 @@ module sdl_tb;
+@@ -153,6 +165,9 @@ module sdl_tb;
      void'($value$plusargs("backpressure=%d", backpressure));
      void'($value$plusargs("gap=%d", gap_expected));
      void'($value$plusargs("seed=%d", seed));
@@ -827,7 +832,7 @@ index 3a1a3d7..84ab060 100644
      pattern_state = 32'(seed) ^ 32'h9e37_79b9;
      if (core_period_ns <= 0.0) begin
        abort_run("+period_ns must be positive");
-@@ -180,6 +195,7 @@ module sdl_tb;
+@@ -181,6 +196,7 @@ module sdl_tb;
              abort_run($sformatf("%s has more than %0d reset commands", stim_path, ResetLimit));
            end
            reset_is_det[reset_count] = (op == OpDetReset);
@@ -835,7 +840,7 @@ index 3a1a3d7..84ab060 100644
            reset_count++;
            det_cycles += 8 + longint'(stim[i][15:0]);
            if (stim[i][15:0] == 0) begin
-@@ -187,7 +203,20 @@ module sdl_tb;
+@@ -188,7 +204,20 @@ module sdl_tb;
            end
          end
          OpWaitOutput: det_cycles += 2 * QuietLimit;
@@ -857,7 +862,7 @@ index 3a1a3d7..84ab060 100644
          OpEnd: stim_end = i;
          default: abort_run($sformatf("%s word %0d is %08h, not a command (file missing or malformed?)",
                                       stim_path, i, stim[i]));
-@@ -199,6 +228,7 @@ module sdl_tb;
+@@ -200,6 +229,7 @@ module sdl_tb;
  
      // Expected beats: data words, SKIP markers and the end marker
      exp_beats = 0;
@@ -865,7 +870,7 @@ index 3a1a3d7..84ab060 100644
      for (int i = 0; i < ExpDepth && exp_end < 0; i++) begin
        if (expected[i] == ExpEnd) begin
          exp_end = i;
-@@ -221,6 +251,13 @@ module sdl_tb;
+@@ -222,6 +252,13 @@ module sdl_tb;
        abort_run($sformatf("%s has %0d reset commands but %s has %0d SKIP markers",
                            stim_path, reset_count, exp_path, skip_count));
      end
@@ -879,7 +884,7 @@ index 3a1a3d7..84ab060 100644
  
      // Line gap of the first frame, packet beats in the flyback included
      if (gap_expected >= 0) begin
-@@ -237,7 +274,7 @@ module sdl_tb;
+@@ -238,7 +275,7 @@ module sdl_tb;
      if (timeout_us <= 0.0) begin
        out_factor = (backpressure != 0) ? 6.0 : 3.0;
        timeout_us = (3.0 * real'(det_cycles) * DetPeriodNs
@@ -888,7 +893,7 @@ index 3a1a3d7..84ab060 100644
      end
      loaded = 1'b1;
    end
-@@ -337,6 +374,8 @@ module sdl_tb;
+@@ -347,6 +384,8 @@ module sdl_tb;
        end else if (armed && rate_active && det_tvalid && !det_tready) begin
          report_error($sformatf("rate: det_tready low while a beat is offered (input beat %0d)",
                                 input_beats));
@@ -897,15 +902,15 @@ index 3a1a3d7..84ab060 100644
        end
      end
      #(DetSkewNs);
-@@ -419,6 +458,7 @@ module sdl_tb;
+@@ -438,6 +477,7 @@ module sdl_tb;
          end
          OpArm: armed = 1'b1;
          OpDisarm: armed = 1'b0;
 +        OpHoldOutput: ;
+         // A second measure command closes the window: lines that begin after it are not counted
          OpMeasure: begin
-           measure_requested = 1'b1;
-           measure_from_ns = $realtime;
-@@ -498,6 +538,10 @@ module sdl_tb;
+           if (measure_requested) begin
+@@ -522,6 +562,10 @@ module sdl_tb;
    int tready_left = 0;
    logic tready_next = 1'b1;
    bit hold_request = 1'b0;
@@ -916,7 +921,7 @@ index 3a1a3d7..84ab060 100644
  
    // Backpressure pattern from +seed alone, the same in every simulator
    function automatic int pattern_draw(input int low, input int high);
-@@ -550,10 +594,19 @@ module sdl_tb;
+@@ -575,10 +619,19 @@ module sdl_tb;
          report_error($sformatf("%s: got %s, expected %s (exp word %0d)", position_text(),
                                 beat_text(beat), beat_text(expected[exp_ptr][9:0]), exp_ptr));
        end
@@ -936,7 +941,7 @@ index 3a1a3d7..84ab060 100644
    task automatic take_beat(input logic [9:0] beat);
      if (beat[9]) begin
        out_frame++;
-@@ -568,6 +621,7 @@ module sdl_tb;
+@@ -593,6 +646,7 @@ module sdl_tb;
          report_error($sformatf("%s: new frame before the line in progress at the detector reset ended",
                                 position_text()));
        end
@@ -944,7 +949,7 @@ index 3a1a3d7..84ab060 100644
        compare_beat(beat);
      end else if (!discard_after_det) begin
        report_error($sformatf("%s: %s after a core reset, before a new frame", position_text(),
-@@ -578,6 +632,7 @@ module sdl_tb;
+@@ -603,6 +657,7 @@ module sdl_tb;
                                 position_text(), beat_text(beat), beat_text(expected[cont_ptr][9:0]),
                                 cont_ptr));
        end
@@ -952,7 +957,7 @@ index 3a1a3d7..84ab060 100644
        cont_ptr++;
      end else begin
        report_error($sformatf("%s: %s after the detector reset, past the frame's expected output",
-@@ -592,6 +647,15 @@ module sdl_tb;
+@@ -617,6 +672,15 @@ module sdl_tb;
      end
    endtask
  
@@ -968,7 +973,7 @@ index 3a1a3d7..84ab060 100644
    task automatic start_skip(input bit after_det);
      int skip;
  
-@@ -600,6 +664,7 @@ module sdl_tb;
+@@ -625,6 +689,7 @@ module sdl_tb;
        if (!discarding) begin
          cont_ptr = exp_ptr;
          cont_end = skip;
@@ -976,18 +981,18 @@ index 3a1a3d7..84ab060 100644
        end else if (!discard_after_det) begin
          cont_ptr = 0;
          cont_end = 0;
-@@ -614,8 +679,9 @@ module sdl_tb;
+@@ -639,8 +704,9 @@ module sdl_tb;
      discard_after_det = after_det;
    endtask
  
 +  // A +min_rate case without a measurement command is measured over all its output lines
    task automatic measure_beat(input logic last);
--    if (measure_requested && !measuring && !out_in_line) begin
-+    if ((measure_requested || (min_rate > 0.0 && !has_measure)) && !measuring && !out_in_line) begin
+-    if (measure_requested && !measuring && !measure_closed && !out_in_line) begin
++    if ((measure_requested || (min_rate > 0.0 && !has_measure)) && !measuring && !measure_closed && !out_in_line) begin
        measuring = 1'b1;
      end
-     if (measuring) begin
-@@ -712,14 +778,26 @@ module sdl_tb;
+     if (measuring && measure_closing && !meas_in_line) begin
+@@ -741,14 +807,26 @@ module sdl_tb;
          if (discarding && discard_after_det && out_in_line) begin
            report_error("the line in progress at the detector reset never ended");
          end
@@ -1016,7 +1021,7 @@ index 3a1a3d7..84ab060 100644
        if (hold_request) begin
          hold_request = 1'b0;
          tready_next = 1'b0;
-@@ -817,6 +895,27 @@ module sdl_tb;
+@@ -846,6 +924,27 @@ module sdl_tb;
          $display("FIGURE measure_to_ns %0.1f", measure_to_ns);
        end
      end

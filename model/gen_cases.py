@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from sdl_model import (  # noqa: E402
     EXP_END, EXP_SKIP, FRAME_START, GRID_SIZE, HEADER, HYST_ENTRIES, KIND_AMPLITUDE,
-    KIND_COEF, KIND_FRAME, KIND_GRID, KIND_HYST, LAST_CELL, MAX_SIZE, PAYLOAD, PIXEL, TABLE_KINDS,
+    KIND_COEF, KIND_FRAME, KIND_GRID, KIND_HYST, LAST_CELL, MAX_SIZE, OVERLAP, PAYLOAD, PIXEL, TABLE_KINDS,
     Model, ModelError, default_coefficients, displacement, line_plan, read_words,
     run_stimulus)
 
@@ -239,6 +239,16 @@ def amplitude_series(rng, count):
     return values
 
 
+def full_amplitudes(rng, count):
+    """Amplitudes near full scale, 240 to 255, a new one on every row."""
+    values = []
+    while len(values) < count:
+        value = rng.randint(240, 255)
+        if not values or value != values[-1]:
+            values.append(value)
+    return values
+
+
 # Script
 
 class Script:
@@ -329,19 +339,26 @@ class Script:
             self.send(beats)
             self.row(pixels, first=(r == 0))
 
-    def reset(self, domain, cycles):
+    def reset(self, domain, cycles, overlap=False):
         frame_open = self.model.frame is not None
-        if not frame_open and not self.quiet:
+        joined = self.model.joining
+        if not frame_open and not self.quiet and not joined:
             raise CaseError("reset outside a frame without a quiet output before it")
-        self._command(CMD_DET_RESET if domain == "det" else CMD_CORE_RESET, cycles)
-        self.det_cycles += cycles if domain == "det" else math.ceil(cycles * DET_PER_CORE)
-        self.model.reset(domain)
+        self._command(CMD_DET_RESET if domain == "det" else CMD_CORE_RESET, cycles | (OVERLAP if overlap else 0))
+        if not joined:
+            self.det_cycles += cycles if domain == "det" else math.ceil(cycles * DET_PER_CORE)
+        self.model.reset(domain, overlap)
         if frame_open:
             record = self.model.records[-1]
             if record.certain_lines < 3:
                 raise CaseError(f"reset in frame {record.number} before its output is past its first lines")
         self.since_pixel = None
         self.row_open = False
+
+    def overlapped_resets(self, core_cycles, det_cycles):
+        """A core reset, then a detector reset that falls while the core reset is still low."""
+        self.reset("core", core_cycles, overlap=True)
+        self.reset("det", det_cycles)
 
     def arm(self):
         self._command(CMD_ARM)
@@ -393,9 +410,66 @@ def case_workload(script, rng):
     script.idle(64)
     script.arm()
     script.measure()
-    amplitudes = amplitude_series(rng, height)
+    amplitudes = full_amplitudes(rng, height)
     rows = make_rows(rng, width, height)
     script.frame(rows, LINE_FLYBACK, lambda r: amplitude_beats(amplitudes[r]))
+
+    # Lines that start after the last source beat see no writes, so the window closes there
+    script.measure()
+    script.end()
+
+
+def case_short_rows(script, rng):
+    width = MAX_SIZE
+    lengths = (1, 17, 47, 64, 99, 130)
+    spacing = 8
+
+    # Two whole rows, then each short row with eight whole rows after it (three after the last)
+    layout = [width] * 2
+    for index, length in enumerate(lengths):
+        layout += [length] + [width] * (spacing if index < len(lengths) - 1 else 3)
+    load_tables(script, uniform_grid(0, 0), [0] * HYST_ENTRIES, default_coefficients(script.phases),
+                grid_nodes_for(width, len(layout)))
+    script.send(frame_beats(width, len(layout)))
+    script.idle(64)
+    script.arm()
+    rows = make_rows(rng, width, len(layout))
+    script.frame([row[:length] for row, length in zip(rows, layout)], LINE_FLYBACK)
+    script.end()
+
+
+def case_reset_overlap(script, rng):
+    width, height = 48, 16
+    grid = mild_grid(0.8)
+    load_tables(script, grid, settling_profile(3.0, 40, 128), default_coefficients(script.phases),
+                grid_nodes_for(width, height))
+
+    def amplitudes_for(count):
+        values = amplitude_series(rng, count)
+        return lambda r: amplitude_beats(values[r])
+
+    # Lengths in core_clk and det_clk cycles. The core reset falls first, and the bench's clock
+    # phases put its release 0.8 core - det cycles, less 0.1 to 0.9, after the detector reset's,
+    # which spreads these pairs over 1 to 3 det_clk cycles.
+    pairs = ((16, 10), (14, 9), (19, 12), (17, 11), (13, 8), (20, 13), (16, 11), (21, 14),
+             (18, 12), (22, 15), (21, 15), (15, 10), (23, 16), (19, 13), (14, 8), (24, 16))
+    for index, (core_cycles, det_cycles) in enumerate(pairs):
+        # After a pair this packet is the first beat, offered while the core reset is still low
+        script.send(frame_beats(width, height))
+        rows = make_rows(rng, width, height)
+        if index % 2:
+            script.frame(rows, 60, amplitudes_for(height), gap=100)
+            script.wait_output()
+        else:
+            # In mid-row, right behind pixels offered back to back
+            script.frame(rows[:10], 60, amplitudes_for(10), gap=100)
+            script.idle(60)
+            script.row(rows[10][:12 + 3 * index], last=False)
+        script.overlapped_resets(core_cycles, det_cycles)
+
+    # A last whole frame
+    script.send(frame_beats(width, height))
+    script.frame(make_rows(rng, width, height), 60, amplitudes_for(height), gap=100)
     script.end()
 
 
@@ -647,6 +721,32 @@ def case_malformed(script, rng):
         script.idle(40)
         script.send(amplitude_beats(amplitudes[r]))
         script.row(pixels if r in (3, 9) else pixels[:width], first=(r == 0))
+
+    # Frame 6, 1,024 wide on an identity grid: two runs of short rows 10 to
+    # 40 cycles apart, each followed by whole rows. A short row here takes up
+    # to 255 pad words, so every row of a run but the first ends while the row
+    # before it is still being padded, and its last pixel must wait.
+    width = MAX_SIZE
+    runs = (((1, 6, 2, 30, 13, 1), 4), ((1, 3, 28, 2, 17), 3))
+    height = sum(len(lengths) + whole for lengths, whole in runs)
+    script.idle(1500)
+    script.send(grid_beats(uniform_grid(0, 0), grid_nodes_for(width, height)))
+    script.send(frame_beats(width, height))
+    rows = make_rows(rng, width, height)
+    amplitudes = amplitude_series(rng, height)
+    r = 0
+    for lengths, whole in runs:
+        # Before the second run the output sends every line that the rows so
+        # far allow. No row of the run then waits for a free slot, which would
+        # give the padding time to finish.
+        if r:
+            script.idle(math.ceil((r - 2) * (width / BASE_RATE + LINE_TURNAROUND) * DET_PER_CORE))
+        for length in lengths + (width,) * whole:
+            beats = amplitude_beats(amplitudes[r])
+            script.idle((rng.randint(10, 40) if r else 100) - len(beats))
+            script.send(beats)
+            script.row(rows[r][:length], first=(r == 0))
+            r += 1
     script.end()
 
 
@@ -812,9 +912,11 @@ CASES = {
     "yscale_frames": case_yscale_frames,
     "backpressure": case_backpressure,
     "random": case_random,
+    "short_rows": case_short_rows,
+    "reset_overlap": case_reset_overlap,
 }
 
-UNBUDGETED = ("workload", "edge_y")
+UNBUDGETED = ("workload", "edge_y", "short_rows")
 
 
 # Known answers worked by hand
@@ -883,9 +985,12 @@ def check_case(script, stim_words, exp_words):
     skips = [i for i, w in enumerate(exp_words) if w == EXP_SKIP]
     if len(resets) != len(skips):
         raise CaseError(f"{len(resets)} resets but {len(skips)} SKIP words")
-    for index in skips:
+    for reset, index in zip(resets, skips):
         following = exp_words[index + 1]
-        if following != EXP_END and not following & 0x200:
+        if reset >> 28 == CMD_CORE_RESET and reset & OVERLAP:
+            if following != EXP_SKIP:
+                raise CaseError(f"SKIP word {index} of an overlapping core reset is not followed by its detector reset's")
+        elif following != EXP_END and not following & 0x200:
             raise CaseError(f"the beat after SKIP word {index} is not a frame start")
     if exp_words[-1] != EXP_END or exp_words.count(EXP_END) != 1:
         raise CaseError("the expected output must end with exactly one end word")

@@ -30,6 +30,10 @@ ROW_SLOTS = 8
 EXP_SKIP = 0x8000
 EXP_END = 0xFFFF
 
+# A core reset command with this bit overlaps the detector reset command that
+# follows it: both are low together and either may be released last
+OVERLAP = 1 << 16
+
 # A reset can lose the beats still in the input FIFO and the decoder (16
 # entries plus a few registers). State written by the last LOST_BEATS beats
 # before a reset is therefore treated as unknown unless every candidate value
@@ -282,6 +286,7 @@ class Model:
         self.frame_count = 0
         self.shadow = None
         self.pending = None
+        self.joining = False
         self._core_defaults()
         self._clear_input()
 
@@ -337,6 +342,8 @@ class Model:
     # Stream input
 
     def beat(self, data, user, last):
+        if self.joining:
+            raise ModelError("a beat between an overlapping core reset and its detector reset")
         self.beats += 1
         if self.discarding:
             if user not in (FRAME_START, HEADER):
@@ -353,7 +360,14 @@ class Model:
             self.packet = None
             self._pixel(data, user == FRAME_START, last)
 
-    def reset(self, domain):
+    def reset(self, domain, overlap=False):
+        # The core reset of an overlapping pair has already closed the frame
+        # and cleared all that its detector reset clears, so the pair gives
+        # two SKIP words in a row
+        if overlap and domain != "core":
+            raise ModelError("only a core reset overlaps the reset after it")
+        if self.joining and domain != "det":
+            raise ModelError("an overlapping core reset is not followed by a detector reset")
         if self.frame is not None:
             self._close_frame("reset")
         self.words.append(EXP_SKIP)
@@ -361,8 +375,11 @@ class Model:
         self._clear_input()
         if domain == "core":
             self._core_defaults()
+        self.joining = overlap
 
     def finish(self):
+        if self.joining:
+            raise ModelError("the stream ends inside an overlapping core reset")
         if self.frame is not None:
             raise ModelError("the stream ends inside an input frame")
         self.words.append(EXP_END)
@@ -495,7 +512,7 @@ def run_stimulus(words, phases=48):
         elif command == 2:
             model.reset("det")
         elif command == 3:
-            model.reset("core")
+            model.reset("core", overlap=bool(word & OVERLAP))
         elif command == 15:
             break
         elif command not in (1, 4, 5, 6, 7):

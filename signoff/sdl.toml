@@ -54,15 +54,15 @@ reason = "FIFO words are read only below the synchronized write pointer, so they
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "det_rst_n"]
-to = ["u_core_clear_sync.stage1_q", "u_det_clear_sync.stage1_q"]
-reason = "each reset port also enters the other domain through a two-stage synchronizer, whose output clears that side of the input FIFO and the decoder synchronously"
+from = ["det_rst_n"]
+to = ["u_det_clear_sync.stage1_q"]
+reason = "the detector reset port also enters the core domain through a two-stage synchronizer, whose output clears the core side of the input FIFO and the decoder synchronously"
 modes = ["func"]
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "det_rst_n"]
-reason = "asynchronous reset inputs, asserted at once and released through the reset synchronizer of their own domain"
+reason = "asynchronous reset inputs, asserted at once and released through a reset synchronizer in each domain that they clear (the core reset also in the detector domain, where it holds det_tready low)"
 modes = ["func"]
 
 # Scan ports and enables come with scan insertion in layout
@@ -71,3 +71,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; scan_out is tied low until then"
+
+# Base cases that the bench list, at its limit of twelve runs, leaves out;
+# they count for coverage and mutants
+[[extra_bench]]
+top = "sdl_tb"
+files = ["tb/sdl_tb.sv"]
+plusargs = [
+  "+case=edge_y",
+  "+case=offsets",
+]

@@ -54,15 +54,15 @@ reason = "FIFO words are read only below the synchronized write pointer, so they
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "det_rst_n"]
-to = ["u_core_clear_sync.stage1_q", "u_det_clear_sync.stage1_q"]
-reason = "each reset port also enters the other domain through a two-stage synchronizer, whose output clears that side of the input FIFO and the decoder synchronously"
+from = ["det_rst_n"]
+to = ["u_det_clear_sync.stage1_q"]
+reason = "the detector reset port also enters the core domain through a two-stage synchronizer, whose output clears the core side of the input FIFO and the decoder synchronously"
 modes = ["func"]
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "det_rst_n"]
-reason = "asynchronous reset inputs, asserted at once and released through the reset synchronizer of their own domain"
+reason = "asynchronous reset inputs, asserted at once and released through a reset synchronizer in each domain that they clear (the core reset also in the detector domain, where it holds det_tready low)"
 modes = ["func"]
 
 # Scan ports and enables come with scan insertion in layout
@@ -86,3 +86,13 @@ reason = "speed grade built as a drop-in for the 90 MHz base: same footprint, pi
 # side toggles at 72 MHz here rather than 80 MHz.
 [power]
 workload = "case=workload,gap=176 +period_ns=10.0"
+
+# Base cases that the bench list, at its limit of twelve runs, leaves out;
+# they count for coverage and mutants
+[[extra_bench]]
+top = "sdl_tb"
+files = ["tb/sdl_tb.sv"]
+plusargs = [
+  "+case=edge_y",
+  "+case=offsets",
+]
