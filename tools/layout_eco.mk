@@ -6,8 +6,8 @@ ECO_DFT_DIR ?= build/eco/dft
 ECO_CELL_LIMIT ?= 150
 ECO_SYNTH_DIR ?= build/eco/synth
 
-# A build's own route settings for its ECO (none for the base's)
-ECO_ROUTE_SETTINGS ?=
+# A build's own route settings for its ECO
+ECO_ROUTE_SETTINGS ?= flow/settings_route_eco.tcl
 
 ECO_ROUTE_RUN = $(LAYOUT_ENV) ROUTE_DIR=$(ECO_ROUTE_DIR) BASE_ROUTE=$(BASE_ROUTE) LAYOUT_HOOKS=tools/layout_hooks.tcl \
   ROUTE_SETTINGS=$(ECO_ROUTE_SETTINGS) \
@@ -30,15 +30,15 @@ $(ECO_ROUTE_DIR)/patch.tcl: scripts/eco_patch.py scripts/netlist.py $(BASE_ROUTE
 	  2> $(ECO_ROUTE_DIR)/logs/patch.log || { tail -20 $(ECO_ROUTE_DIR)/logs/patch.log; exit 1; }
 	tail -3 $(ECO_ROUTE_DIR)/logs/patch.log
 
-# The metal-only form maps the patch onto the base's spare cells and
-# changes wiring alone; ECO_FORM=placement adds the patch's cells beside the
-# routed base instead
-ECO_FORM ?= metal
+# The placement form adds the patch's cells beside the routed base;
+# ECO_FORM=metal maps the patch onto the base's spare cells and changes
+# wiring alone instead
+ECO_FORM ?= placement
 
 # A build's list of spares that its ECO leaves out, and the mapper's own
-# options for it (none for the base's)
+# options for it; far loads take spare buffers in every build
 ECO_SPARES_EXCLUDE ?=
-ECO_MAPPER_FLAGS ?=
+ECO_MAPPER_FLAGS ?= --far-buffers
 
 $(ECO_ROUTE_DIR)/patch_metal.tcl: scripts/eco_spares.py $(ECO_ROUTE_DIR)/patch.tcl $(ECO_SYNTH_DIR)/sdl_top.v \
     $(ECO_SPARES_EXCLUDE)
@@ -106,9 +106,15 @@ eco-equiv-route: $(ECO_SYNTH_DIR)/sdl_top.v $(ECO_ROUTE_DIR)/6_final.odb
 eco-scan-shift: $(ECO_ROUTE_DIR)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_ROUTE_DIR)/6_final.v DFT_DIR=$(ECO_DFT_DIR)
 
-# Masks that the ECO revision changes, from both GDS files layer by layer;
-# only met1 to met3 and their cuts may change, and no cell
+# Masks that the ECO revision changes, from both GDS files layer by layer.
+# In the metal-only form only met1 to met3 and their cuts may change, and
+# no cell; in the placement form cells and li1 to met4 may change, and met5
+# and via4 may not.
+ifeq ($(ECO_FORM),metal)
 ECO_MASKS_ALLOWED ?= mcon met1 via met2 via2 met3
+else
+ECO_MASKS_ALLOWED ?= li1 mcon met1 via met2 via2 met3 via3 met4 --cells-may-change
+endif
 eco-masks: $(ECO_ROUTE_DIR)/6_final.gds scripts/gds_masks.py
 	python3 scripts/gds_masks.py --base $(BASE_ROUTE)/6_final.gds --eco $(ECO_ROUTE_DIR)/6_final.gds \
 	  --allowed $(ECO_MASKS_ALLOWED) --report $(ECO_ROUTE_DIR)/reports/masks.txt
