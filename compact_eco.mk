@@ -1,13 +1,16 @@
-# ECO revision of the compact derivative: the released patch, found anew on
-# the compact's routed database and mapped onto its spare cells, as a change
-# of wiring alone under build/compact_eco. The rules of the base's metal-only
-# ECO run with the compact's folders, layout settings and route settings.
+# ECO revision of the compact derivative: the patch, found anew on the
+# compact's routed database and laid beside it in the placement form under
+# build/compact_eco. The rules of the base's ECO run with the compact's
+# folders, layout settings and route settings. CE_FORM=metal maps the patch
+# onto the compact's spare cells as a change of wiring alone instead, with
+# the reads, the budget and the mapper checks below.
 
 CE_DIR            := build/compact_eco
 CE_ROUTE_DIR      := $(CE_DIR)/route
 CE_DFT_DIR        := $(CE_DIR)/dft
 CE_READS_DIR      := $(CE_DIR)/reads
 CE_VIEWS_DIR      := $(CE_DIR)/views
+CE_FORM           ?= placement
 CE_ROUTE_SETTINGS := flow/settings_route_compact_eco.tcl
 CE_EXCLUDE        := flow/eco_spares_excluded_compact.txt
 # The compact's joined pins lie as far apart as the base's, and its first
@@ -15,7 +18,7 @@ CE_EXCLUDE        := flow/eco_spares_excluded_compact.txt
 # of loads and far branches of drive-1 base nets take spare buffers
 CE_VARS = BASE_ROUTE=$(COMPACT_ROUTE_DIR) ECO_ROUTE_DIR=$(CE_ROUTE_DIR) ECO_DFT_DIR=$(CE_DFT_DIR) \
   LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_SETTINGS=$(COMPACT_SETTINGS) ECO_ROUTE_SETTINGS=$(CE_ROUTE_SETTINGS) \
-  ECO_SPARES_EXCLUDE=$(CE_EXCLUDE) ECO_MAPPER_FLAGS=--far-buffers
+  ECO_SPARES_EXCLUDE=$(CE_EXCLUDE) ECO_MAPPER_FLAGS=--far-buffers ECO_FORM=$(CE_FORM)
 CE_MAKE = $(MAKE) --no-print-directory $(CE_VARS)
 
 .PHONY: compact-eco-patch compact-eco-reads compact-eco-mapping compact-eco-mapping-bad compact-eco-mapper-clock-bad compact-eco-layout \
@@ -94,9 +97,14 @@ compact-eco-mapper-clock-bad: compact-eco-patch scripts/eco_spares_bad_clock.py
 	  echo "compact-eco-mapper-clock-bad: the mapper ended with $$status or took a det_clk spare flop"; false; \
 	fi
 
-# The change of wiring alone on a copy of the routed compact
+# The change on a copy of the routed compact
+ifeq ($(CE_FORM),metal)
 compact-eco-layout: compact-eco-mapping
 	$(CE_MAKE) eco-layout
+else
+compact-eco-layout: compact-eco-patch
+	$(CE_MAKE) eco-layout
+endif
 
 compact-eco-gds: compact-eco-layout
 	$(CE_MAKE) eco-gds
@@ -107,16 +115,18 @@ compact-eco-wire:
 	  --report $(CE_READS_DIR)/wire.txt > /dev/null
 	grep -A2 '^new wire' $(CE_READS_DIR)/wire.txt
 
-# Routed picture: every spare group outlined in cyan, the groups that the
-# change draws from in magenta
+# Routed picture: every spare group outlined in cyan, and in the metal-only
+# form the groups that the change draws from in magenta
 compact-eco-picture:
 	$(CE_MAKE) eco-picture
+ifeq ($(CE_FORM),metal)
 	groups=$$(sed -n 's/^eco_use {\(spare_[0-9]*\)_.*/\1/p' $(CE_ROUTE_DIR)/patch_metal.tcl | sort -u | paste -sd'|'); \
 	size="--width $$($(CONVERT) $(CE_ROUTE_DIR)/route_full.png -format %w info:) --height $$($(CONVERT) $(CE_ROUTE_DIR)/route_full.png -format %h info:)"; \
 	all=$$(python3 scripts/picture_boxes.py --def $(CE_ROUTE_DIR)/6_final.def $$size); \
 	used=$$(python3 scripts/picture_boxes.py --def $(CE_ROUTE_DIR)/6_final.def $$size --pattern "(?:$$groups)" --grow 20); \
 	eval $(CONVERT) $(CE_ROUTE_DIR)/route_full.png -fill none -stroke cyan -strokewidth 10 $$all \
 	  -stroke magenta -strokewidth 16 $$used -resize 1000x -colors 64 $(CE_ROUTE_DIR)/route_used.png
+endif
 
 compact-eco-count:
 	$(CE_MAKE) eco-count
@@ -146,11 +156,16 @@ compact-eco-pins-check:
 	python3 scripts/pins_from_def.py --def $(CE_ROUTE_DIR)/6_final.def --check $(COMPACT_PINS)
 
 # Hand-off views, whose abstract must equal the compact's outline and pins
-# and carry its pin table, and the spare list with the used spares marked
+# and carry its pin table, and the spare list (in the metal-only form with
+# the used spares marked; the placement form uses none)
 CE_VIEWS_VARS = VIEWS_DB=$(CE_ROUTE_DIR)/6_final.odb VIEWS_DEF=$(CE_ROUTE_DIR)/6_final.def \
   VIEWS_GDS=$(CE_ROUTE_DIR)/6_final.gds VIEWS_DIR=$(CE_VIEWS_DIR) VIEWS_SAME_PINS=$(COMPACT_VIEWS_DIR)/sdl_top.lef \
   VIEWS_CHECK="$(VIEWS_CHECK) --pin-table $(COMPACT_PINS)"
 compact-eco-views: compact-views
 	$(MAKE) --no-print-directory views-check $(CE_VIEWS_VARS)
+ifeq ($(CE_FORM),metal)
 	python3 scripts/spares_used.py --spare-list $(COMPACT_SPARES) --patch $(CE_ROUTE_DIR)/patch_metal.tcl \
 	  --output $(CE_VIEWS_DIR)/sdl_top_spares.csv
+else
+	cp $(COMPACT_SPARES) $(CE_VIEWS_DIR)/sdl_top_spares.csv
+endif

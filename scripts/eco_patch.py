@@ -12,7 +12,9 @@ import numpy as np
 
 from netlist import KIT, Netlist, read_liberty
 
-WORDS = 128
+# Signatures of 512 words: at 128 the patch on a relaid base matched nets that
+# fresh patterns then told apart
+WORDS = 512
 DENSITIES = np.resize(np.array([0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97]), WORDS)
 # The equivalence check holds scan_en low and leaves test_mode free, and so
 # does the simulation
@@ -396,17 +398,40 @@ class Rectifier:
             return abs(x - near[0]) + abs(y - near[1])
         return min(nets, key=distance)
 
+    def safe(self, net, forbidden, plan):
+        """A net, existing or planned, that reaches no forbidden net through gates."""
+        if net in forbidden:
+            return False
+        for kind, _, _, connections, values in plan:
+            if net in values:
+                return kind == "register" or all(self.safe(other, forbidden, plan)
+                                                  for other in connections.values() if other != net)
+        return True
+
     def realize(self, eco_net, forbidden, near, plan, memo):
         """Base net (existing or planned) for an ECO net; new cells go into plan."""
-        if eco_net in memo:
-            return memo[eco_net]
-        if eco_net in self.realized and self.realized[eco_net] not in forbidden:
-            return self.realized[eco_net]
+        # A register's inputs are realized with nothing forbidden. Their nets
+        # serve the gates before the moved loads only where they reach no
+        # forbidden net: a net from behind a register once loaded a gate in
+        # the loads' cone and closed a loop.
+        key = (eco_net, bool(forbidden))
+        if key in memo:
+            return memo[key]
+        other = (eco_net, not forbidden)
+        if other in memo and self.safe(memo[other], forbidden, plan):
+            memo[key] = memo[other]
+            return memo[key]
         value = self.eco_sim.net(eco_net)
+        # A net realized in an earlier round serves only while later moves
+        # have left its signature as it was
+        earlier = self.realized.get(eco_net)
+        if earlier is not None and earlier not in forbidden \
+                and np.array_equal(self.base_sim.net(earlier), value):
+            return earlier
         usable = [net for net in self.table.get(value.tobytes(), ()) if net not in forbidden]
         if usable:
-            memo[eco_net] = self.choose(usable, near)
-            return memo[eco_net]
+            memo[key] = self.choose(usable, near)
+            return memo[key]
         driver = self.eco.driver.get(eco_net)
         if driver is None or driver[0] == "PORT":
             raise RuntimeError(f"ECO net {eco_net} has no match and no gate to copy")
@@ -418,7 +443,7 @@ class Rectifier:
             if instance in self.base.instances:
                 raise RuntimeError(f"{instance}/{out_pin}: register output without a base match")
             net = self.new_name("net")
-            memo[eco_net] = net
+            memo[(eco_net, True)] = memo[(eco_net, False)] = net
             twin = re.sub(r"__(e?df)", r"__s\1", cell_name)
             if twin not in self.base.cells or out_pin != "Q":
                 raise RuntimeError(f"{instance}: no scan twin for {cell_name} or output {out_pin}")
@@ -431,7 +456,7 @@ class Rectifier:
 
         complement = [net for net in self.table.get((~value).tobytes(), ()) if net not in forbidden]
         net = self.new_name("net")
-        memo[eco_net] = net
+        memo[key] = net
         if complement:
             source = self.choose(complement, near)
             plan.append(("gate", self.new_name("gate"), "sky130_fd_sc_hd__inv_1", {"A": source, "Y": net},
@@ -460,7 +485,7 @@ class Rectifier:
                         self.add_root((name, pin), self.eco_sim.net(eco_pins[pin]))
             else:
                 self.new_gates.append(name)
-        for eco_net, net in memo.items():
+        for (eco_net, _), net in memo.items():
             self.realized.setdefault(eco_net, net)
 
     def move(self, loads, net):

@@ -446,6 +446,17 @@ def cut_net(name, base, edit, lef, cut_over_pins=False):
         shapes = element_shapes(element, widths, vias, base.def_vias)
         if any(layer == "met3" and touching(box, pad) for layer, box in shapes for pad in pads):
             padded.add(number)
+    # A met3 patch that lengthened such a wire to the minimum area stays with
+    # it, since the wire alone can fall short once its far via is cut.
+    kept_met3 = pads + [box for number in padded
+                        for layer, box in element_shapes(parsed[number], widths, vias, base.def_vias) if layer == "met3"]
+    for number, element in enumerate(parsed):
+        if number in live or number in held or number in padded or not element["rect"] \
+                or element_layers(element, vias, base.def_vias) != {"met3"}:
+            continue
+        shapes = element_shapes(element, widths, vias, base.def_vias)
+        if any(touching(box, other) for _, box in shapes for other in kept_met3):
+            padded.add(number)
 
     # A held piece whose every join to the live wiring was cut would float
     # and reach no pin, so the base elements of the shortest way back to the

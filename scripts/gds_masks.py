@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--allowed", nargs="*", default=[], help="layer names that may change")
+    parser.add_argument("--cells-may-change", action="store_true",
+                        help="cells may be added, removed or moved, as in the placement form of an ECO")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -117,7 +119,7 @@ def main():
                      f"({area:.2f} um2), {vias} via placements")
         changed.append(name)
     outside = [name for name in changed if name not in args.allowed]
-    faults = outside + (["cell placements"] if cells_added or cells_removed else [])
+    faults = outside + (["cell placements"] if (cells_added or cells_removed) and not args.cells_may_change else [])
     lines.append(f"changed masks: {', '.join(changed) or 'none'}")
     lines.append(f"outside {' '.join(args.allowed) or 'nothing'}: {', '.join(faults) or 'none'}")
     with open(args.report, "w") as handle:

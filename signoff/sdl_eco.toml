@@ -51,15 +51,15 @@ reason = "FIFO words are read only below the synchronized write pointer, so they
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "det_rst_n"]
-to = ["u_core_clear_sync.stage1_q", "u_det_clear_sync.stage1_q"]
-reason = "each reset port also enters the other domain through a two-stage synchronizer, whose output clears that side of the input FIFO and the decoder synchronously"
+from = ["det_rst_n"]
+to = ["u_det_clear_sync.stage1_q"]
+reason = "the detector reset port also enters the core domain through a two-stage synchronizer, whose output clears the core side of the input FIFO and the decoder synchronously"
 modes = ["func"]
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "det_rst_n"]
-reason = "asynchronous reset inputs, asserted at once and released through the reset synchronizer of their own domain"
+reason = "asynchronous reset inputs, asserted at once and released through a reset synchronizer in each domain that they clear (the core reset also in the detector domain, where it holds det_tready low)"
 modes = ["func"]
 
 # Scan ports and enables come with scan insertion in layout
@@ -70,8 +70,8 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement; scan_out is tied low until then"
 
 # The same bench with the ECO's checks bound into the arbiter, writer,
-# decoder, FIFO and coordinate generator, on the ECO cases and the four
-# base cases that the bench list leaves out
+# decoder, FIFO and coordinate generator, on the ECO cases and the base
+# cases that the bench list leaves out
 [[extra_bench]]
 top = "sdl_tb"
 files = ["build/eco/src/tb/sdl_tb.sv", "build/eco/src/tb/eco_checks.sv"]
@@ -81,20 +81,24 @@ plusargs = [
   "+case=eco_peak +gap=176 +ready_held +min_rate=1 +case_dir=build/eco/src/tests/cases",
   "+case=eco_short_row +gap=176 +ready_held +case_dir=build/eco/src/tests/cases",
   "+case=eco_clear_wait +case_dir=build/eco/src/tests/cases",
+  "+case=reset_overlap +case_dir=build/eco/src/tests/cases",
+  "+case=config +case_dir=build/eco/src/tests/cases",
+  "+case=edge_x +case_dir=build/eco/src/tests/cases",
   "+case=edge_y +case_dir=build/eco/src/tests/cases",
   "+case=spread +case_dir=build/eco/src/tests/cases",
   "+case=offsets +case_dir=build/eco/src/tests/cases",
   "+case=yscale_frames +case_dir=build/eco/src/tests/cases",
 ]
 
-# The ECO is a change of wiring alone on the signed-off base layout: every
-# cell of the base, fill included, stays in its place, and the patch takes
-# spare cells of the base. Wires and vias change on met1 to met3 only.
+# The ECO revision in the placement form on the routed base: every base cell
+# stays in its place but the ones that the patch replaces, the patch's cells
+# and their repair are placed beside it, and met5 does not change.
 [frozen]
 start = "build/route/6_final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["met4", "via3", "met5", "via4"]
-reason = "functional ECO after netlist freeze, made by wiring alone: the patch is mapped onto the base's spare cells, the new registers are spare flops already on clock leaves and scan chains, and the replaced base gates stay in place with their outputs open; the specification allows at most 150 cells added or moved"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["met5"]
+except = ["u_lb_arbiter.wait_count_q*", "_42406_", "_42405_", "_42404_", "_24179_", "_31890_", "_42403_", "_23623_", "_23622_", "_22801_"]
+reason = "functional ECO after netlist freeze, in the placement form: the patch's cells are placed beside the routed base, the arbiter's two wait-count flops join existing clock leaves and scan chains, and the nine base gates whose function the patch replaces are removed (the patch report of the ECO stage); the specification allows at most 150 cells added or moved"
 
 # Rate after the ECO, from the workload run
 [[goal]]
