@@ -33,6 +33,7 @@ if {$routed} {
 
 set slow [lindex $kit(corners) 0]
 set failures 0
+set insertion_failures 0
 set out [open $report_file w]
 puts $out "Clock targets on $database at $slow ([expr {$routed ? "extracted" : "estimated"}] wires)"
 puts $out ""
@@ -82,7 +83,7 @@ foreach clock {core_clk det_clk} {
   puts $out [format "%-28s %8.3f ns" "  earliest register" $earliest]
   puts $out [format "%-28s %8.3f ns" "  mean register" $mean]
   if {$clock eq "core_clk"} {
-    incr failures [judge $out "  insertion" $latest $insertion_max]
+    incr insertion_failures [judge $out "  insertion" $latest $insertion_max]
   } else {
     puts $out [format "%-28s %8.3f ns" "  insertion" $latest]
   }
@@ -94,9 +95,21 @@ foreach clock {core_clk det_clk} {
   puts $out ""
 }
 
-puts $out "[expr {$failures ? "FAIL: $failures target(s) missed" : "PASS"}]"
+# A miss of insertion alone ends with status 3 and a verdict line of its
+# own, so that a pending insertion row cannot cover a skew or SRAM miss
+if {$failures} {
+  set verdict "FAIL: [expr {$failures + $insertion_failures}] target(s) missed"
+  set status 1
+} elseif {$insertion_failures} {
+  set verdict "OPEN: core_clk insertion missed, every other target met"
+  set status 3
+} else {
+  set verdict "PASS"
+  set status 0
+}
+puts $out $verdict
 close $out
 set summary [open $report_file]
 puts [read $summary]
 close $summary
-exit [expr {$failures ? 1 : 0}]
+exit $status

@@ -10,12 +10,16 @@ open_items=0
 failures=""
 open_names=""
 
-# A failed step whose misses all stand in signoff/pending is open, not failed
+# A failed step whose misses all stand in signoff/pending is open, not
+# failed. The clock check marks a miss of insertion alone with a verdict
+# line of its own; any other miss leaves a plain FAIL line and fails.
+insertion_only="OPEN: core_clk insertion missed, every other target met"
+
 pending_rows() {
   case $1 in
     clocks|eco-clocks) echo "clock_insertion" ;;
     g100-clocks) echo "g100_clock_insertion" ;;
-    compact-clocks) echo "compact_clock_insertion" ;;
+    compact-clocks|compact-eco-clocks) echo "compact_clock_insertion" ;;
     *) echo "" ;;
   esac
 }
@@ -27,6 +31,7 @@ is_pending() {
   for row in $rows; do
     grep -q "^$row " signoff/pending || return 1
   done
+  grep -qx "$insertion_only" "$2" && ! grep -q '^FAIL: ' "$2"
 }
 
 step() {
@@ -36,7 +41,7 @@ step() {
   if "$@" > "build/signoff-checks/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "   pass"
-  elif is_pending "$name"; then
+  elif is_pending "$name" "build/signoff-checks/$name.log"; then
     open_items=$((open_items + 1))
     open_names="$open_names $name"
     echo "   OPEN (signoff/pending: $(pending_rows "$name")), last lines of build/signoff-checks/$name.log:"
@@ -73,6 +78,26 @@ step xcheck make xcheck
 step xcheck-rejects make xcheck-bad
 step clocks make check-clocks
 step clocks-rejects make check-clocks-bad
+
+# A skew miss fails the clocks step even while the insertion row stands
+skew_miss_fails() {
+  local log=build/signoff-checks/clocks-skew-miss-run.log
+  if CLOCK_SKEW_MAX=0.01 CLOCK_CHECK_REPORT=build/route/reports/clocks_skew_miss.rpt make check-clocks > "$log" 2>&1; then
+    echo "the clock check passed a skew limit of 0.01 ns"
+    return 1
+  fi
+  grep -q '^FAIL: ' "$log" || { echo "no FAIL verdict in $log"; return 1; }
+  if is_pending clocks "$log"; then
+    echo "a skew miss was taken as open"
+    return 1
+  fi
+  if grep -q "^clock_insertion " signoff/pending; then
+    echo "a skew miss fails while the clock_insertion row stands"
+  else
+    echo "a skew miss fails (no clock_insertion row stands)"
+  fi
+}
+step clocks-skew-miss skew_miss_fails
 step floorplan make check-floorplan
 step floorplan-rejects make check-floorplan-bad
 step floorplan-spares-rejects make check-floorplan-spares-bad
@@ -123,15 +148,11 @@ step compact-pins-rejects make compact-pins-check-bad
 step compact-views make compact-views
 step compact-views-rejects make compact-views-bad
 
-# The compact's metal-only ECO: the chain's wire budget and the mapper's
-# clock test (each with its bad input), its netlist against the patched
+# The compact's ECO in the placement form: its netlist against the patched
 # RTL, cell budget, masks, chains, archive stages, clock targets, pins
 # against the compact's table and views; its RTL benches are the ECO
 # revision's (eco-bench above)
 ce_routed=build/compact_eco/route/6_final.v
-step compact-eco-mapping make compact-eco-mapping
-step compact-eco-mapping-rejects make compact-eco-mapping-bad
-step compact-eco-mapper-clock-rejects make compact-eco-mapper-clock-bad
 step compact-eco-equiv-route make compact-eco-equiv-route
 step compact-eco-count make compact-eco-count
 step compact-eco-count-rejects make compact-eco-count-bad
