@@ -52,11 +52,16 @@ Second reading
 =====  ===========================================  ========  ==============================================  =======================
 id     failing case                                 severity  fix                                             covered by
 =====  ===========================================  ========  ==============================================  =======================
-R2-1   A detector reset asynchronously cleared      serious   Each reset is synchronized into the other       bench ``reset_det``,
-       FIFO flops that core logic samples, and a              domain and used there as a synchronous clear;   ``reset_core``
-       core reset dropped det_tready at any point             Gray pointers cross through three stages and
-       of the det_clk period.                                 the clears through two, so the far side is
-                                                              cleared before a zeroed pointer arrives.
+R2-1   A detector reset asynchronously cleared      serious   The detector reset enters the core domain as a  bench ``reset_det``,
+       FIFO flops that core logic samples, and a              synchronous clear. The core reset enters the    ``reset_core``,
+       core reset dropped det_tready at any point             detector domain through a reset synchronizer    ``reset_overlap``
+       of the det_clk period.                                 that the detector reset leaves alone. It
+                                                              clears det_tready at once, at any point of the
+                                                              det_clk period, because no beat may be taken
+                                                              while the core side is in reset, and the write
+                                                              pointers synchronously. Gray pointers cross
+                                                              through three stages and the clears through
+                                                              two.
 R2-2   At x scale 1.00 the base locks to 0.80       serious   The minimum line gap (176 det_clk cycles) is    bench ``spread``
        pixel per cycle, so a gap derived from                 derived from 0.80 plus the line turnaround in
        0.85 is too short in a 0.9 y-scale band.               a 0.9 y band; the spread run uses x scale 1.0.

@@ -22,8 +22,8 @@ supply straps. The chip can swap one for another without touching its
 floorplan. The compact derivative is the base revision's netlist in an
 outline of 75% of the base's area, for a chip with less room per channel.
 It has its own abstract, pins and spare list (Compact derivative, below),
-and its own ECO revision, laid on the compact's routed database by wiring
-alone, which shares every base layer and the abstract with the compact.
+and its own ECO revision, laid on the compact's routed database, which
+shares the abstract with the compact.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,42 @@ most 5 entries, so a 1,024-pixel row at 72 Mpx/s with the 176-cycle line
 gap uses at most 13 of the 16 entries as the write side counts them; the
 ECO testbench's peak-burst run measured 6. The acquisition team's approval
 of that figure decides which revision the chip uses.
+
+Changes after release 1.6
+-------------------------
+
+The base RTL is mended on the input side, and all five builds are laid out
+again (``runs/input_side.rst``). At the ports:
+
+- ``det_tready`` falls at once when ``core_rst_n`` falls, at any point of
+  the det_clk period, as it does on a detector reset. No beat is taken
+  while the core side is in reset.
+- After the later release of either reset, in either order, ``det_tready``
+  rises at the fifth det_clk edge (the sixth if a synchronizer takes one
+  more).
+- A short row no longer stops the input while it is padded. The Rates table
+  of the interface specification states the condition on short rows.
+
+For the chip:
+
+=====================  ==============================================================
+item                   after the change
+=====================  ==============================================================
+outline, pins          unchanged: the base's and the grade's pins equal
+                       ``flow/pins_base.txt``, the compact's ``flow/pins_compact.txt``
+ECO revisions          laid in the placement form: the patch's cells are placed
+                       beside the routed base (24 added, 9 removed, 32 after repair)
+                       and beside the routed compact (26 and 9, 41 after repair), and
+                       met5 is unchanged. The base layers are no longer shared, so the
+                       choice between the revisions is made at every mask
+spare lists            drawn again with the new placements (``flow/spare_list.csv``,
+                       ``flow/spare_list_compact.csv``); no spare is used
+clock                  core_clk insertion 2.565 ns on the base and its ECO, 3.159 ns
+                       on the grade and 2.998 ns on the compact, against the plan's
+                       2.5 ns; skew and SRAM clock pins meet their targets
+timing views           new Liberty, SPEF and netlists from each build's
+                       ``make views*`` target
+=====================  ==============================================================
 
 Changes in release 1.6
 ----------------------

@@ -71,9 +71,12 @@ Rates
 =============================================  =================================
 condition                                      guaranteed
 =============================================  =================================
-rows of up to 1,024 pixels at one per det_clk  ``det_tready`` never falls
-cycle, line flyback gap >= 176 det_clk         (tables within limits, lin_tready
-cycles, frame gap per the specification        high, no table packet waiting)
+rows of W_in pixels (W_in up to 1,024) at one  ``det_tready`` never falls
+per det_clk cycle, line flyback gap >= 176     (tables within limits, lin_tready
+det_clk cycles, frame gap per the              high, no table packet waiting)
+specification; short rows of any length, each
+followed by at least that gap, at most one in
+any 119 consecutive rows
 sustained rate inside output lines, base       >= 0.80 pixel per core cycle
 sustained rate inside output lines, ECO        >= 0.85 pixel per core cycle
 archive bus                                    arc_out(t) = arc_in(t - 2 cycles)
@@ -89,23 +92,31 @@ of the slower clock. Clocks run during reset.
 event                      seen at the ports
 =========================  =============================================================
 det_rst_n low              ``det_tready`` low at once. The decoder, the writer's packing
-                           state and the open input frame are cleared. The output
-                           finishes the line whose pixel pass has begun, then ends
-                           the frame. ``arc_out`` is unaffected.
-core_rst_n low             ``lin_tvalid`` and ``arc_out`` low at once; the output frame
-                           is abandoned. ``det_tready`` falls within 4 det_clk cycles
-                           (the reset is synchronized into the detector domain);
-                           beats accepted in those cycles are lost.
-either released            ``det_tready`` stays low until both domains have left reset:
-                           it rises no earlier than the third det_clk edge after the
-                           later release reaches the detector domain. A beat offered
-                           in the first cycle after a release is therefore not taken
-                           and must be held by the source.
+                           state and the open input frame are cleared. Beats accepted
+                           but not yet processed are discarded: those in the input
+                           FIFO, in the decoder's item register and in the writer's
+                           partly packed word, at most the last 20 accepted. A short
+                           row whose padding has not finished is discarded with them.
+                           The output sends every line whose rows have all arrived,
+                           then ends the frame. ``arc_out`` is unaffected.
+core_rst_n low             ``lin_tvalid``, ``arc_out`` and ``det_tready`` low at once;
+                           the output frame is abandoned. The core reset reaches the
+                           detector domain through a reset synchronizer of its own,
+                           so no beat is taken while the core side is in reset.
+either released            ``det_tready`` stays low until both domains have left reset,
+                           in either order: it rises no earlier than the third and no
+                           later than the fourth det_clk edge after the later release
+                           reaches the detector domain. With two synchronizer stages
+                           it is low at the first five det_clk edges after the later
+                           release. A beat offered in the first cycle after a release
+                           is therefore not taken and must be held by the source.
 first beats after reset    discarded until a frame start (2'b01) or a packet header
                            (2'b11); a packet cut by the reset is never parsed.
 core_clk side after        ``lin_tvalid`` stays low until a new frame has been
-core reset                 received; ``arc_out`` shows ``arc_in`` from the second
-                           cycle after the release reaches the core domain.
+core reset                 received. ``arc_out`` is 0 until the fourth core_clk edge
+                           after ``core_rst_n`` rises (the fifth if the synchronizer
+                           takes one more) and follows ``arc_in`` two cycles late from
+                           that edge on.
 =========================  =============================================================
 
 What survives: tables in SRAM and the coefficients survive both resets.
@@ -135,8 +146,10 @@ line amplitude and its row                    a row takes the last amplitude rec
 line amplitude and the previous frame         an amplitude received in the flyback after a frame is held
                                               pending, so lines of the previous frame still to be sent
                                               keep their amplitudes.
-frame start inside a frame                    closes the open frame short (partial row discarded) and
-                                              starts the new one once the output has finished.
+frame start inside a frame                    closes the open frame short (partial row discarded); the
+                                              output sends every line whose rows have all arrived and
+                                              ends that frame, and the new frame starts once the output
+                                              has finished.
 reset against a transfer                      see Resets. A beat is never half-taken: it either
                                               transfers before the reset or is refused.
 two beats of one row                          order kept; beats past the width are dropped, a short row
@@ -173,8 +186,9 @@ rate and the FIFO depth.
 
 At the ports a testbench sees the same output beats as in the base, and the
 ECO's rate from Rates. ``det_tready`` stays high under the conditions given
-there, also for a short row followed by the minimum line gap. Latency stays
-unspecified, so everything else that differs is seen only at the arbiter.
+there, short rows included (any length, each followed by the minimum line
+gap, at most one in any 119 consecutive rows). Latency stays unspecified, so
+everything else that differs is seen only at the arbiter.
 
 Observed signals
 ~~~~~~~~~~~~~~~~
@@ -322,10 +336,11 @@ Pad word (E-1). The pixel with ``det_tlast`` of a short row is taken in cycle
 high, so ``wr_pad`` is high with every request). Every request seen while
 the writer pads is granted at once and a straddling pixel is held, exactly as
 in the base. This includes the word that holds the
-``det_tlast`` pixel. A pad word is packed in each grant cycle, so padding
-takes one cycle per word. The last pad word completes the row and clears
-``padding_q`` on the edge that packs it, so its request is an ordinary one
-and can wait up to three cycles.
+``det_tlast`` pixel, and the next row's words while the padding goes on. A
+pad word is packed in each grant cycle in which no pixel word is, so padding
+takes one cycle per word in the line gap. The last pad word completes the row
+and clears ``padding_q`` on the edge that packs it, so its request is an
+ordinary one and can wait up to three cycles.
 
 =====  ======  ============  ========  ==========  ===========================
 cycle  wr_pad  wait_count_q  wr_grant  issue_hold  word written
@@ -355,7 +370,7 @@ cycle  det_clear  wait_count_q  wr_grant  issue_hold  outcome
 Detector reset alone. ``det_rst_n`` reaches the core domain as ``det_clear``
 two or three ``core_clk`` edges after it falls, so a word packed before the
 clear is written by the rule above, never lost. The rest is as in Resets:
-the output finishes the line in progress and ends the frame. In the first
+the output sends every line whose rows have all arrived, then ends the frame. In the first
 cycle after ``det_clear`` falls ``wr_req`` and ``wait_count_q`` are 0.
 
 Core reset alone. The core reset clears ``wr_req`` and ``wait_count_q`` at

@@ -213,8 +213,8 @@ Table limits
 ------------
 
 The block is specified for tables within these limits. Outside them the
-output is still defined and the block does not hang, but pixels may come
-from a clamped row.
+block does not hang and every frame keeps its W x H framing, but the pixel
+values are not specified.
 
 - Local scale error at most 10% in x and y: every node difference along a
   grid row or column is within +-3.2 pixels of zero (32 x 0.1).
@@ -265,8 +265,7 @@ minimum and maximum. The line's rows are ``lo = (min sy >>> 8) - 1`` to
 - The line starts (its pixel pass begins, and its amplitude is read) when
   ``rows_done > min(hi, max(lo, 0) + 7, H - 1)``.
 - In-frame rows above ``max(lo, 0) + 7`` are clamped to that row, and so is
-  the amplitude row ys0. Only a table beyond its limits reaches this, and the
-  clamp keeps the output a function of the table alone.
+  the amplitude row ys0. Only a table beyond its limits reaches this.
 - The writer may start row r only when ``r < release + 8``, where
   ``release = max(lo, 0)`` of the oldest line that still has pixels to issue,
   or of the line that the coordinate generator is waiting to start.
@@ -290,14 +289,21 @@ columns:
 - A row closes at ``det_tlast``. A short row is padded with its last pixel up
   to W_in. Beats past W_in are dropped, and a row that reaches W_in without
   ``det_tlast`` closes there and drops the rest up to ``det_tlast``.
+- The writer pads a short row in the background: a pad word takes the write
+  register in any cycle in which no pixel word does, and the writer goes on
+  taking the next row's items meanwhile. Only the pixel that would end the
+  next row waits until the padding is done, so rows complete in order. A
+  short row counts in ``rows_done`` when its last pad word is written.
 - The input frame closes when its H_in-th row completes. Rows past H_in are
   dropped until the next frame start, and packets after them are between
   frames. Pixels before the first frame start after a reset are dropped.
 - A frame-register packet takes effect at its fifth beat and an amplitude at
   its payload byte, even if the packet is cut later.
 - A frame start in mid-frame closes the previous frame short: its partial row
-  is discarded, ``rows_done`` keeps its value and the output finishes the line
-  in progress and ends that frame. A detector reset does the same.
+  is discarded, ``rows_done`` keeps its value, and the output sends every line
+  whose rows have all arrived, then ends the frame. A frame start waits for a
+  short row's padding to finish. A detector reset closes the frame the same
+  way, and a short row whose padding has not finished is discarded with it.
 
 Frame registers
 ~~~~~~~~~~~~~~~
@@ -377,10 +383,14 @@ Rates, gaps and depths
 
 Sustained rate. The workload streams 1,024-pixel rows at one pixel per
 ``det_clk`` cycle with the minimum line flyback gap, on a table with 10% local
-scale error in x and y and full hysteresis amplitude (a new amplitude on every
-row), with ``lin_tready`` high. The figure is output pixels divided by the
-core cycles spent inside output lines (first beat to last beat of each line).
-The same stream and gap serve both revisions.
+scale error in x and y and full hysteresis, with ``lin_tready`` high. Full
+hysteresis means an amplitude of 240 to 255 on every row, a new one each row,
+on the settling profile ``profile[x] = round(768 exp(-x / 40) cos(2 pi x /
+128))`` (3 pixels at x = 0, decaying with 40 pixels, period 128 pixels). The
+figure is output pixels divided by the core cycles spent inside output lines
+(first beat to last beat of each line), over the lines that begin before the
+frame's last source beat is taken. Lines that begin later meet no line write
+and are not counted. The same stream and gap serve both revisions.
 
 Line turnaround. Between two output lines the coordinate generator spends the
 scan pass (at most 33 points) and its pipeline before the next line's first
@@ -393,6 +403,26 @@ cycle (x scale 1.0) a line takes 1,280 + 64 core cycles, so a source row must
 last at least 1,344 / 0.9 = 1,493 core cycles, or 1,195 detector cycles. The
 minimum line flyback gap is therefore 176 ``det_clk`` cycles for both
 revisions. The ECO's higher rate leaves margin at the same gap.
+
+Short rows. A row shorter than W_in costs its output lines in full while the
+source spends only its pixels and the gap on it. At y scale 0.9 and 0.80
+pixel per cycle a source row needs 1,493 core cycles of output, and a
+one-pixel row with the minimum gap brings 221, so the output falls up to
+1,272 core cycles behind the input. The line buffer absorbs such a lag
+because a line holds at most 6 slots (Table limits) and the writer may run
+two rows past it, one of which the row in flight takes. The lag that fits is
+therefore the writer's lead of one row, 1,500 core cycles, plus the 220 of
+the gap. Each whole row at the minimum gap brings 1,500 core cycles and gives
+back 7, so after a short row 118 whole rows must come before the next one
+(1,272 - 118 x 7 + 1,272 <= 1,720). At y scale 1.0 a whole row gives back
+156 cycles and a short row costs 1,123, and 4 whole rows between short rows
+suffice. The padding itself does not stop the input: a short row needs at
+most 255 pad words at W_in = 1,024, which take the write register during the
+220 cycles of the gap and in the free cycles of the next row (at least one
+in five), so they are written within 395 core cycles, long before a whole
+next row ends. The guarantee thus holds for short rows of any length, each
+followed by at least the minimum gap, when at most one row in any 119
+consecutive rows is short.
 
 Input FIFO depth. In normal operation the writer pops one beat per core cycle
 and the FIFO only has to cover the pointer round trip (about 4 detector plus 4
@@ -440,11 +470,11 @@ in the base. A 2-bit wait count in ``lb_arbiter`` is the only new state.
 
 Two kinds of write are granted at once, as in the base:
 
-- Writes requested while the writer pads a short row. Padding takes no beat
-  from the FIFO, so a deferred pad word only loses time. A 300-pixel row needs
-  181 pad words, which would take about 500 core cycles instead of 181 behind
-  a line that is issuing, and the next row would fill the FIFO at the minimum
-  gap.
+- Writes requested while the writer pads a short row, the next row's words
+  among them. A deferred pad word only loses time. A one-pixel row needs 255
+  pad words, which would take up to four cycles each behind a line that is
+  issuing, so the padding would outlast a whole next row and the pixel that
+  ends it would wait, with the next row's beats filling the FIFO.
 - Writes in a cycle in which the detector clear is high. The clear closes the
   input frame on that edge, and ``rows_done`` must count the row's last word
   on the same edge. Otherwise the coordinate generator sees a closed frame
@@ -528,13 +558,21 @@ Resets
 ------
 
 ``core_rst_n`` and ``det_rst_n`` are active low, asserted asynchronously, and
-released through a two-stage synchronizer in their own domain. Each is also
-synchronized into the other domain, on assertion and on release, and used
-there as a synchronous clear, so no flip-flop is cleared asynchronously while
-the other clock samples it. The Gray pointers cross through three stages and
-the reset indications through two, so the far side is already in its clear
-when a pointer cleared by the near reset arrives. A reset pulse must last at
-least 8 cycles of the slower clock.
+released through a two-stage synchronizer in their own domain. Each also
+reaches the other domain. The detector reset is synchronized into the core
+domain, on assertion and on release, and used there as a synchronous clear
+(``det_clear``), so no core flip-flop is cleared asynchronously while the
+detector clock samples it. The core reset enters the detector domain through
+a second reset synchronizer on ``det_clk``, asserted at once and released
+through two stages. The detector reset does not clear it, so the detector
+side still sees a core reset that outlasts its own. Its output clears
+``det_tready`` and the two arming flops at once and the write pointers
+synchronously, which is safe because the core side's pointer synchronizer is
+held in reset meanwhile. The Gray pointers cross through three stages and the
+reset indications through two, so the far side is already in its clear when a
+pointer cleared by the near reset arrives. After the later release
+``det_tready`` rises at the fifth ``det_clk`` edge, whichever reset ends last.
+A reset pulse must last at least 8 cycles of the slower clock.
 
 What each reset does, in the interface specification's terms:
 
@@ -543,7 +581,8 @@ What each reset does, in the interface specification's terms:
   decoder discards beats until a frame start or a ``2'b11`` packet header.
 - A detector reset also clears the decoder, the writer's packing state and
   the open input frame (closed short, as above). ``rows_done`` keeps its
-  value, so the output finishes the line in progress and ends the frame.
+  value, so the output sends every line whose rows have all arrived, then
+  ends the frame.
 - A core reset clears the whole core domain: the output stops at once
   (``lin_tvalid`` falls), the archive registers clear, the frame registers and
   amplitudes return to their defaults.
@@ -690,10 +729,29 @@ follows and gave back about 1,900 um2 more. With the spares the base reads
 44.95% at global placement. Placement's setup at ss, with ideal clocks,
 went from +0.535 to +0.609 ns.
 
+ECO form on the mended base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base laid out with the input-side mends (the core reset's synchronizer
+in the detector domain and the background padding of short rows) takes
+the ECO revision in the placement form, as the plan's fallback allows: the
+patch's cells are placed beside the routed base, repaired and routed, the
+base gates that it replaces are removed, and met5 does not change. No
+metal-only form met timing on that base. The patch found on it reaches
+into the writer's item handshake, whose cone is deep, from spares 200 to
+370 um away, and its worst path missed by 0.36 to 2.10 ns at ss by the
+flow's extraction in every mapping tried, by 1.85 ns in the one that
+sign-off's timing could read (``signoff/pending``, ``eco_metal_only``). The choice
+between the revisions is therefore made at every mask, not at the metal
+masks alone. The spare groups stay in the base for a later change.
+``make eco-gds ECO_FORM=metal`` still runs the metal-only form described
+below.
+
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-The ECO revision is laid on the routed base by wiring alone. Every cell of
+The ECO revision was laid on the routed base by wiring alone up to release
+1.6. Every cell of
 the base, fill included, keeps its place, and met4, via3, met5 and via4 do
 not change. The steps are scripted on the base database:
 
@@ -1151,11 +1209,14 @@ ECO revision of the compact derivative
 
 A chip that takes the compact takes the ECO revision too once the
 acquisition side approves it, so the compact has the base's two
-revisions. ``sdl-compact-eco`` lays the released ECO patch on the compact's
-routed database as a change of wiring alone, by the method of the base's
-metal-only ECO (ECO revision, above). The compact itself is never laid out
-again for its ECO: it rebuilds byte for byte, and its spare rule, if it
-proves short, is a finding for its next revision.
+revisions. ``sdl-compact-eco`` lays the ECO patch on the compact's routed
+database. On the compact laid out with the input-side mends it takes the
+placement form, as the base's does (ECO form on the mended base, above),
+and the metal-only form stays open (``compact_eco_metal_only``); the
+subsections below describe the metal-only form of release 1.6, which
+``make compact-eco-gds CE_FORM=metal`` runs. The compact itself is never
+laid out again for its ECO, and its spare rule, if it proves short, is a
+finding for its next revision.
 
 What changes
 ~~~~~~~~~~~~
