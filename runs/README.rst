@@ -509,6 +509,66 @@ that decided something has a record beside this file.
      - 0
      - 2,328,706 / 2,328,706 / 2,329,743 / 2,331,679 / 2,331,680
      - ``release.rst``
+   * - ``route-eco-metal-1`` to ``-8``
+     - (working tree)
+     - metal-only ECO on the mended base, eight runs: router minimum area, then -1.24, met4 legs, -0.70, -0.36 (no extraction), -2.25, -2.10 (sign-off -1.85), and a 29-gate patch that extraction refused
+     - -0.36 at best (flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``input_side.rst``
+   * - ``signoff-base-mend``
+     - ``3e3a0d7``
+     - whole sign-off of the base laid out with the input-side mends, PASS
+     - +1.283 (slack)
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 2,316,753
+     - ``input_side.rst``
+   * - ``signoff-eco-mend``
+     - ``3e3a0d7``
+     - whole sign-off of the ECO revision in the placement form on it, PASS; 32 cells added, 9 removed
+     - +0.996 (slack)
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 2,316,910
+     - ``input_side.rst``
+   * - ``signoff-compact-mend``
+     - ``3e3a0d7``
+     - whole sign-off of the compact laid out with the mends, PASS; floorplan check open on its spare rules
+     - +1.287 (slack)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 2,327,310
+     - ``input_side.rst``
+   * - ``signoff-compact-eco-mend``
+     - ``3e3a0d7``
+     - whole sign-off of its ECO revision in the placement form, PASS; 41 cells added, 9 removed
+     - +1.055 (slack)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 2,327,526
+     - ``input_side.rst``
+   * - ``signoff-100-mend``
+     - ``3e3a0d7``
+     - whole sign-off of the 100 MHz grade laid out with the mends, PASS
+     - +0.653 (slack)
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 2,317,221
+     - ``input_side.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at
@@ -538,3 +598,5 @@ outline of 75% of the base's area. Placements a to g and the clock tree
 variants are described in ``compact.rst``. The ``-compact-eco`` rows are
 the ECO revision laid on the routed compact by wiring alone; its
 routing runs stop before sign-off, so they give router violations only.
+The ``-mend`` rows are the five builds laid out again with the input-side
+mends, both ECO revisions in the placement form.
