@@ -23,8 +23,8 @@ CE_MAKE = $(MAKE) --no-print-directory $(CE_VARS)
 
 .PHONY: compact-eco-patch compact-eco-reads compact-eco-mapping compact-eco-mapping-bad compact-eco-mapper-clock-bad compact-eco-layout \
   compact-eco-gds compact-eco-wire compact-eco-picture compact-eco-count compact-eco-count-bad compact-eco-equiv-route \
-  compact-eco-scan-shift compact-eco-masks compact-eco-masks-bad compact-eco-check-clocks compact-eco-pins-check \
-  compact-eco-views
+  compact-eco-scan-shift compact-eco-masks compact-eco-masks-bad compact-eco-supply-grid compact-eco-supply-grid-bad \
+  compact-eco-check-clocks compact-eco-pins-check compact-eco-views
 
 # The placement form of the patch, found on the compact's routed database
 compact-eco-patch: compact-final eco-synth
@@ -145,6 +145,12 @@ compact-eco-masks:
 
 compact-eco-masks-bad:
 	$(CE_MAKE) eco-masks-bad
+
+compact-eco-supply-grid:
+	$(CE_MAKE) eco-supply-grid
+
+compact-eco-supply-grid-bad:
+	$(CE_MAKE) eco-supply-grid-bad
 
 # The compact's clock targets on the ECO copy
 compact-eco-check-clocks:

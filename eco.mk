@@ -1,5 +1,5 @@
 # ECO revision: patched copy of the committed sources, its synthesis,
-# equivalence and testbench runs
+# equivalence and testbench runs, and its supply grid against the base's
 
 ECO_DIR       := build/eco
 ECO_SRC       := $(ECO_DIR)/src
@@ -74,3 +74,40 @@ eco-sim: $(ECO_DIR)/design.json
 
 eco-sim-all: $(ECO_DIR)/design.json
 	$(ECO_SIM) sim-all
+
+# Supply grid: the special wiring of the supply nets on every layer (met1
+# rails, via stacks, met4 and met5 straps) must equal the base's in either
+# ECO form. The routed DEFs are read as they stand and never rebuilt here.
+SUPPLY_GRID_CHECK = python3 scripts/check_supply_grid.py
+SUPPLY_GRID_CASES = $(addprefix tests/cases/supply_grid_,base.def eco.def moved_strap.def no_via3.def)
+
+# $(call supply_grid_reject,base,bad copy,layer,missing,extra): the check
+# must end with status 1 and one finding, on that layer with those counts
+supply_grid_reject = output=$$($(SUPPLY_GRID_CHECK) --base $(1) --eco $(2)); status=$$?; \
+  echo "$$output" | grep -E '^(  only|  and|PASS|FAIL)'; \
+  if [ $$status -eq 1 ] && echo "$$output" | grep -qx 'FAIL: supply grid differs on [^ ,]* $(3) ($(4) missing, $(5) extra)'; then \
+    echo "$@: the check rejected $(2) on $(3) alone"; \
+  else \
+    echo "$@: the check ended with status $$status on $(2), where 1 with one finding on $(3) was wanted"; false; \
+  fi
+
+.PHONY: eco-supply-grid eco-supply-grid-bad check-supply-grid-cases
+
+eco-supply-grid: scripts/check_supply_grid.py
+	$(SUPPLY_GRID_CHECK) --base $(BASE_ROUTE)/6_final.def --eco $(ECO_ROUTE_DIR)/6_final.def
+
+# Copies of the ECO's DEF, one with a supply strap on met4 moved by one
+# track pitch and one without a via3 of a supply net, must each fail
+eco-supply-grid-bad: scripts/check_supply_grid.py scripts/supply_grid_bad.py
+	@mkdir -p $(ECO_DFT_DIR)
+	python3 scripts/supply_grid_bad.py $(ECO_ROUTE_DIR)/6_final.def \
+	  --moved-strap $(ECO_DFT_DIR)/supply_moved_strap.def --missing-via3 $(ECO_DFT_DIR)/supply_missing_via3.def
+	@$(call supply_grid_reject,$(BASE_ROUTE)/6_final.def,$(ECO_DFT_DIR)/supply_moved_strap.def,met4,1,1)
+	@$(call supply_grid_reject,$(BASE_ROUTE)/6_final.def,$(ECO_DFT_DIR)/supply_missing_via3.def,via3,1,0)
+
+# The hand-written cases, for CI, which routes nothing: a new cell on the
+# supplies and another order must pass, a moved strap and a missing via3 fail
+check-supply-grid-cases: scripts/check_supply_grid.py $(SUPPLY_GRID_CASES)
+	$(SUPPLY_GRID_CHECK) --base tests/cases/supply_grid_base.def --eco tests/cases/supply_grid_eco.def
+	@$(call supply_grid_reject,tests/cases/supply_grid_base.def,tests/cases/supply_grid_moved_strap.def,met4,1,1)
+	@$(call supply_grid_reject,tests/cases/supply_grid_base.def,tests/cases/supply_grid_no_via3.def,via3,1,0)

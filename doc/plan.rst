@@ -736,8 +736,13 @@ The base laid out with the input-side mends (the core reset's synchronizer
 in the detector domain and the background padding of short rows) takes
 the ECO revision in the placement form, as the plan's fallback allows: the
 patch's cells are placed beside the routed base, repaired and routed, the
-base gates that it replaces are removed, and met5 does not change. No
-metal-only form met timing on that base. The patch found on it reaches
+base gates that it replaces are removed, and met5 does not change. The
+power grid is frozen in this form as well. The project's own check
+compares the special wiring of the supply nets on every layer (met1 rails,
+via stacks, met4 and met5 straps) with the base's in both ECO revisions
+(``make eco-supply-grid``, ``make compact-eco-supply-grid``), and both are
+equal. CI routes nothing, so it runs the check on hand-written cases only.
+No metal-only form met timing on that base. The patch found on it reaches
 into the writer's item handshake, whose cone is deep, from spares 200 to
 370 um away, and its worst path missed by 0.36 to 2.10 ns at ss by the
 flow's extraction in every mapping tried, by 1.85 ns in the one that

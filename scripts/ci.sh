@@ -94,6 +94,9 @@ step xcheck-rejects make xcheck-bad
 step archive make check-archive
 step archive-rejects make check-archive-bad
 
+# The supply grid check on its hand-written cases, since nothing is routed here
+step supply-grid-cases make check-supply-grid-cases
+
 echo
 echo "ci: $passed passed, $open_items open, $failed failed"
 if [ "$open_items" -ne 0 ]; then

@@ -113,13 +113,17 @@ step pins-rejects make g100-pins-check-bad
 step views make views views-check
 step views-rejects make views-check-bad
 
-# The ECO revision: its netlist, chains, cell budget, bound checks and views
+# The ECO revision: its netlist, chains, cell budget, masks, supply grid,
+# bound checks and views
 eco_routed=build/eco/route/6_final.v
 step eco-equiv-route make eco-equiv-route
 step eco-count make eco-count
 step eco-count-rejects make eco-count-bad
 step eco-masks make eco-masks
 step eco-masks-rejects make eco-masks-bad
+step supply-grid-cases make check-supply-grid-cases
+step eco-supply-grid make eco-supply-grid
+step eco-supply-grid-rejects make eco-supply-grid-bad
 step eco-scan-shift make eco-scan-shift
 step eco-archive make check-archive ARCHIVE_NETLIST=$eco_routed DFT_DIR=build/eco/dft
 step eco-xcheck make xcheck SIM_DESIGN_FILE=build/eco/design.json DFT_DIR=build/eco/dft
@@ -168,15 +172,17 @@ step compact-views make compact-views
 step compact-views-rejects make compact-views-bad
 
 # The compact's ECO in the placement form: its netlist against the patched
-# RTL, cell budget, masks, chains, archive stages, clock targets, pins
-# against the compact's table and views; its RTL benches are the ECO
-# revision's (eco-bench above)
+# RTL, cell budget, masks, supply grid, chains, archive stages, clock
+# targets, pins against the compact's table and views; its RTL benches are
+# the ECO revision's (eco-bench above)
 ce_routed=build/compact_eco/route/6_final.v
 step compact-eco-equiv-route make compact-eco-equiv-route
 step compact-eco-count make compact-eco-count
 step compact-eco-count-rejects make compact-eco-count-bad
 step compact-eco-masks make compact-eco-masks
 step compact-eco-masks-rejects make compact-eco-masks-bad
+step compact-eco-supply-grid make compact-eco-supply-grid
+step compact-eco-supply-grid-rejects make compact-eco-supply-grid-bad
 step compact-eco-scan-shift make compact-eco-scan-shift
 step compact-eco-archive make check-archive ARCHIVE_NETLIST=$ce_routed DFT_DIR=build/compact_eco/dft
 step compact-eco-clocks make compact-eco-check-clocks

@@ -125,7 +125,11 @@ Closed:
   stages, the ECO cell count and masks, equivalence of the routed netlists,
   the pins and the views, each seen to fail on a bad input
   (`scripts/signoff_checks.sh`); a clock miss other than insertion fails
-  the clock step even while an insertion row stands.
+  the clock step even while an insertion row stands. On both ECO
+  revisions the supply nets' special wiring (met1 rails, via stacks, met4
+  and met5 straps) is compared on every layer with the base's and is
+  equal. CI routes nothing, so it runs that check on hand-written cases
+  only.
 
 Open (`signoff/pending`):
 
@@ -188,14 +192,14 @@ PDK at `$PDK_ROOT` and the flow scripts' platform at `$FLOW_HOME`.
 | `make signoff` | the base, the ECO revision, the 100 MHz grade, the compact derivative and its ECO revision from the sources to GDS, the whole sign-off run of each and the own checks on all five (about two hours) |
 | `make synth`, `make place`, `make gds`, `make views` | single stages of the base (`PHASES=16`, `32` or `48` for synthesis) |
 | `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-gds`, `make views-eco` | the ECO revision: the patched copy of the sources, its synthesis, the ECO stage on the routed base database (the placement form; `ECO_FORM=metal` maps the patch onto spare cells instead), its GDS and views |
-| `make check-floorplan`, `make eco-masks` | the floorplan, scan and spare targets (and the spare list), and the masks that the ECO revision changes |
+| `make check-floorplan`, `make eco-masks`, `make eco-supply-grid` | the floorplan, scan and spare targets (and the spare list), the masks that the ECO revision changes, and its supply grid against the base's |
 | `make g100-synth`, `make g100-place`, `make g100-gds`, `make views-g100` | the 100 MHz grade: synthesis at 10.0 ns, layout in the base's frame, GDS and views (results under `build/g100`) |
 | `make g100-check-clocks`, `make g100-pins-check`, `make g100-equiv-route` | the grade's clock targets, the routed base's pins against the committed pin table (release 1.1's), and the grade's routed netlist's equivalence |
 | `make compact-place`, `make compact-gds`, `make compact-views` | the compact derivative: the base's netlist placed in its own outline, routed to GDS, and its views (results under `build/compact`) |
 | `make compact-floorplan-check`, `make compact-check-clocks`, `make compact-pins-check` | the compact's floorplan rules (and its spare list), clock targets, and routed pins against `flow/pins_compact.txt` |
 | `make compact-pins`, `make compact-place-route-archive`, `make compact-place-route-all` | the compact's pin table written again from the base's, and global routes of the placed compact (the archive bus alone, or every net) with their congestion maps |
 | `make compact-eco-gds`, `make compact-eco-views` | the compact's ECO revision in the placement form to GDS, and its views (results under `build/compact_eco`); with `CE_FORM=metal`, `make compact-eco-reads` and `make compact-eco-mapping` give the reads, the mapping and its wire budget of the metal-only form |
-| `make compact-eco-masks`, `make compact-eco-count`, `make compact-eco-check-clocks`, `make compact-eco-wire` | the masks that it changes, its cell count, the compact's clock targets on it, and its new wire by layer and region |
+| `make compact-eco-masks`, `make compact-eco-supply-grid`, `make compact-eco-count`, `make compact-eco-check-clocks`, `make compact-eco-wire` | the masks that it changes, its supply grid against the compact's, its cell count, the compact's clock targets on it, and its new wire by layer and region |
 | `make sim CASE=workload`, `make eco-sim CASE=eco_peak` | one testbench run on either revision |
 | `make clock-breakdown`, `make check-clocks` | the core clock tree stage by stage, and the plan's clock targets |
 | `python3 model/gen_cases.py` | regenerates the cases in `tests/cases/` |
