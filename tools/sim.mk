@@ -4,7 +4,9 @@ SIM_DIR    ?= build/sim
 SIM_CELLS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_DESIGN_FILE ?= design.json
 SIM_CASE_DIR    ?= tests/cases
-SIM_CASES   = $(sort $(basename $(notdir $(wildcard $(SIM_CASE_DIR)/*.stim))))
+# Bad inputs run only under their own targets, which pass when the bench fails
+SIM_BAD_CASES := short_rows_loose
+SIM_CASES   = $(filter-out $(SIM_BAD_CASES),$(sort $(basename $(notdir $(wildcard $(SIM_CASE_DIR)/*.stim)))))
 SIM_MODELS  = $(wildcard tb/models/*.v)
 # Bench files outside design.json's list, such as checks bound into the design
 SIM_EXTRA  ?=
@@ -37,7 +39,7 @@ define sim_case
 	  fi
 endef
 
-.PHONY: sim sim-all
+.PHONY: sim sim-all sim-short-rows-loose-rejects
 
 sim:
 	@test -n "$(CASE)" || { echo "usage: make sim CASE=name (one of: $(SIM_CASES))"; exit 1; }
@@ -51,3 +53,23 @@ sim-all:
 	done; \
 	if [ -n "$$failed" ]; then echo "sim-all: failed:$$failed"; exit 1; fi; \
 	echo "sim-all: $(words $(SIM_CASES)) cases passed"
+
+# A one-pixel row followed by the minimum gap alone, at the widest dy band
+# with full hysteresis. The bench must stop the run on a refused beat, and
+# on nothing else first.
+SIM_REFUSAL := rate: det_tready low while a beat is offered
+
+sim-short-rows-loose-rejects:
+	@test -f $(SIM_CASE_DIR)/short_rows_loose.stim || { echo "no case $(SIM_CASE_DIR)/short_rows_loose.stim"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	@$(SIM_COMMAND) $(call sim_plusargs,short_rows_loose) +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_DIR)/short_rows_loose.log 2> $(SIM_DIR)/short_rows_loose.err; \
+	status=$$?; \
+	verdict=$$(tail -n 1 $(SIM_DIR)/short_rows_loose.log); \
+	if echo "$$verdict" | grep -q '^BENCH FAIL: [0-9]* errors, first: $(SIM_REFUSAL) '; then \
+	  echo "$@: the bench refused beats of short_rows_loose (status $$status)"; \
+	  grep -m 1 '^BENCH FAIL: $(SIM_REFUSAL)' $(SIM_DIR)/short_rows_loose.log; \
+	else \
+	  echo "$@: status $$status, last line: $${verdict:-none}; a refused beat was wanted"; \
+	  exit 1; \
+	fi
