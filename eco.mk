@@ -15,7 +15,7 @@ ECO_CASES     := eco_defer eco_det_reset eco_peak eco_short_row eco_clear_wait
 # as an extra bench of the ECO's sign-off
 ECO_BENCH_EXTRA := tb/eco_checks.sv
 
-.PHONY: eco-src eco-synth eco-equiv eco-sim eco-sim-all
+.PHONY: eco-src eco-synth eco-equiv eco-sim eco-sim-all eco-sim-short-rows-loose-rejects
 
 # A fresh copy on every call
 eco-src:
@@ -74,6 +74,10 @@ eco-sim: $(ECO_DIR)/design.json
 
 eco-sim-all: $(ECO_DIR)/design.json
 	$(ECO_SIM) sim-all
+
+# The bad input of short_rows on the ECO revision, which must refuse beats too
+eco-sim-short-rows-loose-rejects: $(ECO_DIR)/design.json
+	@$(ECO_SIM) sim-short-rows-loose-rejects
 
 # Supply grid: the special wiring of the supply nets on every layer (met1
 # rails, via stacks, met4 and met5 straps) must equal the base's in either

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 007f068..bfbc096 100644
+index 56d723f..8bbf53f 100644
 --- a/design.json
 +++ b/design.json
 @@ -59,16 +59,16 @@
@@ -26,7 +26,7 @@ index 007f068..bfbc096 100644
        "+case=random +backpressure=1 +seed=9"
      ]
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index e1e1c8f..849a37b 100644
+index 169a2d5..7614e78 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -28,8 +28,14 @@ CMD_ARM = 4
@@ -44,7 +44,7 @@ index e1e1c8f..849a37b 100644
  # Rates and gaps
  LINE_FLYBACK = 176
  BASE_RATE = 0.80
-@@ -269,6 +275,7 @@ class Script:
+@@ -274,6 +280,7 @@ class Script:
          self.row_open = False
          self.last_record = None
          self.beyond_limits = set()
@@ -52,7 +52,7 @@ index e1e1c8f..849a37b 100644
  
      def idle(self, cycles):
          self.idle_pending += max(0, cycles)
-@@ -339,12 +346,15 @@ class Script:
+@@ -344,12 +351,15 @@ class Script:
              self.send(beats)
              self.row(pixels, first=(r == 0))
  
@@ -70,7 +70,7 @@ index e1e1c8f..849a37b 100644
          if not joined:
              self.det_cycles += cycles if domain == "det" else math.ceil(cycles * DET_PER_CORE)
          self.model.reset(domain, overlap)
-@@ -360,6 +370,19 @@ class Script:
+@@ -365,6 +375,19 @@ class Script:
          self.reset("core", core_cycles, overlap=True)
          self.reset("det", det_cycles)
  
@@ -90,7 +90,7 @@ index e1e1c8f..849a37b 100644
      def arm(self):
          self._command(CMD_ARM)
          self.armed = True
-@@ -873,6 +896,157 @@ def case_random(script, rng):
+@@ -965,6 +988,157 @@ def case_random(script, rng):
      script.end()
  
  
@@ -248,10 +248,10 @@ index e1e1c8f..849a37b 100644
  CASES = {
      "workload": case_workload,
      "reset_det": case_reset_det,
-@@ -888,6 +1062,11 @@ CASES = {
-     "random": case_random,
+@@ -981,6 +1155,11 @@ CASES = {
      "short_rows": case_short_rows,
      "reset_overlap": case_reset_overlap,
+     "short_rows_loose": case_short_rows_loose,
 +    "eco_defer": case_eco_defer,
 +    "eco_det_reset": case_eco_det_reset,
 +    "eco_peak": case_eco_peak,
@@ -260,7 +260,7 @@ index e1e1c8f..849a37b 100644
  }
  
  UNBUDGETED = ("workload", "edge_y", "short_rows")
-@@ -970,6 +1149,9 @@ def check_case(script, stim_words, exp_words):
+@@ -1063,6 +1242,9 @@ def check_case(script, stim_words, exp_words):
          raise CaseError("the expected output must end with exactly one end word")
      if stim_words[-1] != CMD_END << 28:
          raise CaseError("the stimulus must end with the end command")

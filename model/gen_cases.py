@@ -152,6 +152,11 @@ def uniform_grid(dx, dy):
     return make_grid(lambda i, j: (dx, dy))
 
 
+def widest_band_grid():
+    """x scale 1.0 and y scale 0.9, with a dy spread of 495/256 rows across a 1,024-pixel line."""
+    return make_grid(lambda i, j: (0, -SCALE_LIMIT * j + 480 * i // 31))
+
+
 def bounded_walk(rng, count, step, bound):
     values = [rng.randint(-bound, bound)]
     for _ in range(count - 1):
@@ -419,6 +424,26 @@ def case_workload(script, rng):
     script.end()
 
 
+def kept_flyback(length):
+    """Gap after a row of this length that keeps the line period of 1,024-pixel rows."""
+    return LINE_FLYBACK + MAX_SIZE - length
+
+
+def full_hysteresis_rows(script, rng, lengths, flyback):
+    """Rows of the given lengths, each with a new amplitude of 240 to 255 right before it.
+
+    flyback(length) is the gap after a row of that length.
+    """
+    amplitudes = full_amplitudes(rng, len(lengths))
+    rows = make_rows(rng, MAX_SIZE, len(lengths))
+    for r, length in enumerate(lengths):
+        beats = amplitude_beats(amplitudes[r])
+        if r:
+            script.idle(flyback(lengths[r - 1]) - len(beats))
+        script.send(beats)
+        script.row(rows[r][:length], first=(r == 0))
+
+
 def case_short_rows(script, rng):
     width = MAX_SIZE
     lengths = (1, 17, 47, 64, 99, 130)
@@ -435,6 +460,47 @@ def case_short_rows(script, rng):
     script.arm()
     rows = make_rows(rng, width, len(layout))
     script.frame([row[:length] for row, length in zip(rows, layout)], LINE_FLYBACK)
+
+    # Widest dy band and full hysteresis. Every short row is followed by a gap that
+    # keeps the line period, so each row starts where it would in a frame of whole
+    # rows. The one-pixel row 59 is the row that short_rows_loose follows with the
+    # bare minimum gap. Rows 76 to 78 and 85 to 86 lie where that case refuses most.
+    frames = (
+        (90, {59: 1, 63: 2, 66: 127, 67: 128, 71: 255, 74: 256, 76: 1, 77: 1, 78: 1,
+              81: 383, 84: 512, 85: 767, 86: 1023, 89: 1}),
+        (12, {0: 1, 1: 2, 2: 1}),
+    )
+    grid = widest_band_grid()
+    script.disarm()
+    script.wait_output()
+    script.send(hyst_beats(settling_profile(3.0, 40, 128)))
+    script.send(grid_beats(grid, grid_nodes_for(width, frames[0][0])))
+    height = None
+    for height_next, short in frames:
+        if height:
+            script.idle(min_frame_gap(grid, width, height))
+        height = height_next
+        script.send(frame_beats(width, height))
+        if not script.armed:
+            script.idle(64)
+            script.arm()
+        full_hysteresis_rows(script, rng, [short.get(r, width) for r in range(height)], kept_flyback)
+    script.end()
+
+
+def case_short_rows_loose(script, rng):
+    width, height = MAX_SIZE, 36
+
+    # A one-pixel row followed by the minimum gap alone, where the next row but one
+    # waits for a slot and det_tready falls in both revisions
+    grid = widest_band_grid()
+    load_tables(script, grid, settling_profile(3.0, 40, 128), default_coefficients(script.phases),
+                grid_nodes_for(width, height))
+    script.send(frame_beats(width, height))
+    script.idle(64)
+    script.arm()
+    full_hysteresis_rows(script, rng, [1 if r == 22 else width for r in range(height)],
+                         lambda length: LINE_FLYBACK)
     script.end()
 
 
@@ -914,6 +980,7 @@ CASES = {
     "random": case_random,
     "short_rows": case_short_rows,
     "reset_overlap": case_reset_overlap,
+    "short_rows_loose": case_short_rows_loose,
 }
 
 UNBUDGETED = ("workload", "edge_y", "short_rows")
