@@ -26,7 +26,7 @@ index 56d723f..8bbf53f 100644
        "+case=random +backpressure=1 +seed=9"
      ]
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 169a2d5..7614e78 100644
+index d29a55a..ca58b60 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -28,8 +28,14 @@ CMD_ARM = 4
@@ -90,7 +90,7 @@ index 169a2d5..7614e78 100644
      def arm(self):
          self._command(CMD_ARM)
          self.armed = True
-@@ -965,6 +988,157 @@ def case_random(script, rng):
+@@ -963,6 +986,157 @@ def case_random(script, rng):
      script.end()
  
  
@@ -248,7 +248,7 @@ index 169a2d5..7614e78 100644
  CASES = {
      "workload": case_workload,
      "reset_det": case_reset_det,
-@@ -981,6 +1155,11 @@ CASES = {
+@@ -979,6 +1153,11 @@ CASES = {
      "short_rows": case_short_rows,
      "reset_overlap": case_reset_overlap,
      "short_rows_loose": case_short_rows_loose,
@@ -260,7 +260,7 @@ index 169a2d5..7614e78 100644
  }
  
  UNBUDGETED = ("workload", "edge_y", "short_rows")
-@@ -1063,6 +1242,9 @@ def check_case(script, stim_words, exp_words):
+@@ -1061,6 +1240,9 @@ def check_case(script, stim_words, exp_words):
          raise CaseError("the expected output must end with exactly one end word")
      if stim_words[-1] != CMD_END << 28:
          raise CaseError("the stimulus must end with the end command")

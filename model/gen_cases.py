@@ -463,8 +463,8 @@ def case_short_rows(script, rng):
 
     # Widest dy band and full hysteresis. Every short row is followed by a gap that
     # keeps the line period, so each row starts where it would in a frame of whole
-    # rows. The one-pixel row 59 is the row that short_rows_loose follows with the
-    # bare minimum gap. Rows 76 to 78 and 85 to 86 lie where that case refuses most.
+    # rows. With the minimum gap alone, a one-pixel row 59, 76 or 86 would make both
+    # revisions refuse beats, as row 22 of short_rows_loose does.
     frames = (
         (90, {59: 1, 63: 2, 66: 127, 67: 128, 71: 255, 74: 256, 76: 1, 77: 1, 78: 1,
               81: 383, 84: 512, 85: 767, 86: 1023, 89: 1}),
@@ -475,13 +475,11 @@ def case_short_rows(script, rng):
     script.wait_output()
     script.send(hyst_beats(settling_profile(3.0, 40, 128)))
     script.send(grid_beats(grid, grid_nodes_for(width, frames[0][0])))
-    height = None
-    for height_next, short in frames:
-        if height:
-            script.idle(min_frame_gap(grid, width, height))
-        height = height_next
+    for index, (height, short) in enumerate(frames):
+        if index:
+            script.idle(min_frame_gap(grid, width, frames[index - 1][0]))
         script.send(frame_beats(width, height))
-        if not script.armed:
+        if not index:
             script.idle(64)
             script.arm()
         full_hysteresis_rows(script, rng, [short.get(r, width) for r in range(height)], kept_flyback)
@@ -491,8 +489,8 @@ def case_short_rows(script, rng):
 def case_short_rows_loose(script, rng):
     width, height = MAX_SIZE, 36
 
-    # A one-pixel row followed by the minimum gap alone, where the next row but one
-    # waits for a slot and det_tready falls in both revisions
+    # A one-pixel row followed by the minimum gap alone. A few rows later the writer
+    # waits for a slot, and det_tready falls in both revisions.
     grid = widest_band_grid()
     load_tables(script, grid, settling_profile(3.0, 40, 128), default_coefficients(script.phases),
                 grid_nodes_for(width, height))
