@@ -670,7 +670,7 @@ routes, since the trim moves the leaves' arrivals after the tree stage's
 hold repair. Since the spare cells came in, the base's tree is rooted at a
 clkinv_16 beside the pin: with release 1.3's buffer root the tree builder
 evened the inverter count below it with a second buffer. The base reads
-2.593 ns of insertion and 0.238 ns of skew, which misses the insertion
+2.565 ns of insertion and 0.205 ns of skew, which misses the insertion
 target (``runs/clock_tree.rst``, ``signoff/pending``).
 
 Spare cells
@@ -1268,7 +1268,9 @@ via3 are released for the change with the reason, and the record names the
 masks that this adds. If that fails too, the placement form of the ECO (at
 most 150 cells added or moved) is laid on the compact's routed database
 under its own [frozen] table, and the metal-only form stays open in
-``signoff/pending`` with its best figures. Neither step was needed.
+``signoff/pending`` with its best figures. The compact laid out with the
+input-side mends took the placement form without a metal-only attempt
+(compact_eco_metal_only).
 
 Before mapping
 ~~~~~~~~~~~~~~
