@@ -51,6 +51,11 @@ step early-place make early-place
 # The ECO revision: patched copy, function, synthesis and equivalence
 step eco-src make eco-src
 step eco-function signoff run signoff/sdl_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco-function
+
+# Short rows at the minimum gap alone, on the widest dy band, must be
+# refused in both revisions
+step short-rows-loose-rejects make sim-short-rows-loose-rejects
+step eco-short-rows-loose-rejects make eco-sim-short-rows-loose-rejects
 step eco-synth make eco-synth
 step eco-equiv make eco-equiv
 

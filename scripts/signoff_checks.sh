@@ -128,6 +128,8 @@ step eco-scan-shift make eco-scan-shift
 step eco-archive make check-archive ARCHIVE_NETLIST=$eco_routed DFT_DIR=build/eco/dft
 step eco-xcheck make xcheck SIM_DESIGN_FILE=build/eco/design.json DFT_DIR=build/eco/dft
 step eco-bench make eco-sim-all
+step short-rows-loose-rejects make sim-short-rows-loose-rejects
+step eco-short-rows-loose-rejects make eco-sim-short-rows-loose-rejects
 step eco-clocks make check-clocks CLOCK_CHECK_DB=build/eco/route/6_final.odb \
   CLOCK_CHECK_REPORT=build/eco/route/reports/clocks.rpt
 step eco-views make views-eco
