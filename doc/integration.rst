@@ -85,8 +85,10 @@ again (``runs/input_side.rst``). At the ports:
 - After the later release of either reset, in either order, ``det_tready``
   rises at the fifth det_clk edge (the sixth if a synchronizer takes one
   more).
-- A short row no longer stops the input while it is padded. The Rates table
-  of the interface specification states the condition on short rows.
+- A short row no longer stops the input while it is padded. For
+  ``det_tready`` to stay high, a short row of n pixels must be followed by a
+  gap of at least 176 + W_in - n det_clk cycles, so that the line period of
+  whole rows is kept (Rates table of the interface specification).
 
 For the chip:
 

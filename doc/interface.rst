@@ -74,9 +74,10 @@ condition                                      guaranteed
 rows of W_in pixels (W_in up to 1,024) at one  ``det_tready`` never falls
 per det_clk cycle, line flyback gap >= 176     (tables within limits, lin_tready
 det_clk cycles, frame gap per the              high, no table packet waiting)
-specification; short rows of any length, each
-followed by at least that gap, at most one in
-any 119 consecutive rows
+specification; a short row of n pixels
+followed by a gap of at least 176 + W_in - n
+cycles, so that the next row starts no
+earlier than after a whole row
 sustained rate inside output lines, base       >= 0.80 pixel per core cycle
 sustained rate inside output lines, ECO        >= 0.85 pixel per core cycle
 archive bus                                    arc_out(t) = arc_in(t - 2 cycles)
@@ -186,8 +187,8 @@ rate and the FIFO depth.
 
 At the ports a testbench sees the same output beats as in the base, and the
 ECO's rate from Rates. ``det_tready`` stays high under the conditions given
-there, short rows included (any length, each followed by the minimum line
-gap, at most one in any 119 consecutive rows). Latency stays unspecified, so
+there, short rows included (a short row of n pixels followed by a gap of
+at least 176 + W_in - n cycles). Latency stays unspecified, so
 everything else that differs is seen only at the arbiter.
 
 Observed signals

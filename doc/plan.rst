@@ -404,25 +404,30 @@ last at least 1,344 / 0.9 = 1,493 core cycles, or 1,195 detector cycles. The
 minimum line flyback gap is therefore 176 ``det_clk`` cycles for both
 revisions. The ECO's higher rate leaves margin at the same gap.
 
-Short rows. A row shorter than W_in costs its output lines in full while the
-source spends only its pixels and the gap on it. At y scale 0.9 and 0.80
-pixel per cycle a source row needs 1,493 core cycles of output, and a
-one-pixel row with the minimum gap brings 221, so the output falls up to
-1,272 core cycles behind the input. The line buffer absorbs such a lag
-because a line holds at most 6 slots (Table limits) and the writer may run
-two rows past it, one of which the row in flight takes. The lag that fits is
-therefore the writer's lead of one row, 1,500 core cycles, plus the 220 of
-the gap. Each whole row at the minimum gap brings 1,500 core cycles and gives
-back 7, so after a short row 118 whole rows must come before the next one
-(1,272 - 118 x 7 + 1,272 <= 1,720). At y scale 1.0 a whole row gives back
-156 cycles and a short row costs 1,123, and 4 whole rows between short rows
-suffice. The padding itself does not stop the input: a short row needs at
-most 255 pad words at W_in = 1,024, which take the write register during the
-220 cycles of the gap and in the free cycles of the next row (at least one
-in five), so they are written within 395 core cycles, long before a whole
-next row ends. The guarantee thus holds for short rows of any length, each
-followed by at least the minimum gap, when at most one row in any 119
-consecutive rows is short.
+Short rows. The writer may start row r only while r < release + 8, since
+the buffer holds eight lines. At the widest dy band within the Table limits
+(y scale 0.9, x scale 1.0 and a dy spread of 495/256 rows across a line) a
+line holds 6 slots. A short row at the minimum gap brings the next rows in
+early, the writer reaches release + 8, and the row after next waits until
+the oldest line still issuing has finished. At the base's 0.80 pixel per
+cycle that wait is about 500 core cycles, far beyond what the 16-entry input
+FIFO covers. For example, a one-pixel row 59 in a frame of 1,024 x 90 on
+that table, with 176 cycles after it, makes the base refuse 389 beats and
+the ECO revision 14.
+
+The guarantee therefore asks a short row of n pixels to be followed by a gap
+of at least 176 + (W_in - n) ``det_clk`` cycles, so that the next row starts
+no earlier than it would after a whole row. Every row then starts in the
+same cycle as in a frame of whole rows, and the short row's words, its
+pixels and pad words together, are as many as the whole row's and are all
+written before the whole row's last word would have been. The writer's slots
+and the FIFO's fill never run ahead of that frame, which the minimum gap
+covers. The condition holds for any number of short rows of any length,
+back to back included. The padding itself does not stop the input: a short
+row needs at most 255 pad words at W_in = 1,024, which take the write
+register in the free cycles of the row time it leaves (at least one in
+five, at most four cycles a word in the ECO revision), so they are written
+within about 1,020 core cycles, before the next row starts.
 
 Input FIFO depth. In normal operation the writer pops one beat per core cycle
 and the FIFO only has to cover the pointer round trip (about 4 detector plus 4
