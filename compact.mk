@@ -14,8 +14,10 @@ COMPACT_LIMITS     := signoff/sdl_compact.limits.toml
 
 # The layout rules of the base, with the compact's folders and layout
 # settings; the clock tree, routing and finishing take the base's settings
+# and the compact's own after them
+COMPACT_ROUTE_SETTINGS := flow/settings_route_compact.tcl
 COMPACT_LAYOUT_VARS = LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_SETTINGS=$(COMPACT_SETTINGS) \
-  LAYOUT_EXTRA_INPUTS=$(COMPACT_PINS) ROUTE_DIR=$(COMPACT_ROUTE_DIR) ROUTE_SETTINGS=
+  LAYOUT_EXTRA_INPUTS=$(COMPACT_PINS) ROUTE_DIR=$(COMPACT_ROUTE_DIR) ROUTE_SETTINGS=$(COMPACT_ROUTE_SETTINGS)
 COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_LAYOUT_VARS)
 
 .PHONY: compact-pins compact-pins-table compact-place compact-picture compact-early compact-early-place \

@@ -129,8 +129,8 @@ puts [format "place: %d coefficient clock groups in %d x %d boxes at (%.0f, %.0f
 # would otherwise buffer the bytes' wires to where their readers were
 global_placement -timing_driven -incremental -density $place(density) -random_seed $place(seed)
 
-# Spare cells, where the settings plan them
-if {$spares(place)} {
+# Spare cells, where the settings plan them after the first pass
+if {$spares(place) && !$spares(after_second_pass)} {
   source flow/spares.tcl
 }
 
@@ -140,9 +140,24 @@ if {[info exists reset_tree(levels)]} {
 }
 
 # Chains by location
-source flow/scan_stitch.tcl
-write_db $design(out)/3_2_scan.odb
-write_def $design(out)/3_2_scan.def
+# Repair sizes a spare flop like any other, and its group must keep its
+# mix of kinds, so where the settings say so the flops are held once the
+# chains take them in.
+proc stitch_chains {} {
+  uplevel #0 {
+    source flow/scan_stitch.tcl
+    foreach inst [$block getInsts] {
+      if {$spares(hold_flops) && [string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        $inst setDoNotTouch 1
+      }
+    }
+    write_db $design(out)/3_2_scan.odb
+    write_def $design(out)/3_2_scan.def
+  }
+}
+if {!$spares(after_second_pass)} {
+  stitch_chains
+}
 
 # Slew and load repair, which also gives the scan enable its buffer tree;
 # the second pass then places the new buffers with the rest
@@ -153,6 +168,16 @@ write_def $design(out)/3_3_repair.def
 
 # Second pass from the first one's places
 global_placement -timing_driven -incremental -density $place(density) -random_seed $place(seed)
+
+# Where control registers still move far in the second pass, the groups
+# are placed from where it leaves them, and the chains are stitched there
+# too. The groups' cells then find their sites at legalization.
+if {$spares(after_second_pass)} {
+  if {$spares(place)} {
+    source flow/spares.tcl
+  }
+  stitch_chains
+}
 write_db $design(out)/3_4_gpl.odb
 write_def $design(out)/3_4_gpl.def
 set utilization_gpl [utilization]

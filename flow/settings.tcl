@@ -145,6 +145,12 @@ set spares(control_spacing) 105
 set spares(datapath_spacing) 400
 set spares(box_width) 24
 set spares(box_rows) 3
+# Groups go in after the first global placement pass, so that the second
+# pass places them with the rest. Their flops stay free for repair; the
+# base's layout kept every one at its drive, and holding them changes
+# the second pass's own repair.
+set spares(after_second_pass) 0
+set spares(hold_flops) 0
 
 # Reset tree
 # The core reset reaches about 700 clear and preset pins, from the middle

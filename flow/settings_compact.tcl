@@ -34,6 +34,12 @@ set spares(beyond_band) 1
 # lattices of 105, 90 and 75 um left one to three registers beyond 120 um
 # (up to 136 um). At 60 um the farthest read 97 um.
 set spares(control_spacing) 60
+# With the input-side mends the second pass moved gather registers up to
+# 171 um from where the groups were placed (7 beyond 120 um, the farthest
+# at 159.8 um), and its repair gave one spare flop a drive of 2. So the
+# groups follow the second pass, and their flops are held from repair.
+set spares(after_second_pass) 1
+set spares(hold_flops) 1
 
 # Reset tree
 # With the base's four levels the trunk buffer drove the four level-3

@@ -7,8 +7,6 @@ mkdir -p build/ci
 passed=0
 failed=0
 failures=""
-open_items=0
-open_names=""
 
 step() {
   local name=$1
@@ -18,12 +16,6 @@ step() {
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "   pass ($((SECONDS - start)) s)"
-  elif [ "$name" = compact-floorplan ] && scripts/spare_rules_only.sh "build/ci/$name.log"; then
-    # Only the spare rules missed, and their row stands in signoff/pending
-    open_items=$((open_items + 1))
-    open_names="$open_names $name"
-    echo "   OPEN ($((SECONDS - start)) s), signoff/pending: compact_spare_rules"
-    grep '^FAIL ' "build/ci/$name.log" | sed 's/^/   | /'
   else
     failed=$((failed + 1))
     failures="$failures $name"
@@ -76,18 +68,6 @@ step compact-place make compact-place
 step compact-floorplan make compact-floorplan-check
 step compact-floorplan-rejects make compact-floorplan-check-bad
 
-# A floorplan miss beyond the spare rules is not taken as open
-spare_rule_rejects() {
-  local log=build/ci/compact-floorplan.log bad=build/ci/compact-floorplan-bad-rule.log
-  [ -r "$log" ] || { echo "no $log"; return 1; }
-  { cat "$log"; echo "FAIL utilization: a miss beyond the spare rules"; } > "$bad"
-  if scripts/spare_rules_only.sh "$bad"; then
-    echo "a utilization miss was taken as open"
-    return 1
-  fi
-  echo "a utilization miss beside the spare rules fails"
-}
-step compact-floorplan-open-rule spare_rule_rejects
 step compact-equiv-place make compact-equiv-place
 step compact-early-place make compact-early-place
 
@@ -103,10 +83,7 @@ step archive-rejects make check-archive-bad
 step supply-grid-cases make check-supply-grid-cases
 
 echo
-echo "ci: $passed passed, $open_items open, $failed failed"
-if [ "$open_items" -ne 0 ]; then
-  echo "open:$open_names"
-fi
+echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
   exit 1

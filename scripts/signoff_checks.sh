@@ -12,9 +12,7 @@ open_names=""
 
 # A failed step whose misses all stand in signoff/pending is open, not
 # failed. The clock check marks a miss of insertion alone with a verdict
-# line of its own; any other miss leaves a plain FAIL line and fails. The
-# compact's floorplan check is open only when its sole misses are the
-# spare rules (scripts/spare_rules_only.sh).
+# line of its own; any other miss leaves a plain FAIL line and fails.
 insertion_only="OPEN: core_clk insertion missed, every other target met"
 
 pending_rows() {
@@ -22,7 +20,6 @@ pending_rows() {
     clocks|eco-clocks) echo "clock_insertion" ;;
     g100-clocks) echo "g100_clock_insertion" ;;
     compact-clocks|compact-eco-clocks) echo "compact_clock_insertion" ;;
-    compact-floorplan) echo "compact_spare_rules" ;;
     *) echo "" ;;
   esac
 }
@@ -34,10 +31,7 @@ is_pending() {
   for row in $rows; do
     grep -q "^$row " signoff/pending || return 1
   done
-  case $1 in
-    compact-floorplan) scripts/spare_rules_only.sh "$2" ;;
-    *) grep -qx "$insertion_only" "$2" && ! grep -q '^FAIL: ' "$2" ;;
-  esac
+  grep -qx "$insertion_only" "$2" && ! grep -q '^FAIL: ' "$2"
 }
 
 step() {
@@ -155,18 +149,6 @@ step compact-archive make check-archive ARCHIVE_NETLIST=$compact_routed DFT_DIR=
 step compact-floorplan make compact-floorplan-check
 step compact-floorplan-rejects make compact-floorplan-check-bad
 
-# A floorplan miss beyond the spare rules is not taken as open
-spare_rule_rejects() {
-  local log=build/signoff-checks/compact-floorplan.log bad=build/signoff-checks/compact-floorplan-bad-rule.log
-  [ -r "$log" ] || { echo "no $log"; return 1; }
-  { cat "$log"; echo "FAIL utilization: a miss beyond the spare rules"; } > "$bad"
-  if scripts/spare_rules_only.sh "$bad"; then
-    echo "a utilization miss was taken as open"
-    return 1
-  fi
-  echo "a utilization miss beside the spare rules fails"
-}
-step compact-floorplan-open-rule spare_rule_rejects
 step compact-clocks make compact-check-clocks
 step compact-pins make compact-pins-check
 step compact-pins-rejects make compact-pins-check-bad
