@@ -102,7 +102,7 @@ $(ROUTE_DIR)/3_6_place.odb: $(LAYOUT_DIR)/3_6_place.odb
 $(ROUTE_DIR)/4_2_repair.odb: flow/cts.tcl flow/trunk_repeaters.tcl tools/layout_hooks.tcl $(ROUTE_COMMON) $(LAYOUT_SDC) $(ROUTE_DIR)/3_6_place.odb
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/4_cts.log flow/cts.tcl
 
-$(ROUTE_DIR)/5_2_grt_repair.odb: flow/global_route.tcl $(ROUTE_DIR)/4_2_repair.odb
+$(ROUTE_DIR)/5_2_grt_repair.odb: flow/global_route.tcl tools/layout_hooks.tcl $(ROUTE_DIR)/4_2_repair.odb
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_global_route.log flow/global_route.tcl
 
 $(ROUTE_DIR)/5_3_route.odb: flow/route.tcl $(ROUTE_DIR)/5_2_grt_repair.odb

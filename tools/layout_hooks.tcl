@@ -34,3 +34,8 @@ proc eco_antenna_jumpers {args} {
 proc eco_wiring_faults {} {
   return [check_wiring]
 }
+
+# Layers of single nets, which the routers keep to; pin access may leave them
+proc net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
