@@ -59,6 +59,20 @@ if {$repair(routed_hold)} {
   report_worst_slack -max -digits 3
 }
 
+# Slew once more after the routed hold repair, whose buffers can drive
+# long wires, where the settings ask for it
+if {$repair(routed_slew)} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  global_route -start_incremental
+  repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin) \
+    -max_wire_length $repair(max_wire_length)
+  read_sdc $design(sdc)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $design(route_dir)/reports/finish_drc.rpt \
+    -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] -verbose 1
+}
+
 # Antennas that the detailed routes brought
 set antenna_count [check_antennas -report_file $design(route_dir)/reports/antenna_final.rpt]
 if {$antenna_count > 0} {

@@ -15,6 +15,27 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 dict for {layer adjustment} $route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Clock nets at the SRAM clock pins, on their own layers where the settings
+# give them; the layer rule of a net is an option of the installed tool
+# alone, so the hook file holds it
+if {$route(macro_clock_layers) ne ""} {
+  source [setting_from_env LAYOUT_HOOKS ""]
+  set macro_clock_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend macro_clock_nets [$net getName]
+      }
+    }
+  }
+  net_layers [get_nets $macro_clock_nets] $route(macro_clock_layers)
+  puts "global route: [llength $macro_clock_nets] clock nets at SRAM pins on $route(macro_clock_layers)"
+}
 set congestion_report $design(route_dir)/reports/congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report \

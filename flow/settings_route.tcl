@@ -57,6 +57,9 @@ set repair(hold_margin) 0.1
 # tree stage's repair (the 100 MHz grade was left at +0.047 ns at ff)
 set repair(routed_hold) 1
 set repair(routed_hold_margin) 0.1
+# Slew once more after it; the 90 MHz base and the grade met sign-off's
+# slew without this step
+set repair(routed_slew) 0
 
 # Global routing
 # Every overflow sits in the north channel, where the archive bus and the
@@ -66,6 +69,10 @@ set repair(routed_hold_margin) 0.1
 # most of it, and met4 the usual fifth.
 set route(adjustments) {met1 0.05 met2 0.15 met3 0.0 met4 0.2}
 set route(congestion_iterations) 100
+# Layers of the clock nets at the SRAM clock pins (empty: the clock
+# layers). The base and the grade reach those pins within sign-off's
+# antenna rules on the clock layers.
+set route(macro_clock_layers) ""
 # Detailed routing goes ahead only from a global route within this much of
 # setup at ss
 set route(setup_miss_limit) -0.1

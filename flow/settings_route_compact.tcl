@@ -14,3 +14,14 @@ set cts(routed_trim) 0
 # input bus turns north from its pins. met2 keeps a little more of its
 # capacity for that column's vertical wires.
 set route(adjustments) {met1 0.05 met2 0.10 met3 0.0 met4 0.2}
+
+# SRAM clock pins
+# The untrimmed routes reached u_grid_even's clk1 over about 36 um of met4,
+# a side area ratio of 1,515 against sign-off's 400 at a macro pin, which
+# the router's own check allowed by the driver's diffusion. Those nets now
+# route on met1 to met3 and take met4 only in the pin's access.
+set route(macro_clock_layers) met1-met3
+
+# Slew once more after the routed hold repair, which left a hold buffer's
+# load at 0.78 ns of slew at sign-off (limit 0.75 ns)
+set repair(routed_slew) 1
