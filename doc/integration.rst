@@ -99,14 +99,17 @@ outline, pins          unchanged: the base's and the grade's pins equal
                        ``flow/pins_base.txt``, the compact's ``flow/pins_compact.txt``
 ECO revisions          laid in the placement form: the patch's cells are placed
                        beside the routed base (24 added, 9 removed, 32 after repair)
-                       and beside the routed compact (26 and 9, 41 after repair), and
+                       and beside the routed compact (32 added, 9 removed), and
                        met5 is unchanged. The base layers are no longer shared, so the
                        choice between the revisions is made at every mask
 spare lists            drawn again with the new placements (``flow/spare_list.csv``,
-                       ``flow/spare_list_compact.csv``); no spare is used
-clock                  core_clk insertion 2.565 ns on the base and its ECO, 3.159 ns
-                       on the grade and 2.998 ns on the compact, against the plan's
-                       2.5 ns; skew and SRAM clock pins meet their targets
+                       ``flow/spare_list_compact.csv``, 55 groups placed after the
+                       compact's second placement pass); no spare is used
+clock                  core_clk insertion 2.565 ns on the base and its ECO and
+                       3.159 ns on the grade, against the plan's 2.5 ns; 2.491 ns on
+                       the compact and 2.492 ns on its ECO, whose tree is no longer
+                       trimmed on its routes; skew and SRAM clock pins meet their
+                       targets
 timing views           new Liberty, SPEF and netlists from each build's
                        ``make views*`` target
 =====================  ==============================================================
@@ -169,11 +172,11 @@ SRAM places                           rows from x = 351.90 um      rows from x =
                                                                    north row at y = 875.26 um
 pins                                  ``flow/pins_base.txt``       ``flow/pins_compact.txt``
 met5 straps in the abstract           15.4% of the block           15.3% of the block
-``core_clk`` mean register arrival    2.466 ns                     2.367 ns
-``core_clk`` latest register          2.593 ns                     2.449 ns
-``core_clk`` register skew            0.238 ns                     0.146 ns
+``core_clk`` mean register arrival    2.434 ns                     2.361 ns
+``core_clk`` latest register          2.565 ns                     2.491 ns
+``core_clk`` register skew            0.205 ns                     0.244 ns
 spare list                            ``flow/spare_list.csv``,     ``flow/spare_list_compact.csv``,
-                                      33 groups                    60 groups
+                                      33 groups                    55 groups
 ====================================  ===========================  ===========================
 
 Clock figures are at ss_100C_1v60 from the project's clock check. The

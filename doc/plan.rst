@@ -669,10 +669,11 @@ of the register mean. ``det_clk`` is a small local tree at the west edge.
 
 Every build builds the core reset as a planned tree before the clock tree
 (Reset tree, below), and builds the clock tree of inverters with the tree
-builder. The finishing stage evens the routed tree out on the extracted
-wires, with rounds judged by skew, and then repairs hold once more on the
-routes, since the trim moves the leaves' arrivals after the tree stage's
-hold repair. Since the spare cells came in, the base's tree is rooted at a
+builder. In the base and the grade the finishing stage evens the routed
+tree out on the extracted wires, with rounds judged by skew, and then
+repairs hold once more on the routes, since the trim moves the leaves'
+arrivals after the tree stage's hold repair. The compact leaves the trim
+out and keeps the hold repair (Compact derivative, below). Since the spare cells came in, the base's tree is rooted at a
 clkinv_16 beside the pin: with release 1.3's buffer root the tree builder
 evened the inverter count below it with a second buffer. The base reads
 2.565 ns of insertion and 0.205 ns of skew, which misses the insertion
@@ -1015,20 +1016,19 @@ tree, so it can be built differently from the base's, for example with the
 coefficient clock gates driven from a level above the leaves so that each
 gated byte arrives with the other leaves.
 
-The grade keeps the tree builder's inverter tree and evens it out on the
-extracted routes in the finishing stage, with rounds judged by skew
-(``cts(routed_trim)`` in ``flow/settings_route_100.tcl``). It reads 2.550 ns
-of insertion, 0.226 ns of register skew and a register mean of 2.386 ns.
-Skew and the SRAM clock pins meet their targets. Insertion misses by
-0.05 ns. The latest registers are the archive outputs at the north-east
-corner, whose branch drives 1.8 mm of wire from one inverter; the
-coefficient bytes, 0.46 ns behind their gates, end at 2.499 ns. A scripted
-tree with the gates two levels higher and a tree with the gates' leaves
-lifted one stage both came out later, and larger inverters on the late
-branch moved it against its siblings (``runs/g100_layout.rst``). A
-repeater on each tree segment longer than 1 mm made the north-east branch
-later and its siblings earlier (``runs/clock_tree.rst``), so the miss stays
-in ``signoff/pending``. Since release 1.3 a hold repair follows the trim,
+The grade keeps the tree builder's tree with a clkbuf_16 root and evens it
+out on the extracted routes in the finishing stage, with rounds judged by
+skew (``cts(routed_trim)`` in ``flow/settings_route_100.tcl``). Laid out
+with the input-side mends, the tree has 10 levels and reads 3.159 ns of
+insertion and 0.159 ns of register skew. Skew and the SRAM clock pins meet
+their targets, and insertion misses. On that placement a clkinv_16 root as
+on the base gave 2.654 ns with 0.259 ns of skew, a miss of skew, and
+leaves of 20 or 12 and a tighter skew bound came out later at the tree
+stage (``runs/short_rows_clocks.rst``). Earlier, a scripted tree with the
+gates two levels higher, the gates' leaves lifted one stage, larger
+inverters on the late branch (``runs/g100_layout.rst``) and repeaters on
+long segments (``runs/clock_tree.rst``) came out later too, so the miss
+stays in ``signoff/pending``. Since release 1.3 a hold repair follows the trim,
 and the grade's hold at ff is +0.102 ns.
 
 Sign-off
@@ -1168,11 +1168,15 @@ Placement puts some of the coordinate generator's control registers into
 the room above the hysteresis macro, so a group whose lattice point lies
 there keeps its place where its box is clear of the outer channels, every
 halo and the placement blockages in the gaps (``spares(beyond_band)``).
-The compact's registers also move farther than the base's between the
-groups' placement and legalization (median 45 um against 17 um), so the
-dense lattice is 60 um instead of 105 um, which gives 60 groups (1.56% of
-the standard cells and taps) with the farthest control register at 97 um. The compact's spare
-list is ``flow/spare_list_compact.csv``.
+The compact's registers also move farther than the base's in the second
+global placement pass (gather registers up to 171 um), so the compact
+places its groups and stitches its chains after that pass
+(``spares(after_second_pass)``), and the dense lattice is 60 um instead of
+105 um. Its spare flops are held from repair once the chains take them in
+(``spares(hold_flops)``), so every group keeps its mix. This gives 55
+groups (1.44% of the standard cells and taps) with the farthest control
+register at 61.3 um. The compact's spare list is
+``flow/spare_list_compact.csv``.
 
 Placement, reset tree and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1189,13 +1193,22 @@ archive region to the east of the band, and sign-off read 0.96 ns of slew
 at their inputs against 0.75 ns. A level of pairs (buf_16, groups of two
 within 2,000 um) now stands below the trunk.
 
-The clock tree is the base's recipe unchanged: an inverter tree rooted at
-a clkinv_16 beside the core_clk pin, leaves of 16, the routed trim by skew
-and a hold repair after it. The band's centre is about 670 um above the
-south edge against 780 um in the base, and the band is 2,942 um long
-against 3,393 um. The compact reads 2.449 ns of insertion, 0.146 ns of
-register skew and SRAM clock pins within 0.062 ns of the register mean, so
-it meets all three clock targets (``runs/compact.rst``).
+The clock tree is the base's tree: inverters rooted at a clkinv_16 beside
+the core_clk pin and leaves of 16. The band's centre is about 670 um above
+the south edge against 780 um in the base, and the band is 2,942 um long
+against 3,393 um. The compact's own route settings
+(``flow/settings_route_compact.tcl``) differ from the base's in four
+values. The routed trim is left out, because on this placement every round
+it kept moved the latest register later (2.641 ns against 2.491 ns). The
+clock nets at the SRAM clock pins route on met1 to met3 and take met4 only
+in the pins' access, because sign-off judges met4 at a macro pin by side
+area against a ratio of 400. Slew is repaired once more after the hold
+repair on the routes. met2 keeps a little more capacity (adjustment 0.10)
+for the column west of the north-west macro, where the archive input bus
+turns north. The compact reads 2.491 ns of insertion, 0.244 ns of register
+skew and SRAM clock pins within 0.095 ns of the register mean, so it meets
+all three clock targets with margins of a few picoseconds
+(``runs/short_rows_clocks.rst``).
 
 Sign-off
 ~~~~~~~~

@@ -36,6 +36,29 @@ if {$route(macro_clock_layers) ne ""} {
   net_layers [get_nets $macro_clock_nets] $route(macro_clock_layers)
   puts "global route: [llength $macro_clock_nets] clock nets at SRAM pins on $route(macro_clock_layers)"
 }
+
+# Reset tree nets that join its buffers alone, on their own layers where the
+# settings give them
+if {$route(reset_trunk_layers) ne ""} {
+  source [setting_from_env LAYOUT_HOOKS ""]
+  set trunk_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match reset_tree_* [$net getName]]} {
+      continue
+    }
+    set loads_are_buffers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match reset_tree_* [[$iterm getInst] getName]]} {
+        set loads_are_buffers 0
+      }
+    }
+    if {$loads_are_buffers} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+  net_layers [get_nets $trunk_nets] $route(reset_trunk_layers)
+  puts "global route: [llength $trunk_nets] reset tree nets between its buffers on $route(reset_trunk_layers)"
+}
 set congestion_report $design(route_dir)/reports/congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report \

@@ -73,6 +73,9 @@ set route(congestion_iterations) 100
 # layers). The base and the grade reach those pins within sign-off's
 # antenna rules on the clock layers.
 set route(macro_clock_layers) ""
+# Layers of the reset tree's nets between its buffers (empty: the signal
+# layers)
+set route(reset_trunk_layers) ""
 # Detailed routing goes ahead only from a global route within this much of
 # setup at ss
 set route(setup_miss_limit) -0.1

@@ -22,6 +22,13 @@ set route(adjustments) {met1 0.05 met2 0.10 met3 0.0 met4 0.2}
 # route on met1 to met3 and take met4 only in the pin's access.
 set route(macro_clock_layers) met1-met3
 
+# Reset tree nets between its buffers
+# With the SRAM clock nets off met4 the router took the reset tree's
+# 1.7 mm level-3 net over 1,024 um of met1, and sign-off read 0.83 ns of
+# slew at the level-2 inputs (limit 0.75 ns). Those nets keep to met3
+# and met4.
+set route(reset_trunk_layers) met3-met4
+
 # Slew once more after the routed hold repair, which left a hold buffer's
 # load at 0.78 ns of slew at sign-off (limit 0.75 ns)
 set repair(routed_slew) 1
