@@ -1197,16 +1197,18 @@ The clock tree is the base's tree: inverters rooted at a clkinv_16 beside
 the core_clk pin and leaves of 16. The band's centre is about 670 um above
 the south edge against 780 um in the base, and the band is 2,942 um long
 against 3,393 um. The compact's own route settings
-(``flow/settings_route_compact.tcl``) differ from the base's in four
+(``flow/settings_route_compact.tcl``) differ from the base's in five
 values. The routed trim is left out, because on this placement every round
-it kept moved the latest register later (2.641 ns against 2.491 ns). The
+it kept moved the latest register later (2.641 ns against 2.496 ns). The
 clock nets at the SRAM clock pins route on met1 to met3 and take met4 only
 in the pins' access, because sign-off judges met4 at a macro pin by side
-area against a ratio of 400. Slew is repaired once more after the hold
+area against a ratio of 400. The reset tree's nets between its buffers
+keep to met3 and met4, since its 1.7 mm level-3 net otherwise took a long
+met1 run and missed slew. Slew is repaired once more after the hold
 repair on the routes. met2 keeps a little more capacity (adjustment 0.10)
 for the column west of the north-west macro, where the archive input bus
-turns north. The compact reads 2.491 ns of insertion, 0.244 ns of register
-skew and SRAM clock pins within 0.095 ns of the register mean, so it meets
+turns north. The compact reads 2.487 ns of insertion, 0.242 ns of register
+skew and SRAM clock pins within 0.091 ns of the register mean, so it meets
 all three clock targets with margins of a few picoseconds
 (``runs/short_rows_clocks.rst``).
 

@@ -569,6 +569,116 @@ that decided something has a record beside this file.
      - 0
      - 2,317,221
      - ``input_side.rst``
+   * - ``place-compact-36``
+     - ``8b5ccd1``
+     - placement of the compact with its spare groups and chains after the second pass and its spare flops held; spare rules met (61.3 um)
+     - +0.188 (flow)
+     - 0
+     - +0.005
+     - -
+     - -
+     - -
+     - ``short_rows_clocks.rst``
+   * - ``route-compact-36a``
+     - (working tree)
+     - global route with the base's route settings, stopped on 2 tracks of overflow in the north-west archive column
+     - +1.114 (flow)
+     - 0
+     - +0.101
+     - 2
+     - -
+     - -
+     - ``short_rows_clocks.rst``
+   * - ``route-compact-36b``
+     - (working tree)
+     - final, met2 adjustment 0.10, routed trim by skew; insertion 2.641 ns
+     - +0.942 (flow)
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - -
+     - ``short_rows_clocks.rst``
+   * - ``route-compact-36c``
+     - (working tree)
+     - final without the trim; insertion 2.496 ns, skew 0.250 ns
+     - +0.967 (flow)
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - -
+     - ``short_rows_clocks.rst``
+   * - ``signoff-compact-36-try1``
+     - ``8b5ccd1``
+     - whole sign-off of 36c, stopped: FAIL antenna (met4 at an SRAM clock pin, ratio 1,515 against 400) and slew (0.779 ns at a routed hold buffer's load)
+     - (not kept)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``short_rows_clocks.rst``
+   * - ``signoff-compact-36-try2``
+     - (working tree)
+     - the same with a slew repair after the routed hold repair and diodes at the 14 SRAM clock pins: slew met, antenna FAIL as before; the diodes were taken out
+     - (not kept)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``short_rows_clocks.rst``
+   * - ``signoff-compact-36-try3``
+     - ``2689c85``
+     - SRAM clock nets on met1 to met3 (2.491 ns, 0.244 ns), stopped: FAIL slew at reset tree level-2 inputs (0.834 ns)
+     - (not kept)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``short_rows_clocks.rst``
+   * - ``route-compact-36``
+     - ``db5843f``
+     - final, reset tree nets between buffers on met3 and met4; insertion 2.487 ns, skew 0.242 ns
+     - +1.117 (flow)
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - -
+     - ``short_rows_clocks.rst``
+   * - ``signoff-compact-36``
+     - ``db5843f``
+     - whole sign-off of the compact, PASS
+     - +1.203 (slack)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 2,319,693
+     - ``short_rows_clocks.rst``
+   * - ``signoff-compact-eco-36``
+     - ``db5843f``
+     - whole sign-off of its ECO revision in the placement form, PASS; 32 cells added, 9 removed
+     - +1.129 (slack)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 2,319,857
+     - ``short_rows_clocks.rst``
+   * - ``route-g100-36a``
+     - (working tree)
+     - the grade with a clkinv_16 root; insertion 2.654 ns, skew 0.259 ns (missed), not kept
+     - +1.760 (flow)
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - -
+     - ``short_rows_clocks.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at
@@ -599,4 +709,7 @@ variants are described in ``compact.rst``. The ``-compact-eco`` rows are
 the ECO revision laid on the routed compact by wiring alone; its
 routing runs stop before sign-off, so they give router violations only.
 The ``-mend`` rows are the five builds laid out again with the input-side
-mends, both ECO revisions in the placement form.
+mends, both ECO revisions in the placement form. The ``-36`` rows are the compact laid out again
+for its spare rules and clock targets, its ECO revision on it, and a tree
+tried on the grade; the base, its ECO and the grade keep the ``-mend``
+layouts.

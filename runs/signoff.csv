@@ -43,39 +43,39 @@ sdl-compact,bench_measure_from_ns,14775.3
 sdl-compact,bench_measure_to_ns,352356
 sdl-compact,bench_measured_lines,19
 sdl-compact,bench_pixels_per_cycle,0.8643
-sdl-compact,cell_area_um2,429366
+sdl-compact,cell_area_um2,421749
 sdl-compact,core_area_um2,3.89669e+06
 sdl-compact,die_area_um2,3.98796e+06
 sdl-compact,excepted_endpoints,496
 sdl-compact,exceptions,13
-sdl-compact,hold_slack_ns,0.105299
+sdl-compact,hold_slack_ns,0.104764
 sdl-compact,max_delays_ns,11.111
 sdl-compact,period_ns,11.111
-sdl-compact,power_mw,118.488
-sdl-compact,setup_slack_ns,1.28736
+sdl-compact,power_mw,118.146
+sdl-compact,setup_slack_ns,1.20297
 sdl-compact,synth_cells,27189
-sdl-compact,timed_endpoints,29936
-sdl-compact,wire_length_um,2.57093e+06
+sdl-compact,timed_endpoints,29938
+sdl-compact,wire_length_um,2.54159e+06
 sdl-compact-eco,bench_cycles,37377
 sdl-compact-eco,bench_line_gap_det_cycles,176
 sdl-compact-eco,bench_measure_from_ns,14775.3
 sdl-compact-eco,bench_measure_to_ns,347923
 sdl-compact-eco,bench_measured_lines,19
 sdl-compact-eco,bench_pixels_per_cycle,0.9918
-sdl-compact-eco,cell_area_um2,429582
+sdl-compact-eco,cell_area_um2,421913
 sdl-compact-eco,core_area_um2,3.89669e+06
 sdl-compact-eco,die_area_um2,3.98796e+06
-sdl-compact-eco,eco_cells,41
+sdl-compact-eco,eco_cells,32
 sdl-compact-eco,excepted_endpoints,496
 sdl-compact-eco,exceptions,13
-sdl-compact-eco,hold_slack_ns,0.094065
+sdl-compact-eco,hold_slack_ns,0.104691
 sdl-compact-eco,max_delays_ns,11.111
 sdl-compact-eco,period_ns,11.111
-sdl-compact-eco,power_mw,118.269
-sdl-compact-eco,setup_slack_ns,1.05534
+sdl-compact-eco,power_mw,117.917
+sdl-compact-eco,setup_slack_ns,1.1291
 sdl-compact-eco,synth_cells,27002
-sdl-compact-eco,timed_endpoints,29946
-sdl-compact-eco,wire_length_um,2.57591e+06
+sdl-compact-eco,timed_endpoints,29948
+sdl-compact-eco,wire_length_um,2.54502e+06
 sdl-eco,bench_cycles,37377
 sdl-eco,bench_line_gap_det_cycles,176
 sdl-eco,bench_measure_from_ns,14775.3

@@ -19,7 +19,6 @@ pending_rows() {
   case $1 in
     clocks|eco-clocks) echo "clock_insertion" ;;
     g100-clocks) echo "g100_clock_insertion" ;;
-    compact-clocks|compact-eco-clocks) echo "compact_clock_insertion" ;;
     *) echo "" ;;
   esac
 }

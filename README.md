@@ -20,34 +20,36 @@ too, laid on its routed database.
 
 ![routed layout of the base revision, spare groups outlined](runs/route_input_side.png)
 
-The RTL now mends three faults of the input side: a core reset no longer
+The RTL mends three faults of the input side: a core reset no longer
 lets `det_tready` take beats that the core side drops, `det_tready` rises
 at the fifth det_clk edge after the later release of either reset, and a
-short row is padded in the background, so that it no longer stops the
-input. The base, the 100 MHz grade and the compact derivative were laid out
-again from it, and each ECO revision was laid on its routed database in
-the placement form, which adds cells beside the routed base (32 on the
-base, 41 on the compact) and removes the nine gates that the patch
-replaces. The metal-only form of the ECO, which release 1.6 signed off,
-missed timing on the new base in every mapping tried and stays open. All
-five builds are routed to GDS, and each has had a whole sign-off run that
-ends **SIGNOFF PASS**. The ECO revision is proved equal to the patched
-RTL and sustains 0.9918 pixel per cycle. The design is **not signed off**
-as a whole: the core clock's insertion misses the plan's 2.5 ns target on
-every build (2.565 ns on the base and its ECO, 3.159 ns on the grade, 2.998
-ns on the compact and its ECO), the compact's spare rules fail on its new
-placement, and the ECO's metal-only form is open.
+short row is padded in the background, so that it does not stop the
+input as long as the row after it starts no earlier than after a whole
+row. The base, the 100 MHz grade and the compact derivative are laid out
+from it, and each ECO revision is laid on its routed database in the
+placement form, which adds 32 cells beside the routed base or compact and
+removes the nine gates that the patch replaces. The metal-only form of the
+ECO, which release 1.6 signed off, missed timing on the new base in every
+mapping tried and stays open. All five builds are routed to GDS, and each
+has had a whole sign-off run that ends **SIGNOFF PASS**. The ECO revision
+is proved equal to the patched RTL and sustains 0.9918 pixel per cycle.
+The compact and its ECO meet every clock target (insertion 2.487 ns). The
+design is **not signed off** as a whole: the core clock's insertion misses
+the plan's 2.5 ns target on the base and its ECO (2.565 ns) and on the
+grade (3.159 ns), and the ECO's metal-only form is open.
 
 ## Targets and results
 
-Figures come from the layouts of commit `3e3a0d7`, the base, the grade
-and the compact laid out with the mended RTL and both ECO revisions laid
-on them. Each row names the run (see `runs/`): `signoff-base-mend`,
-`signoff-eco-mend`, `signoff-100-mend`, `signoff-compact-mend` and
-`signoff-compact-eco-mend` are the whole sign-off runs, recorded in
-`runs/signoff.csv` and `runs/input_side.rst`. The released figures of
-release 1.6 and earlier stay in their records. These layouts were not
-rebuilt from a clean checkout. Every figure that passes through an SRAM
+Figures of the base, its ECO revision and the grade come from the layouts
+of commit `3e3a0d7` (whole sign-off runs `signoff-base-mend`,
+`signoff-eco-mend` and `signoff-100-mend`, `runs/input_side.rst`); placed
+and routed again with the later scripts they come out with equal DEFs.
+Figures of the compact and its ECO revision come from the layouts of
+commit `db5843f` (whole sign-off runs `signoff-compact-36` and
+`signoff-compact-eco-36`, `runs/short_rows_clocks.rst`). All are recorded
+in `runs/signoff.csv`. The released figures of release 1.6 and earlier
+stay in their records. These layouts were not rebuilt from a clean
+checkout. Every figure that passes through an SRAM
 rests on the macros' typical-only Liberty and is an estimate, and so are
 power and IR drop. The grade's limits are those of the base at its own
 clocks: 10.0 and 12.5 ns, the crossings and reset inputs bounded at 10.0
@@ -55,30 +57,30 @@ ns.
 
 | target | limit | base | ECO | 100 MHz grade | compact | compact ECO | run |
 |---|---|---|---|---|---|---|---|
-| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +1.283 ns worst slack | +0.996 ns worst slack | +0.653 ns worst slack | +1.287 ns worst slack | +1.055 ns worst slack | sign-off `slack` |
+| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +1.283 ns worst slack | +0.996 ns worst slack | +0.653 ns worst slack | +1.203 ns worst slack | +1.129 ns worst slack | sign-off `slack` |
 | hold at every corner and mode, ff included | >= 0, and +0.05 ns after the clock trim (plan) | +0.109 ns | +0.109 ns | +0.101 ns | +0.105 ns | +0.105 ns | sign-off `slack` |
 | uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), the specification's budgets | met | met | met | met | met | sign-off `sdc`, `constrained` |
-| reset recovery / removal | met at ss / ff | +6.99 ns / +0.185 ns | +6.99 ns / +0.185 ns | +5.42 ns / +0.196 ns | +6.53 ns / +0.143 ns | +6.04 ns / +0.094 ns | sign-off `slack` |
+| reset recovery / removal | met at ss / ff | +6.99 ns / +0.185 ns | +6.99 ns / +0.185 ns | +5.42 ns / +0.196 ns | +6.82 ns / +0.145 ns | +6.81 ns / +0.145 ns | sign-off `slack` |
 | sustained rate, over the lines that begin before the frame's last source beat | >= 0.80 (base, grade), >= 0.85 (ECO) pixel per cycle | 0.8643 (19 lines) | 0.9918 (19 lines) | 0.8643, bench at the grade's clock ratio | 0.8643 | 0.9918 | testbench `workload`, line gap 176 det_clk cycles, amplitudes 240 to 255 on every row |
-| `det_tready` at rated input with short rows | never falls | met (`short_rows`) | met (`short_rows`) | met | met | met | testbench `short_rows` (identity table, eight whole rows between short rows) |
+| `det_tready` at rated input with short rows | never falls while each short row of n pixels is followed by 176 + W_in - n det_clk cycles | met (`short_rows`) | met (`short_rows`) | met | met | met | testbench `short_rows` (the widest dy band with full hysteresis, short rows of 1 to 1,023 pixels); `short_rows_loose` (minimum gap alone) is refused, 389 and 13 beats |
 | reset behaviour at `det_tready` | low from the first det_clk edge of a core reset; low through the fifth edge after the later release | met | met | met | met | met | testbench `reset_core`, `reset_overlap` |
-| ECO cell budget | at most 150 cells added or moved |  | 32 added, 9 removed, 0 moved |  |  | 41 added, 9 removed, 0 moved | sign-off `goals` (`eco_cells`), `frozen` |
-| ECO form (plan) | a change of wiring alone on the base layers |  | placement form; met5 unchanged; metal-only form open |  |  | placement form; met5 unchanged; metal-only form open | sign-off `frozen`, `make eco-masks`, `signoff/pending` |
-| review finding E-3 | the new one-cycle path meets timing |  | +3.59 ns at ss (the flow's) |  |  | +3.90 ns at ss (the flow's) | `build/eco/route/reports/eco_path.rpt` |
+| ECO cell budget | at most 150 cells added or moved |  | 32 added, 9 removed, 0 moved |  |  | 32 added, 9 removed, 0 moved | sign-off `goals` (`eco_cells`), `frozen` |
+| ECO form (plan) | a change of wiring alone on the base layers |  | placement form; met5 and the supply grid unchanged; metal-only form open |  |  | placement form; met5 and the supply grid unchanged; metal-only form open | sign-off `frozen`, `make eco-masks`, `make eco-supply-grid`, `make compact-eco-supply-grid`, `signoff/pending` |
+| review finding E-3 | the new one-cycle path meets timing |  | +3.59 ns at ss (the flow's) |  |  | +3.57 ns at ss (the flow's) | `build/eco/route/reports/eco_path.rpt` |
 | input FIFO at peak burst (ECO) | the specification's bound, 13 of 16 entries |  | 6 entries as the write side counts |  |  | 6 entries (the ECO revision's RTL and bench) | ECO testbench `eco_peak`, `workload` |
 | pins | every pin as in release 1.1's routed layout | equal to the pin table | 0 changes against the base | equal to the base's pin table | its own table (`flow/pins_compact.txt`) | 0 changes against the compact | `make g100-pins-check`, sign-off `frozen`, `make compact-pins-check` |
 | size | about 36,000 cells (estimate); planned 28,000, ceiling 56,000 | 27,189 cells at synthesis, 48 phases | 27,002 at synthesis | 28,365 at synthesis | 27,189 at synthesis (the base's netlist) | 27,002 at synthesis (the ECO's netlist) | sign-off `size` |
-| utilization | 44% within one point at global placement (compact: 59.8%, fixed by its outline) | 44.98% with the spares | the base's and its cells | 44.98% at global placement | 59.83% against its own 59.8% | the compact's and its cells | floorplan checks, sign-off `placement` |
-| spare cells (plan) | every control register within 120 um of a group | 33 groups, 561 cells; farthest control register 116.9 um | none used |  | 54 groups; 7 control registers beyond 120 um (159.8 um), one group's flop resized (open) | none used | `make check-floorplan`, `make compact-floorplan-check` |
+| utilization | 44% within one point at global placement (compact: 59.8%, fixed by its outline) | 44.98% with the spares | the base's and its cells | 44.98% at global placement | 59.78% against its own 59.8% | the compact's and its cells | floorplan checks, sign-off `placement` |
+| spare cells (plan) | every control register within 120 um of a group | 33 groups, 561 cells; farthest control register 116.9 um | none used |  | 55 groups, 935 cells; farthest control register 61.3 um | none used | `make check-floorplan`, `make compact-floorplan-check` |
 | outline | about 2.2:1, long side east-west; compact: 3,900,000 to 4,003,700 um2 | die 3,413.2 x 1,564.0 um | the same | the same | die 2,961.94 x 1,346.40 um | the compact's | sign-off `goals`, `frozen` |
 | layers | signals met1 to met4, grid met4 and met5 | met | met | met | met | met | sign-off `routing` |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.062% (estimate) | 0.062% (estimate) | 0.059% (estimate) | 0.060% (estimate) | 0.060% (estimate) | sign-off `ir` |
-| power, workload at tt | (no limit) | 119.53 mW (estimate) | 119.28 mW (estimate) | 128.42 mW (estimate; det_clk at 72 MHz in that run) | 118.49 mW (estimate) | 118.27 mW (estimate) | sign-off `power` |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.062% (estimate) | 0.062% (estimate) | 0.059% (estimate) | 0.078% (estimate) | 0.078% (estimate) | sign-off `ir` |
+| power, workload at tt | (no limit) | 119.53 mW (estimate) | 119.28 mW (estimate) | 128.42 mW (estimate; det_clk at 72 MHz in that run) | 118.15 mW (estimate) | 117.92 mW (estimate) | sign-off `power` |
 | DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.565 ns (open) | 2.565 ns (open) | 3.159 ns (open) | 2.998 ns (open) | 2.999 ns (open) | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks`, `make compact-eco-check-clocks` |
-| register skew, core_clk (plan) | <= 0.25 ns | 0.205 ns | 0.205 ns | 0.159 ns | 0.150 ns | 0.149 ns | the same |
-| SRAM clock pins (plan) | within 0.3 ns of the register mean | met (0.138 ns at most) | met (0.138 ns at most) | met (0.134 ns at most) | met (0.092 ns at most) | met (0.092 ns at most) | the same |
-| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.8%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.8%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.565 ns (open) | 2.565 ns (open) | 3.159 ns (open) | 2.487 ns | 2.487 ns | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks`, `make compact-eco-check-clocks` |
+| register skew, core_clk (plan) | <= 0.25 ns | 0.205 ns | 0.205 ns | 0.159 ns | 0.242 ns | 0.241 ns | the same |
+| SRAM clock pins (plan) | within 0.3 ns of the register mean | met (0.138 ns at most) | met (0.138 ns at most) | met (0.134 ns at most) | met (0.091 ns at most) | met (0.090 ns at most) | the same |
+| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.8%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.2%, 98.1%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, routed) | proved (routed) | proved against the patched RTL (routed) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route` and the others' |
 
 The grade's power run drives det_clk at the testbench's 13.888 ns, not at
@@ -97,19 +99,24 @@ RTL; the ECO's RTL change is `eco/rtl.patch`, rebased on them; the grade
 and the compact derivative use the base RTL unchanged, and the compact's
 ECO revision takes the ECO's patch. The last release is 1.6 (`68ef37d`),
 whose clean-checkout run and figures stay in `runs/release.rst`; the
-layouts of this README were built in the working folder at `3e3a0d7` and
+layouts of this README were built in the working folder (`3e3a0d7` for the
+base, its ECO and the grade, `db5843f` for the compact and its ECO) and
 have had no clean-checkout run yet, so they are not released.
 
 Closed:
 
 - Specification with the ECO revision, interface, review tables and
   integration notes (`doc/`), with the reset behaviour, the short-row
-  condition of the rates and the rate's window as the design now has them.
+  condition of the rates (derived at the widest dy band within the table
+  limits) and the rate's window as the design now has them.
 - RTL, reference model, generated cases and the self-checking testbench for
   both revisions, with checks bound into the arbiter and writer for the ECO;
   coverage and mutants on both. The cases `reset_core`, `reset_overlap`,
   `short_rows` and the sixth frame of `malformed` fail on release 1.6's RTL
-  and pass on the mended one in both revisions (`runs/input_side.rst`). The
+  and pass on the mended one in both revisions (`runs/input_side.rst`);
+  `short_rows` runs the stated short-row condition at the widest dy band
+  in both revisions, and `short_rows_loose`, with the minimum gap alone,
+  must be refused (`runs/short_rows_clocks.rst`). The
   one surviving control mutant is shown to be unobservable
   (`runs/mutant_control.rst`).
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid,
@@ -133,28 +140,29 @@ Closed:
 
 Open (`signoff/pending`):
 
-- `clock_insertion`, `g100_clock_insertion`, `compact_clock_insertion`:
-  core_clk insertion 2.565 ns on the base and its ECO, 3.159 ns on the
-  grade, 2.998 and 2.999 ns on the compact and its ECO, against 2.5 ns;
-  skew and the SRAM clock pins meet their targets. The grade's and the
-  compact's trees came out deeper (10 and 8 levels) on the new placements;
-  no tree was tried again on them (`runs/input_side.rst`,
-  `runs/clock_tree.rst`).
+- `clock_insertion`, `g100_clock_insertion`: core_clk insertion 2.565 ns
+  on the base and its ECO and 3.159 ns on the grade, against 2.5 ns; skew
+  and the SRAM clock pins meet their targets. On the grade's placement a
+  clkinv_16 root gave 2.654 ns with 0.259 ns of skew, and other leaf
+  sizes and a tighter skew bound came out later, so no tree reached its
+  earlier 2.550 ns with skew met (`runs/short_rows_clocks.rst`,
+  `runs/clock_tree.rst`). The base's tree was not tried again.
 - `eco_metal_only`, `compact_eco_metal_only`: the ECO revision as a change
   of wiring alone. Eight runs on the mended base missed timing by 0.36 to
   2.10 ns at ss (the flow's extraction) or could not be extracted, so both
   ECO revisions are in the placement form and share no base layer with
   their base (`runs/input_side.rst`).
-- `compact_spare_rules`: on the compact's new placement one spare group
-  holds a resized flop and 7 control registers lie beyond 120 um of a
-  group (159.8 um at most).
 
 Known weaknesses:
 
-- The short-row condition of the Rates table (at most one short row in any
-  119 rows, derived at y scale 0.9 with the largest dy spread) is not run
-  by any case: `short_rows` uses an identity table with eight whole rows
-  between short rows.
+- The short-row condition is run at one table and one width (W_in =
+  1,024, x scale 1.0); other widths, x scale errors and rows with gaps
+  inside them are not run. The first frame of `short_rows` runs short rows
+  at the minimum gap on an identity table, beyond the stated condition,
+  and passes.
+- The compact meets its clock targets by 13 ps of insertion and 8 ps of
+  skew (its ECO 13 and 9 ps); its routed tree is not trimmed, and any
+  change of its tree needs its own clock check.
 - `reset_overlap`'s pairs land 1.04 to 2.80 det_clk cycles apart at
   fractions that follow the clocks' phase; a change of the design's stalls
   can move them. Its core reset falls before its detector reset, the
@@ -172,8 +180,15 @@ Known weaknesses:
   ratio but not its periods, since the bench is shared with the base; the
   rate in pixels per cycle depends only on the ratio, but the power figure
   carries the bench's det_clk period.
-- The spare groups' places follow the registers of one placement; on the
-  compact the 120 um rule held on release 1.5's placement only.
+- The spare groups' places follow the registers of one placement. The
+  compact places them after its second placement pass, where its
+  registers move least afterwards; the base places them after the first
+  pass, and its 120 um rule holds on its final placement (116.9 um).
+- The compact's route settings differ from the base's (no routed trim,
+  SRAM clock nets on met1 to met3, reset tree nets between buffers on met3
+  and met4, a slew repair after the routed hold repair, met2 adjustment
+  0.10); the base and the grade keep them off, so these rules are proved
+  on the compact alone.
 - The scripts of the metal-only ECO form (mapping, splice, reads) and
   their own checks no longer run in CI or `make signoff`; they run with
   `ECO_FORM=metal` and `CE_FORM=metal`, and as released at `68ef37d`.
