@@ -1239,9 +1239,9 @@ database. On the compact laid out with the input-side mends it takes the
 placement form, as the base's does (ECO form on the mended base, above),
 and the metal-only form stays open (``compact_eco_metal_only``); the
 subsections below describe the metal-only form of release 1.6, which
-``make compact-eco-gds CE_FORM=metal`` runs. The compact itself is never
-laid out again for its ECO, and its spare rule, if it proves short, is a
-finding for its next revision.
+``make compact-eco-gds CE_FORM=metal`` runs as released at ``68ef37d``
+(on the present compact its spare exclusions no longer apply). The compact
+itself is never laid out again for its ECO.
 
 What changes
 ~~~~~~~~~~~~

@@ -80,7 +80,7 @@ ns.
 | clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.565 ns (open) | 2.565 ns (open) | 3.159 ns (open) | 2.487 ns | 2.487 ns | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks`, `make compact-eco-check-clocks` |
 | register skew, core_clk (plan) | <= 0.25 ns | 0.205 ns | 0.205 ns | 0.159 ns | 0.242 ns | 0.241 ns | the same |
 | SRAM clock pins (plan) | within 0.3 ns of the register mean | met (0.138 ns at most) | met (0.138 ns at most) | met (0.134 ns at most) | met (0.091 ns at most) | met (0.090 ns at most) | the same |
-| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.8%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.2%, 98.1%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.2%, 98.1% (CI, with the new `short_rows`); 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.2%, 98.1%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, routed) | proved (routed) | proved against the patched RTL (routed) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route` and the others' |
 
 The grade's power run drives det_clk at the testbench's 13.888 ns, not at
@@ -136,7 +136,10 @@ Closed:
   revisions the supply nets' special wiring (met1 rails, via stacks, met4
   and met5 straps) is compared on every layer with the base's and is
   equal. CI routes nothing, so it runs that check on hand-written cases
-  only.
+  only. The last run of `scripts/signoff_checks.sh` on these layouts (at
+  `4512d92`): 65 passed, 3 open (the clock steps of the base, its ECO and
+  the grade, insertion alone), 0 failed. CI from a fresh clone with an
+  empty HOME at `4512d92`: 35 passed, 0 failed, 711 s.
 
 Open (`signoff/pending`):
 
