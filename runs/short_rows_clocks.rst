@@ -206,6 +206,14 @@ that ``mutant_control.rst`` shows unobservable. The runs named
 ``signoff-compact-36-try1`` to ``-try3`` in ``README.rst`` were stopped once
 they had failed.
 
+Own checks and CI
+-----------------
+
+``scripts/signoff_checks.sh`` on all five routed builds at ``4512d92``: 65
+passed, 3 open, 0 failed; the open steps are the clock steps of the base,
+its ECO and the grade, whose misses are insertion alone. CI from a fresh
+clone with an empty HOME at the same commit: 35 passed, 0 failed, 711 s.
+
 What was not done
 -----------------
 
