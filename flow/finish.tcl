@@ -40,7 +40,21 @@ if {$cts(routed_trim)} {
     [list -ext_model_file $kit(platform)/rcx_patterns.rules]
 }
 
-# Hold on the routes after the trim
+# Balance of the routed tree by its inverters' sizes and delay buffers,
+# where the settings ask for it (flow/clock_balance.tcl)
+if {$cts(balance)} {
+  source flow/clock_balance.tcl
+  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+  write_spef $design(route_dir)/5_4_balance.spef
+  read_spef $design(route_dir)/5_4_balance.spef
+  balance::run core_clk $cts(balance_rounds) $cts(balance_aim) $cts(balance_skew) $cts(balance_slew) \
+    $cts(balance_inverters) $cts(balance_delay_cells) \
+    [list -output_drc $design(route_dir)/reports/finish_drc.rpt \
+      -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] -verbose 1] \
+    [list -ext_model_file $kit(platform)/rcx_patterns.rules] $design(route_dir)/5_4_balance.spef
+}
+
+# Hold on the routes after the trim or the balance
 if {$repair(routed_hold)} {
   extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
   write_spef $design(route_dir)/5_4_trim.spef

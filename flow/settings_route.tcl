@@ -27,14 +27,28 @@ set cts(leaf_size) 16
 # and added 40 ps of skew, and on the 100 MHz grade both grew, so it is off.
 set cts(trunk_repeater_length) 0
 set cts(trunk_repeater_cell) sky130_fd_sc_hd__clkbuf_16
-# Routed tree trim
+# Routed tree: balance (flow/clock_balance.tcl)
 # The tree builder's own estimate of core_clk skew was about 0.13 ns, and
-# routing added about as much again, so the routed tree read 0.29 to
-# 0.33 ns against the 0.25 ns target. Trimmed on the extracted routes, with
-# rounds judged by skew, the 100 MHz grade read 0.226 ns; rounds judged by
-# the data paths' slack stopped at 0.253 ns. The aim sits under the target
-# by what the later finishing steps were seen to add.
-set cts(routed_trim) 1
+# routing added about as much again, so the routed tree reads 0.3 ns or
+# more against the 0.25 ns target. The balance sizes up the stages on the
+# latest registers' paths and slows the early branches, where the trim
+# slowed early trunk stages and moved the latest registers later. Its
+# settings: rounds, the latest arrival that it aims at
+# (ns), the skew that it aims at (under the target by what the hold repair
+# on the routes may add), the clock slew limit at the registers (ns), the
+# inverters that it may size between, and its delay buffers.
+set cts(balance) 1
+set cts(balance_rounds) 4
+set cts(balance_aim) 2.4
+set cts(balance_skew) 0.18
+set cts(balance_slew) 0.25
+set cts(balance_inverters) {
+  sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
+set cts(balance_delay_cells) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+# The installed tool's own trim of the routed tree, judged by skew, where
+# a build asks for it
+set cts(routed_trim) 0
 set cts(trim_skew) 0.2
 set cts(trim_rounds) 4
 set cts(trim_by_skew) 1
@@ -53,8 +67,9 @@ set repair(cap_margin) 20
 set repair(max_wire_length) 800
 set repair(setup_margin) 0.1
 set repair(hold_margin) 0.1
-# Hold once more after the routed trim, which moves leaf arrivals after the
-# tree stage's repair (the 100 MHz grade was left at +0.047 ns at ff)
+# Hold once more after the routed trim or balance, which move leaf
+# arrivals after the tree stage's repair (the 100 MHz grade was left at
+# +0.047 ns at ff)
 set repair(routed_hold) 1
 set repair(routed_hold_margin) 0.1
 # Slew once more after it; the 90 MHz base and the grade met sign-off's

@@ -1,12 +1,12 @@
 # Clock tree, routing and finishing settings of the compact derivative,
 # read after flow/settings_route.tcl
 
-# No routed tree trim
-# On the placement with the spare groups after the second pass, the trim
-# took insertion from 2.480 to 2.641 ns and skew from 0.246 to 0.215 ns
-# (a skew aim of 0.24 ns gave the same), while the untrimmed tree meets
-# both targets.
+# No routed trim and no balance: the compact's routed tree as it comes
+# meets both targets (2.487 ns of insertion, 0.242 ns of skew), and the
+# trim took insertion from 2.480 to 2.641 ns. Its ECO revision's wiring
+# budget is calibrated on this tree.
 set cts(routed_trim) 0
+set cts(balance) 0
 
 # Global routing
 # Hold repair on the global routes left one track of overflow in each of
