@@ -108,7 +108,7 @@ $(ROUTE_DIR)/5_2_grt_repair.odb: flow/global_route.tcl tools/layout_hooks.tcl $(
 $(ROUTE_DIR)/5_3_route.odb: flow/route.tcl $(ROUTE_DIR)/5_2_grt_repair.odb
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/5_route.log flow/route.tcl
 
-$(ROUTE_DIR)/6_final.odb: flow/finish.tcl tools/layout_hooks.tcl $(ROUTE_DIR)/5_3_route.odb
+$(ROUTE_DIR)/6_final.odb: flow/finish.tcl flow/clock_balance.tcl tools/layout_hooks.tcl $(ROUTE_DIR)/5_3_route.odb
 	$(ROUTE_RUN) -log $(ROUTE_DIR)/logs/6_finish.log flow/finish.tcl
 
 $(ROUTE_DIR)/6_final.gds: flow/gds.py $(ROUTE_DIR)/6_final.odb
