@@ -105,11 +105,12 @@ ECO revisions          laid in the placement form: the patch's cells are placed
 spare lists            drawn again with the new placements (``flow/spare_list.csv``,
                        ``flow/spare_list_compact.csv``, 55 groups placed after the
                        compact's second placement pass); no spare is used
-clock                  core_clk insertion 2.565 ns on the base and its ECO and
-                       3.159 ns on the grade, against the plan's 2.5 ns; 2.487 ns on
-                       the compact and on its ECO, whose tree is no longer
-                       trimmed on its routes; skew and SRAM clock pins meet their
-                       targets
+clock                  the base's and the grade's routed trees are balanced in place
+                       of the trim; core_clk insertion 2.409 ns on the base and its
+                       ECO (mean register arrival 2.299 ns, which the chip's tree
+                       balances against), 2.575 ns on the grade against the plan's
+                       2.5 ns, 2.487 ns on the compact and on its ECO, whose tree
+                       is not trimmed; skew and SRAM clock pins meet their targets
 timing views           new Liberty, SPEF and netlists from each build's
                        ``make views*`` target
 =====================  ==============================================================
@@ -172,9 +173,9 @@ SRAM places                           rows from x = 351.90 um      rows from x =
                                                                    north row at y = 875.26 um
 pins                                  ``flow/pins_base.txt``       ``flow/pins_compact.txt``
 met5 straps in the abstract           15.4% of the block           15.3% of the block
-``core_clk`` mean register arrival    2.434 ns                     2.358 ns
-``core_clk`` latest register          2.565 ns                     2.487 ns
-``core_clk`` register skew            0.205 ns                     0.242 ns
+``core_clk`` mean register arrival    2.299 ns                     2.358 ns
+``core_clk`` latest register          2.409 ns                     2.487 ns
+``core_clk`` register skew            0.191 ns                     0.242 ns
 spare list                            ``flow/spare_list.csv``,     ``flow/spare_list_compact.csv``,
                                       33 groups                    55 groups
 ====================================  ===========================  ===========================

@@ -669,15 +669,20 @@ of the register mean. ``det_clk`` is a small local tree at the west edge.
 
 Every build builds the core reset as a planned tree before the clock tree
 (Reset tree, below), and builds the clock tree of inverters with the tree
-builder. In the base and the grade the finishing stage evens the routed
-tree out on the extracted wires, with rounds judged by skew, and then
-repairs hold once more on the routes, since the trim moves the leaves'
-arrivals after the tree stage's hold repair. The compact leaves the trim
-out and keeps the hold repair (Compact derivative, below). Since the spare cells came in, the base's tree is rooted at a
-clkinv_16 beside the pin: with release 1.3's buffer root the tree builder
-evened the inverter count below it with a second buffer. The base reads
-2.565 ns of insertion and 0.205 ns of skew, which misses the insertion
-target (``runs/clock_tree.rst``, ``signoff/pending``).
+builder, rooted at a clkinv_16 beside the pin: with a buffer root the tree
+builder evened the inverter count below it with a second buffer. In the
+base and the grade the finishing stage then balances the routed tree on
+its extracted wires (``flow/clock_balance.tcl``): inverters on the paths
+of registers later than 2.4 ns take a larger size where their branch ends
+earlier and their driver's no later, and branches whose registers all
+arrive more than 0.18 ns before the latest take a smaller inverter or a
+delay buffer, each choice tried in the timer and the changes routed and
+extracted again, four rounds. Hold is then repaired once more on the
+routes, since the balance moves the leaves' arrivals after the tree
+stage's hold repair. The compact keeps its tree as routed and the hold
+repair (Compact derivative, below). The base and its ECO revision read
+2.409 ns of insertion, 0.191 ns of skew and SRAM clock pins within
+0.069 ns of the register mean (``runs/clock_balance.rst``).
 
 Spare cells
 -----------
@@ -1016,20 +1021,20 @@ tree, so it can be built differently from the base's, for example with the
 coefficient clock gates driven from a level above the leaves so that each
 gated byte arrives with the other leaves.
 
-The grade keeps the tree builder's tree with a clkbuf_16 root and evens it
-out on the extracted routes in the finishing stage, with rounds judged by
-skew (``cts(routed_trim)`` in ``flow/settings_route_100.tcl``). Laid out
-with the input-side mends, the tree has 10 levels and reads 3.159 ns of
-insertion and 0.159 ns of register skew. Skew and the SRAM clock pins meet
-their targets, and insertion misses. On that placement a clkinv_16 root as
-on the base gave 2.654 ns with 0.259 ns of skew, a miss of skew, and
-leaves of 20 or 12 and a tighter skew bound came out later at the tree
-stage (``runs/short_rows_clocks.rst``). Earlier, a scripted tree with the
-gates two levels higher, the gates' leaves lifted one stage, larger
+The grade takes the base's tree, routed balance and hold repair on the
+routes (``flow/settings_route_100.tcl``). It reads 2.575 ns of insertion,
+0.237 ns of register skew and SRAM clock pins within 0.070 ns of the
+register mean: skew and the SRAM clock pins meet their targets, and
+insertion misses. Its latest registers are coefficient bytes behind leaf
+inverters that drive 28 to 38 clock gates, on a path whose trunk stages
+are all clkinv_16. Splitting those leaves after the tree loads their
+drivers and moved other branches later (2.566 ns at best), and the tree
+builder's skew options built the same tree (``runs/clock_balance.rst``).
+Earlier, a buffer root with a routed trim (3.159 ns), a scripted tree with
+the gates two levels higher, the gates' leaves lifted one stage, larger
 inverters on the late branch (``runs/g100_layout.rst``) and repeaters on
-long segments (``runs/clock_tree.rst``) came out later too, so the miss
-stays in ``signoff/pending``. Since release 1.3 a hold repair follows the trim,
-and the grade's hold at ff is +0.102 ns.
+long segments (``runs/clock_tree.rst``) came out later, so the miss stays
+in ``signoff/pending``.
 
 Sign-off
 ~~~~~~~~
@@ -1198,8 +1203,10 @@ the core_clk pin and leaves of 16. The band's centre is about 670 um above
 the south edge against 780 um in the base, and the band is 2,942 um long
 against 3,393 um. The compact's own route settings
 (``flow/settings_route_compact.tcl``) differ from the base's in five
-values. The routed trim is left out, because on this placement every round
-it kept moved the latest register later (2.641 ns against 2.496 ns). The
+values. The routed balance is left out, because the compact's tree as
+routed meets the clock targets and its ECO revision's wiring budget is
+calibrated on it; the trim, tried on this placement, moved the latest
+register later with every round it kept (2.641 ns against 2.496 ns). The
 clock nets at the SRAM clock pins route on met1 to met3 and take met4 only
 in the pins' access, because sign-off judges met4 at a macro pin by side
 area against a ratio of 400. The reset tree's nets between its buffers

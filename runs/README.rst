@@ -671,7 +671,7 @@ that decided something has a record beside this file.
      - ``short_rows_clocks.rst``
    * - ``route-g100-36a``
      - (working tree)
-     - the grade with a clkinv_16 root; insertion 2.654 ns, skew 0.259 ns (missed), not kept
+     - the grade's placement with a clkinv_16 root, laid out with the 90 MHz constraints by mistake; insertion 2.654 ns, skew 0.259 ns, not kept and no figure of the grade
      - +1.760 (flow)
      - 0
      - +0.144
@@ -679,6 +679,76 @@ that decided something has a record beside this file.
      - 0
      - -
      - ``short_rows_clocks.rst``
+   * - ``route-base-bal``
+     - ``7d4e265``
+     - final, routed balance in place of the trim; insertion 2.409 ns, skew 0.191 ns
+     - +1.240 (flow)
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - -
+     - ``clock_balance.rst``
+   * - ``signoff-base-bal``
+     - ``7d4e265``
+     - whole sign-off of the base, PASS
+     - +1.320 (slack)
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 2,316,345
+     - ``clock_balance.rst``
+   * - ``route-eco-bal``
+     - ``7d4e265``
+     - the ECO revision laid on it in the placement form, 32 added, 9 removed; insertion 2.409 ns, skew 0.191 ns
+     - +0.857 (flow)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - -
+     - ``clock_balance.rst``
+   * - ``signoff-eco-bal``
+     - ``7d4e265``
+     - whole sign-off of the ECO revision, PASS
+     - +1.049 (slack)
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 2,316,502
+     - ``clock_balance.rst``
+   * - ``route-g100-bal-split``
+     - (working tree)
+     - the grade with gate leaves split to 16 after the tree; insertion 2.566 ns, skew 0.222 ns, not kept
+     - +0.659 (flow)
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - -
+     - ``clock_balance.rst``
+   * - ``route-g100-bal``
+     - ``7d4e265``
+     - final, the grade with the base's root and routed balance; insertion 2.575 ns (missed), skew 0.237 ns
+     - +0.610 (flow)
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - -
+     - ``clock_balance.rst``
+   * - ``signoff-100-bal``
+     - ``7d4e265``
+     - whole sign-off of the grade, PASS
+     - +0.642 (slack)
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 2,330,404
+     - ``clock_balance.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at
@@ -711,5 +781,5 @@ routing runs stop before sign-off, so they give router violations only.
 The ``-mend`` rows are the five builds laid out again with the input-side
 mends, both ECO revisions in the placement form. The ``-36`` rows are the compact laid out again
 for its spare rules and clock targets, its ECO revision on it, and a tree
-tried on the grade; the base, its ECO and the grade keep the ``-mend``
-layouts.
+tried on the grade. The ``-bal`` rows are the base, its ECO revision and
+the grade with the routed clock balance in place of the trim.

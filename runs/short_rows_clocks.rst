@@ -157,6 +157,14 @@ clkinv_16 root, leaves of 12                               3.162      0.139  est
 clkinv_16 root, tree skew bound 0.15 or 0.1 ns             2.918      0.133  estimate
 =========================================================  =========  =====  ======
 
+Correction (found in the work of ``clock_balance.rst``): every row but
+the first was made by an experiment script that gave the layout steps the
+90 MHz constraints (11.111 ns) with the grade's netlist and placement, so
+those rows are not figures of the grade; the tree builder is timing-driven
+and built another tree. With the grade's constraints the inverter root's
+routed tree reads 2.591 ns and 0.271 ns of skew before any trim or
+balance (the balance's first reading).
+
 The buffer root's tree has 10 levels, with single-load stages at levels 2,
 3 and 6. With the inverter root the latest registers are coefficient bytes
 behind a 28-gate leaf (2.071 ns) and their gate (0.495 ns), and the

@@ -5,38 +5,38 @@ sdl-100,bench_measure_from_ns,14775.3
 sdl-100,bench_measure_to_ns,352356
 sdl-100,bench_measured_lines,19
 sdl-100,bench_pixels_per_cycle,0.8643
-sdl-100,cell_area_um2,419277
+sdl-100,cell_area_um2,432459
 sdl-100,core_area_um2,5.23276e+06
 sdl-100,die_area_um2,5.33824e+06
 sdl-100,excepted_endpoints,496
 sdl-100,exceptions,13
-sdl-100,hold_slack_ns,0.101206
+sdl-100,hold_slack_ns,0.108362
 sdl-100,max_delays_ns,10
 sdl-100,period_ns,10
-sdl-100,power_mw,128.42
-sdl-100,setup_slack_ns,0.652719
+sdl-100,power_mw,128.545
+sdl-100,setup_slack_ns,0.641553
 sdl-100,synth_cells,28365
 sdl-100,timed_endpoints,29828
-sdl-100,wire_length_um,2.73066e+06
+sdl-100,wire_length_um,2.73964e+06
 sdl-base,bench_cycles,37776
 sdl-base,bench_line_gap_det_cycles,176
 sdl-base,bench_measure_from_ns,14775.3
 sdl-base,bench_measure_to_ns,352356
 sdl-base,bench_measured_lines,19
 sdl-base,bench_pixels_per_cycle,0.8643
-sdl-base,cell_area_um2,418809
+sdl-base,cell_area_um2,418401
 sdl-base,core_area_um2,5.23276e+06
 sdl-base,die_area_um2,5.33824e+06
 sdl-base,excepted_endpoints,496
 sdl-base,exceptions,13
-sdl-base,hold_slack_ns,0.108748
+sdl-base,hold_slack_ns,0.135781
 sdl-base,max_delays_ns,11.111
 sdl-base,period_ns,11.111
-sdl-base,power_mw,119.528
-sdl-base,setup_slack_ns,1.28313
+sdl-base,power_mw,119.362
+sdl-base,setup_slack_ns,1.32023
 sdl-base,synth_cells,27189
 sdl-base,timed_endpoints,29894
-sdl-base,wire_length_um,2.67908e+06
+sdl-base,wire_length_um,2.67615e+06
 sdl-compact,bench_cycles,37776
 sdl-compact,bench_line_gap_det_cycles,176
 sdl-compact,bench_measure_from_ns,14775.3
@@ -82,17 +82,17 @@ sdl-eco,bench_measure_from_ns,14775.3
 sdl-eco,bench_measure_to_ns,347923
 sdl-eco,bench_measured_lines,19
 sdl-eco,bench_pixels_per_cycle,0.9918
-sdl-eco,cell_area_um2,418966
+sdl-eco,cell_area_um2,418558
 sdl-eco,core_area_um2,5.23276e+06
 sdl-eco,die_area_um2,5.33824e+06
 sdl-eco,eco_cells,32
 sdl-eco,excepted_endpoints,496
 sdl-eco,exceptions,13
-sdl-eco,hold_slack_ns,0.109347
+sdl-eco,hold_slack_ns,0.13578
 sdl-eco,max_delays_ns,11.111
 sdl-eco,period_ns,11.111
-sdl-eco,power_mw,119.276
-sdl-eco,setup_slack_ns,0.995509
+sdl-eco,power_mw,119.11
+sdl-eco,setup_slack_ns,1.04928
 sdl-eco,synth_cells,27002
 sdl-eco,timed_endpoints,29904
-sdl-eco,wire_length_um,2.68187e+06
+sdl-eco,wire_length_um,2.67894e+06
