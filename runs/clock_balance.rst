@@ -122,3 +122,11 @@ The ECO revision's frozen check finds no change of pins, pin order,
 outline, clock tree, placement or met5 against the new base. The grade's
 setup slack is at its 10.0 ns period, and its power run drives det_clk at
 the bench's 13.888 ns.
+
+Own checks and CI
+-----------------
+
+``scripts/signoff_checks.sh`` on the five routed builds at ``ee6ce48``:
+67 passed, 1 open (the grade's clock step, insertion alone), 0 failed, in
+8.5 minutes; the base's and the ECO's clock steps pass. CI from a fresh
+clone with an empty HOME at ``ee6ce48``: 35 passed, 0 failed, 754 s.
