@@ -59,6 +59,37 @@ if {$route(reset_trunk_layers) ne ""} {
   net_layers [get_nets $trunk_nets] $route(reset_trunk_layers)
   puts "global route: [llength $trunk_nets] reset tree nets between its buffers on $route(reset_trunk_layers)"
 }
+# The tree's leaf nets that drive clock gates, on their own layers where
+# the settings give them. Such a leaf drives 20 to 40 gates over several
+# hundred microns, which the signal layers would route mostly on met1 and
+# met2, whose resistance slows the gates' clock edge.
+if {$route(gate_leaf_layers) ne ""} {
+  source [setting_from_env LAYOUT_HOOKS ""]
+  set leaf_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set tree_driver 0
+    set gate_load 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set tree_driver [expr {[string match *clkinv* $master] || [string match *clkbuf* $master]}]
+      } elseif {[string match *dlclkp* $master]} {
+        set gate_load 1
+      }
+    }
+    if {$tree_driver && $gate_load} {
+      lappend leaf_nets [$net getName]
+    }
+  }
+  if {[llength $leaf_nets] == 0} {
+    error "global route: gate_leaf_layers is set, but no tree net drives a clock gate"
+  }
+  net_layers [get_nets $leaf_nets] $route(gate_leaf_layers)
+  puts "global route: [llength $leaf_nets] clock leaf nets at clock gates on $route(gate_leaf_layers)"
+}
 set congestion_report $design(route_dir)/reports/congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report \

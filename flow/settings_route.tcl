@@ -91,6 +91,9 @@ set route(macro_clock_layers) ""
 # Layers of the reset tree's nets between its buffers (empty: the signal
 # layers)
 set route(reset_trunk_layers) ""
+# Layers of the tree's leaf nets that drive clock gates (empty: the signal
+# layers)
+set route(gate_leaf_layers) ""
 # Detailed routing goes ahead only from a global route within this much of
 # setup at ss
 set route(setup_miss_limit) -0.1
