@@ -200,9 +200,10 @@ sign-off (``signoff-100``, ``runs/signoff_g100.rst``) ended SIGNOFF PASS,
 with its frozen check finding no change of pins, pin order, outline or
 met5, 0.8707 pixel per cycle from the locked testbench at the grade's
 ratio, +0.867 ns of setup slack at ss and +0.047 ns of hold slack at ff.
-The floorplan check reads 44.96% at global placement (S-3). The plan's
-clock insertion target is missed by 0.050 ns and stands in
-``signoff/pending`` as ``g100_clock_insertion``.
+The floorplan check reads 44.96% at global placement (S-3). That layout
+missed the plan's clock insertion target by 0.050 ns; the grade's later
+tree, with clock buffers at its register leaves, meets it at 2.348 ns
+(``runs/grade_tree.rst``).
 
 Review of the clock and reset rework
 ------------------------------------

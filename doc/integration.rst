@@ -108,9 +108,10 @@ spare lists            drawn again with the new placements (``flow/spare_list.cs
 clock                  the base's and the grade's routed trees are balanced in place
                        of the trim; core_clk insertion 2.409 ns on the base and its
                        ECO (mean register arrival 2.299 ns, which the chip's tree
-                       balances against), 2.575 ns on the grade against the plan's
-                       2.5 ns, 2.487 ns on the compact and on its ECO, whose tree
-                       is not trimmed; skew and SRAM clock pins meet their targets
+                       balances against), 2.348 ns on the grade, whose tree has
+                       clock buffers at its register leaves (mean 2.216 ns),
+                       2.487 ns on the compact and on its ECO, whose tree is not
+                       trimmed; skew and SRAM clock pins meet their targets
 timing views           new Liberty, SPEF and netlists from each build's
                        ``make views*`` target
 =====================  ==============================================================

@@ -1021,20 +1021,19 @@ tree, so it can be built differently from the base's, for example with the
 coefficient clock gates driven from a level above the leaves so that each
 gated byte arrives with the other leaves.
 
-The grade takes the base's tree, routed balance and hold repair on the
-routes (``flow/settings_route_100.tcl``). It reads 2.575 ns of insertion,
-0.237 ns of register skew and SRAM clock pins within 0.070 ns of the
-register mean: skew and the SRAM clock pins meet their targets, and
-insertion misses. Its latest registers are coefficient bytes behind leaf
-inverters that drive 28 to 38 clock gates, on a path whose trunk stages
-are all clkinv_16. Splitting those leaves after the tree loads their
-drivers and moved other branches later (2.566 ns at best), and the tree
-builder's skew options built the same tree (``runs/clock_balance.rst``).
-Earlier, a buffer root with a routed trim (3.159 ns), a scripted tree with
-the gates two levels higher, the gates' leaves lifted one stage, larger
-inverters on the late branch (``runs/g100_layout.rst``) and repeaters on
-long segments (``runs/clock_tree.rst``) came out later, so the miss stays
-in ``signoff/pending``.
+The grade takes the base's routed balance and hold repair on the routes,
+and a tree of its own (``flow/settings_route_100.tcl``): the tree builder
+chooses among clkinv_4, clkinv_8 and clkinv_16 and the clock buffers
+clkbuf_8 and clkbuf_16, and the leaves that drive the coefficient clock
+gates are routed on met2 to met4. Two inverters repeat the clock straight
+up from the core_clk pin to the band, each register branch ends in a
+buffer leaf in place of the two lowest inverter stages, and each
+coefficient byte behind its gate at the same depth, so that the gated
+bytes arrive with the other leaves. The grade reads 2.348 ns of insertion,
+0.234 ns of register skew and SRAM clock pins within 0.125 ns of the
+register mean, and meets all three targets; its latest registers are
+coefficient bytes (``runs/grade_tree.rst``). The base keeps its inverter
+tree, which ends earlier on its own placement.
 
 Sign-off
 ~~~~~~~~

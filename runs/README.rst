@@ -749,6 +749,66 @@ that decided something has a record beside this file.
      - 0
      - 2,330,404
      - ``clock_balance.rst``
+   * - ``route-g100-gate-leaves``
+     - (working tree)
+     - the grade's inverter tree, gate leaves on met2 to met4; insertion 2.562 ns, skew 0.220 ns, not kept alone
+     - +0.603 (flow)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - -
+     - ``grade_tree.rst``
+   * - ``route-g100-no-hold``
+     - (working tree)
+     - the same without the hold repair on the routes; insertion 2.562 ns, so that repair is not what the check adds to the balance's reading
+     - +0.603 (flow)
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - -
+     - ``grade_tree.rst``
+   * - ``route-g100-tree-ndr``
+     - (working tree)
+     - the inverter tree with the tree builder's spacing rule on every tree net short of the registers; insertion 2.556 ns, skew 0.259 ns (missed)
+     - +0.607 (flow)
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - -
+     - ``grade_tree.rst``
+   * - ``route-g100-buf-8-16``
+     - (working tree)
+     - tree cells clkinv_8/16 and clkbuf_8/16, gate leaves on met2 to met4; insertion 2.319 ns, skew 0.252 ns (missed), early buffer leaves that the balance cannot slow
+     - +0.793 (flow)
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - -
+     - ``grade_tree.rst``
+   * - ``route-g100-tree``
+     - ``2caa79b``
+     - final, the grade's tree with clkinv_4/8/16 and clkbuf_8/16, gate leaves on met2 to met4; insertion 2.348 ns, skew 0.234 ns
+     - +0.799 (flow)
+     - 0
+     - +0.146
+     - 0
+     - 0
+     - -
+     - ``grade_tree.rst``
+   * - ``signoff-100-tree``
+     - ``2caa79b``
+     - whole sign-off of the grade, PASS
+     - +0.845 (slack)
+     - 0
+     - +0.143
+     - 0
+     - 0
+     - 2,317,129
+     - ``grade_tree.rst``
 
 Area is the cell area with the seven SRAMs (1,897,944 um2): from synthesis,
 or the placed cell area (386,657 um2 with taps and repair buffers at

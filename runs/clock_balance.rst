@@ -96,6 +96,13 @@ place did not change that. The split (9 ps) was left out of the flow, so
 ``g100_clock_insertion`` stays in ``signoff/pending`` at 2.575 ns after
 this, the fourth structural attempt.
 
+Correction (``grade_tree.rst``): the 18 ps between the balance's last
+reading and the clock check come from the fill and decap cells placed
+after the balance, which the final extraction reads on the clock wires; on
+the grade's placement the check reads the same figure with and without the
+hold repair. The grade's later tree, with clock buffers, meets insertion
+(2.348 ns), and the row is gone from ``signoff/pending``.
+
 The grade's earlier rows in ``short_rows_clocks.rst`` other than the
 buffer root's were made with the 90 MHz constraints (a fault of that
 experiment script, corrected there); with them the balance read 2.441 ns,

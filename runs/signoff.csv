@@ -5,19 +5,19 @@ sdl-100,bench_measure_from_ns,14775.3
 sdl-100,bench_measure_to_ns,352356
 sdl-100,bench_measured_lines,19
 sdl-100,bench_pixels_per_cycle,0.8643
-sdl-100,cell_area_um2,432459
+sdl-100,cell_area_um2,419186
 sdl-100,core_area_um2,5.23276e+06
 sdl-100,die_area_um2,5.33824e+06
 sdl-100,excepted_endpoints,496
 sdl-100,exceptions,13
-sdl-100,hold_slack_ns,0.108362
+sdl-100,hold_slack_ns,0.142693
 sdl-100,max_delays_ns,10
 sdl-100,period_ns,10
-sdl-100,power_mw,128.545
-sdl-100,setup_slack_ns,0.641553
+sdl-100,power_mw,126.626
+sdl-100,setup_slack_ns,0.844897
 sdl-100,synth_cells,28365
 sdl-100,timed_endpoints,29828
-sdl-100,wire_length_um,2.73964e+06
+sdl-100,wire_length_um,2.71191e+06
 sdl-base,bench_cycles,37776
 sdl-base,bench_line_gap_det_cycles,176
 sdl-base,bench_measure_from_ns,14775.3

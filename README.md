@@ -33,21 +33,23 @@ ECO, which release 1.6 signed off, missed timing on the new base in every
 mapping tried and stays open. All five builds are routed to GDS, and each
 has had a whole sign-off run that ends **SIGNOFF PASS**. The ECO revision
 is proved equal to the patched RTL and sustains 0.9918 pixel per cycle.
-The base and its ECO meet every clock target (insertion 2.409 ns), since
-their routed clock tree is balanced in place of the trim, and so do the
-compact and its ECO (2.487 ns). The design is **not signed off** as a
-whole: the core clock's insertion misses the plan's 2.5 ns target on the
-grade (2.575 ns), and the ECO's metal-only form is open.
+Every build meets every clock target: the base and its ECO (insertion
+2.409 ns), whose routed clock tree is balanced in place of the trim, the
+grade (2.348 ns), whose tree also has clock buffers at its register
+leaves, and the compact and its ECO (2.487 ns). The design is **not
+signed off** as a whole: the ECO's metal-only form is open.
 
 ## Targets and results
 
-Figures of the base, its ECO revision and the grade come from the layouts
-of commit `7d4e265` (whole sign-off runs `signoff-base-bal`,
-`signoff-eco-bal` and `signoff-100-bal`, `runs/clock_balance.rst`).
+Figures of the base and its ECO revision come from the layouts of commit
+`7d4e265` (whole sign-off runs `signoff-base-bal` and `signoff-eco-bal`,
+`runs/clock_balance.rst`), those of the grade from its layout of commit
+`2caa79b` (whole sign-off run `signoff-100-tree`, `runs/grade_tree.rst`).
 Figures of the compact and its ECO revision come from the layouts of
 commit `db5843f` (whole sign-off runs `signoff-compact-36` and
 `signoff-compact-eco-36`, `runs/short_rows_clocks.rst`); placed and routed
-again at `7d4e265` they come out with byte-equal DEFs. All are recorded
+again at `7d4e265` and at `2caa79b` they come out with byte-equal DEFs, and
+so do the base and its ECO revision at `2caa79b`. All are recorded
 in `runs/signoff.csv`. The released figures of release 1.6 and earlier
 stay in their records. These layouts were not rebuilt from a clean
 checkout. Every figure that passes through an SRAM
@@ -58,10 +60,10 @@ ns.
 
 | target | limit | base | ECO | 100 MHz grade | compact | compact ECO | run |
 |---|---|---|---|---|---|---|---|
-| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +1.320 ns worst slack | +1.049 ns worst slack | +0.642 ns worst slack | +1.203 ns worst slack | +1.129 ns worst slack | sign-off `slack` |
-| hold at every corner and mode, ff included | >= 0, and +0.05 ns after the routed tree's trim or balance (plan) | +0.136 ns | +0.136 ns | +0.108 ns | +0.105 ns | +0.105 ns | sign-off `slack` |
+| core clock, setup at every corner and mode | 11.111 ns (90 MHz) at ss; grade 10.0 ns | +1.320 ns worst slack | +1.049 ns worst slack | +0.845 ns worst slack | +1.203 ns worst slack | +1.129 ns worst slack | sign-off `slack` |
+| hold at every corner and mode, ff included | >= 0, and +0.05 ns after the routed tree's trim or balance (plan) | +0.136 ns | +0.136 ns | +0.143 ns | +0.105 ns | +0.105 ns | sign-off `slack` |
 | uncertainty, derates, port budgets | 330 / 50 ps, 5% (10% on SRAMs), the specification's budgets | met | met | met | met | met | sign-off `sdc`, `constrained` |
-| reset recovery / removal | met at ss / ff | +7.01 ns / +0.187 ns | +7.01 ns / +0.187 ns | +5.38 ns / +0.171 ns | +6.82 ns / +0.145 ns | +6.81 ns / +0.145 ns | sign-off `slack` |
+| reset recovery / removal | met at ss / ff | +7.01 ns / +0.187 ns | +7.01 ns / +0.187 ns | +5.47 ns / +0.182 ns | +6.82 ns / +0.145 ns | +6.81 ns / +0.145 ns | sign-off `slack` |
 | sustained rate, over the lines that begin before the frame's last source beat | >= 0.80 (base, grade), >= 0.85 (ECO) pixel per cycle | 0.8643 (19 lines) | 0.9918 (19 lines) | 0.8643, bench at the grade's clock ratio | 0.8643 | 0.9918 | testbench `workload`, line gap 176 det_clk cycles, amplitudes 240 to 255 on every row |
 | `det_tready` at rated input with short rows | never falls while each short row of n pixels is followed by 176 + W_in - n det_clk cycles | met (`short_rows`) | met (`short_rows`) | met | met | met | testbench `short_rows` (the widest dy band with full hysteresis, short rows of 1 to 1,023 pixels); `short_rows_loose` (minimum gap alone) is refused, 389 and 13 beats |
 | reset behaviour at `det_tready` | low from the first det_clk edge of a core reset; low through the fifth edge after the later release | met | met | met | met | met | testbench `reset_core`, `reset_overlap` |
@@ -75,12 +77,12 @@ ns.
 | spare cells (plan) | every control register within 120 um of a group | 33 groups, 561 cells; farthest control register 116.9 um | none used |  | 55 groups, 935 cells; farthest control register 61.3 um | none used | `make check-floorplan`, `make compact-floorplan-check` |
 | outline | about 2.2:1, long side east-west; compact: 3,900,000 to 4,003,700 um2 | die 3,413.2 x 1,564.0 um | the same | the same | die 2,961.94 x 1,346.40 um | the compact's | sign-off `goals`, `frozen` |
 | layers | signals met1 to met4, grid met4 and met5 | met | met | met | met | met | sign-off `routing` |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.062% (estimate) | 0.062% (estimate) | 0.062% (estimate) | 0.078% (estimate) | 0.078% (estimate) | sign-off `ir` |
-| power, workload at tt | (no limit) | 119.36 mW (estimate) | 119.11 mW (estimate) | 128.55 mW (estimate; det_clk at 72 MHz in that run) | 118.15 mW (estimate) | 117.92 mW (estimate) | sign-off `power` |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.062% (estimate) | 0.062% (estimate) | 0.055% (estimate) | 0.078% (estimate) | 0.078% (estimate) | sign-off `ir` |
+| power, workload at tt | (no limit) | 119.36 mW (estimate) | 119.11 mW (estimate) | 126.63 mW (estimate; det_clk at 72 MHz in that run) | 118.15 mW (estimate) | 117.92 mW (estimate) | sign-off `power` |
 | DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `antenna` |
-| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.409 ns | 2.409 ns | 2.575 ns (open) | 2.487 ns | 2.487 ns | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks`, `make compact-eco-check-clocks` |
-| register skew, core_clk (plan) | <= 0.25 ns | 0.191 ns | 0.191 ns | 0.237 ns | 0.242 ns | 0.241 ns | the same |
-| SRAM clock pins (plan) | within 0.3 ns of the register mean | met (0.069 ns at most) | met (0.069 ns at most) | met (0.070 ns at most) | met (0.091 ns at most) | met (0.090 ns at most) | the same |
+| clock insertion, core_clk (plan) | <= 2.5 ns at ss | 2.409 ns | 2.409 ns | 2.348 ns | 2.487 ns | 2.487 ns | `make check-clocks`, `make g100-check-clocks`, `make compact-check-clocks`, `make compact-eco-check-clocks` |
+| register skew, core_clk (plan) | <= 0.25 ns | 0.191 ns | 0.191 ns | 0.234 ns | 0.242 ns | 0.241 ns | the same |
+| SRAM clock pins (plan) | within 0.3 ns of the register mean | met (0.069 ns at most) | met (0.069 ns at most) | met (0.125 ns at most) | met (0.091 ns at most) | met (0.090 ns at most) | the same |
 | function, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.8%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.4%, 98.7%; 30 of 30, 19 of 20 | pass; 99.2%, 98.1%; 30 of 30, 19 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | equivalence | netlists equal to the RTL | proved (synthesized, placed, routed) | proved against the patched RTL (synthesized, routed) | proved (synthesized, routed) | proved (routed) | proved against the patched RTL (routed) | sign-off `equiv`, `rtl`; `make equiv-route`, `make eco-equiv-route` and the others' |
 
@@ -101,8 +103,8 @@ and the compact derivative use the base RTL unchanged, and the compact's
 ECO revision takes the ECO's patch. The last release is 1.6 (`68ef37d`),
 whose clean-checkout run and figures stay in `runs/release.rst`; the
 layouts of this README were built in the working folder (`7d4e265` for the
-base, its ECO and the grade, `db5843f` for the compact and its ECO) and
-have had no clean-checkout run yet, so they are not released.
+base and its ECO, `2caa79b` for the grade, `db5843f` for the compact and
+its ECO) and have had no clean-checkout run yet, so they are not released.
 
 Closed:
 
@@ -122,10 +124,11 @@ Closed:
   (`runs/mutant_control.rst`).
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid,
   scan, placement with the spare groups placed by rule, a planned reset
-  tree, an inverter clock tree balanced on its routes (the compact's as
-  routed), a hold repair,
-  routing, antenna repair, fill, GDS, and the ECO stage on the routed
-  database, for all five builds, each ending SIGNOFF PASS.
+  tree, a clock tree balanced on its routes (inverters on the base, with
+  clock buffers at the register leaves on the grade; the compact's as
+  routed), a hold repair, routing, antenna repair, fill, GDS, and the ECO
+  stage on the routed database, for all five builds, each ending SIGNOFF
+  PASS. All clock targets are met on all five.
 - Hand-off views of all five builds (GDS, LEF, Liberty at three corners,
   each written in a session of its own, netlist, SPEF, SDC), with the
   pins unchanged (`doc/integration.rst`).
@@ -138,21 +141,13 @@ Closed:
   revisions the supply nets' special wiring (met1 rails, via stacks, met4
   and met5 straps) is compared on every layer with the base's and is
   equal. CI routes nothing, so it runs that check on hand-written cases
-  only. The last run of `scripts/signoff_checks.sh` on these layouts (at
-  `ee6ce48`): 67 passed, 1 open (the grade's clock step, insertion
-  alone), 0 failed. CI from a fresh clone with an empty HOME at
-  `ee6ce48`: 35 passed, 0 failed, 754 s.
+  only. The last run of `scripts/signoff_checks.sh` on these layouts, with this
+  commit's pending list: 68 passed, 0 open, 0 failed.
+  CI from a fresh clone with an empty HOME at `ee6ce48`: 35 passed, 0
+  failed, 754 s.
 
 Open (`signoff/pending`):
 
-- `g100_clock_insertion`: core_clk insertion 2.575 ns on the grade against
-  2.5 ns (and the 2.550 ns of release 1.6); skew and the SRAM clock pins
-  meet their targets. Its latest registers are coefficient bytes behind
-  leaf inverters of 28 to 38 clock gates, on trunk stages that are all
-  clkinv_16 already. Splitting those leaves gave 2.566 ns at best, and the
-  tree builder's skew options built the same tree
-  (`runs/clock_balance.rst`); earlier trees came out later
-  (`runs/g100_layout.rst`, `runs/clock_tree.rst`).
 - `eco_metal_only`, `compact_eco_metal_only`: the ECO revision as a change
   of wiring alone. Eight runs on the mended base missed timing by 0.36 to
   2.10 ns at ss (the flow's extraction) or could not be extracted, so both
@@ -170,10 +165,18 @@ Known weaknesses:
   skew (its ECO 13 and 9 ps); its routed tree is not balanced, and any
   change of its tree needs its own clock check.
 - The routed balance (`flow/clock_balance.tcl`) has run on the base's and
-  the grade's placements only. It judges its moves on the flow's
-  extraction; the hold repair after it added 14 ps to the base's latest
-  register and 18 ps to the grade's. No delay buffer was chosen on either
-  build, so that branch of it has not run on a layout.
+  the grade's placements only. It judges its moves on the wires before
+  the fill and decap cells, which add about 14 ps to the grade's latest
+  register in the final extraction (`runs/grade_tree.rst`). It sizes
+  inverters only, not the grade's buffer leaves, and it takes a move only
+  where the earliest register comes nearer to its floor, so a tree whose
+  early leaves a smaller buffer would leave over its slew limit, and a
+  delay buffer would push past the floor, keeps its skew: one grade tree
+  tried ended at 0.252 ns. No delay buffer was chosen on any build, so
+  that branch of it has not run on a layout.
+- The grade meets skew by 16 ps (0.234 ns); with its gate leaves on the
+  signal layers the same tree ended at 0.280 ns, so a change of its
+  placement or routing needs its own clock check.
 - `reset_overlap`'s pairs land 1.04 to 2.80 det_clk cycles apart at
   fractions that follow the clocks' phase; a change of the design's stalls
   can move them. Its core reset falls before its detector reset, the
