@@ -503,10 +503,12 @@ outline and in every pin's direction, use, layer and shapes (antenna figures
 aside, since they describe the wiring inside). ``make views-g100-bad`` moves
 one pin by 1 um in a copy and the check rejects it.
 
-The grade's whole sign-off (``signoff-100``, ``runs/signoff_g100.rst``)
-ended SIGNOFF PASS: +0.867 ns of setup slack at ss, +0.047 ns of hold slack
-at ff, static IR drop 0.055% (estimate), and 128 mW on the workload run at
-the typical corner (estimate). The power run drives ``core_clk`` at the
+The grade's whole sign-off on its present layout (``signoff-100-tree``,
+``runs/grade_tree.rst``) ended SIGNOFF PASS: +0.845 ns of setup slack at
+ss, +0.143 ns of hold slack at ff, static IR drop 0.055% (estimate), and
+126.6 mW on the workload run at the typical corner (estimate). Its
+``core_clk`` reaches the registers after 2.216 ns on average at ss (2.115
+to 2.348 ns), which the chip's tree balances against. The power run drives ``core_clk`` at the
 grade's 10.0 ns but ``det_clk`` at the testbench's 13.888 ns (72 MHz), not
 at 12.5 ns, so the logic on the detector clock switches at 90% of the
 grade's rate in that figure; its dynamic power would be about 11% higher

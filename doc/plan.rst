@@ -1006,9 +1006,9 @@ tree's cells and nets are kept from repair, so that it does not grow back
 into a chain. In the grade's placement, with ideal clocks, the tree in
 place of the repair chain brought the recovery arrival at the archive
 corner from 7.66 ns to 3.89 ns, and 3.70 ns on the final placement. The
-grade's sign-off reads +6.00 ns of recovery slack at ss on the archive's
-first stage, where the base's chain would have left about 1.3 ns at this
-period.
+grade's sign-off (``signoff-100-tree``) reads +5.47 ns of recovery slack
+at ss, at an archive output register, where the base's chain would have
+left about 1.3 ns at this period.
 
 Clock tree
 ~~~~~~~~~~
