@@ -161,10 +161,14 @@ The grade's power run drives det_clk at the bench's 13.888 ns. Its frozen
 check finds the pins, pin order, outline and met5 unchanged against the
 base's.
 
-Own checks
-----------
+Own checks and CI
+-----------------
 
 ``scripts/signoff_checks.sh`` on the five routed builds (the base, its ECO
 revision and the compact's two as laid at ``7d4e265`` and ``db5843f``,
 byte-equal again at ``2caa79b``; the grade of ``2caa79b``): 68 passed, 0
 open, 0 failed, in 9.0 minutes. The grade's clock step passes.
+
+CI from a fresh clone of ``f1e9033`` with an empty HOME (``.ci/run``): 35
+passed, 0 failed, 806 s, while a clean-checkout ``make signoff`` ran beside
+it.

@@ -143,8 +143,8 @@ Closed:
   equal. CI routes nothing, so it runs that check on hand-written cases
   only. The last run of `scripts/signoff_checks.sh` on these layouts, with this
   commit's pending list: 68 passed, 0 open, 0 failed.
-  CI from a fresh clone with an empty HOME at `ee6ce48`: 35 passed, 0
-  failed, 754 s.
+  CI from a fresh clone with an empty HOME at `f1e9033`: 35 passed, 0
+  failed, 806 s.
 
 Open (`signoff/pending`):
 
