@@ -10,6 +10,46 @@ from release 1.6 the compact's ECO revision),
 ran the whole sign-off of each with the release bars, and then the
 project's own checks on every routed design.
 
+Release 1.7
+-----------
+
+The clean checkout was made at commit ``f1e9033``: the RTL with the
+input-side mends, the base and its ECO revision with the routed clock
+balance (``clock_balance.rst``), the grade with its clock-buffer tree
+(``grade_tree.rst``), and the compact and its ECO revision as laid at
+``db5843f``. ``make signoff SIGNOFF_FLAGS=--release`` with an empty HOME
+took 141 minutes (8,432 s) for the five builds; a CI run from another
+fresh clone shared the machine for its first 13 minutes.
+
+==================================  ==================================================
+step                                result
+==================================  ==================================================
+base, sign-off ``--release``        ``SIGNOFF PASS sdl-base: 29 passed``
+ECO, sign-off ``--release``         ``SIGNOFF PASS sdl-eco: 30 passed``
+grade, sign-off ``--release``       ``SIGNOFF PASS sdl-100: 30 passed``
+compact, sign-off ``--release``     ``SIGNOFF PASS sdl-compact: 29 passed``
+compact ECO, sign-off               ``SIGNOFF PASS sdl-compact-eco: 30 passed``
+``--release``
+record                              every figure equal to ``runs/signoff.csv`` within
+                                    its tolerance (19, 20, 19, 19 and 20 figures)
+own checks                          68 passed, 0 open, 0 failed; every clock step
+                                    passes
+open                                ``eco_metal_only`` and ``compact_eco_metal_only``
+                                    in ``signoff/pending``: the plan's ECO form,
+                                    which no script of this run judges
+==================================  ==================================================
+
+The clean clone's routed DEF and GDS files are the same as those of the
+working folder's builds that the README's figures come from (base
+``5cbc3e50`` and ``54251357``, ECO ``3b541619`` and ``375ef3a8``, grade
+``ee2a73a0`` and ``7ee8167c``, compact ``d5d37c92`` and ``9c62559b``,
+compact ECO ``8b47b8e1`` and ``da24305e``, MD5). The lock check had no
+locked copy of the limits in the clean clone, and counted as not
+applicable on all five.
+
+Release 1.7 is the commit that records this run; its changes after
+``f1e9033`` are documents and records only, and build nothing.
+
 Release 1.6
 -----------
 

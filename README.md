@@ -50,9 +50,10 @@ commit `db5843f` (whole sign-off runs `signoff-compact-36` and
 `signoff-compact-eco-36`, `runs/short_rows_clocks.rst`); placed and routed
 again at `7d4e265` and at `2caa79b` they come out with byte-equal DEFs, and
 so do the base and its ECO revision at `2caa79b`. All are recorded
-in `runs/signoff.csv`. The released figures of release 1.6 and earlier
-stay in their records. These layouts were not rebuilt from a clean
-checkout. Every figure that passes through an SRAM
+in `runs/signoff.csv`. The figures of release 1.6 and earlier stay in
+their records. A clean checkout of `f1e9033` rebuilt all five layouts with
+the same DEF and GDS files, and its release sign-off of each passed with
+every recorded figure (`runs/release.rst`, release 1.7). Every figure that passes through an SRAM
 rests on the macros' typical-only Liberty and is an estimate, and so are
 power and IR drop. The grade's limits are those of the base at its own
 clocks: 10.0 and 12.5 ns, the crossings and reset inputs bounded at 10.0
@@ -100,11 +101,14 @@ the locked ceiling at twice that (`runs/trial_synthesis.rst`).
 RTL freeze: commit `6f880bb`, the input-side mends on top of release 1.6's
 RTL; the ECO's RTL change is `eco/rtl.patch`, rebased on them; the grade
 and the compact derivative use the base RTL unchanged, and the compact's
-ECO revision takes the ECO's patch. The last release is 1.6 (`68ef37d`),
-whose clean-checkout run and figures stay in `runs/release.rst`; the
-layouts of this README were built in the working folder (`7d4e265` for the
-base and its ECO, `2caa79b` for the grade, `db5843f` for the compact and
-its ECO) and have had no clean-checkout run yet, so they are not released.
+ECO revision takes the ECO's patch. The last release is 1.7, the commit that
+records its clean-checkout run of `f1e9033` in `runs/release.rst`: `make
+signoff SIGNOFF_FLAGS=--release` with an empty HOME rebuilt the five
+builds (the layouts of `7d4e265` for the base and its ECO, `2caa79b` for
+the grade, `db5843f` for the compact and its ECO, byte for byte), each
+ended SIGNOFF PASS, and the own checks gave 68 passed, 0 open, 0 failed,
+in 141 minutes. The design is still not signed off as a whole while the
+plan's metal-only ECO form stays open.
 
 Closed:
 
